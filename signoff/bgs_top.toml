@@ -105,3 +105,12 @@ reason = "scan chains are stitched after global placement"
 workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
+
+# Project faults: each bad input must fail its bench run
+[[fault]]
+patch = "tests/cases/shift_gate_bad.patch"
+fails = "bench:run/test=both_resets"
+
+[[fault]]
+patch = "tests/cases/recovery_tras_bad.patch"
+fails = "bench:run/test=core_reset"

@@ -423,6 +423,15 @@ module bgs_tb;
     endcase
   endfunction
 
+  function automatic int model_prea_cycle(int channel);
+    case (channel)
+      0: return u_dram0.prea_cycle;
+      1: return u_dram1.prea_cycle;
+      2: return u_dram2.prea_cycle;
+      default: return u_dram3.prea_cycle;
+    endcase
+  endfunction
+
   function automatic void models_grant_check(bit value);
     u_dram0.set_grant_check(value);
     u_dram1.set_grant_check(value);
@@ -646,6 +655,56 @@ module bgs_tb;
     note($sformatf("act_ready high %0d cycles after %s", waited + 1, after));
   endtask
 
+  // Enter shift mode under reset and leave it through both resets
+  // scan_clk is held low because the design states no period for it. Every clock root then
+  // stands still, so the core stays in reset after the ports release it. scan_mode rises just
+  // after a falling core_clk edge, while ck_out is high, so a missing lane gate shows on ca_ck.
+  task automatic visit_shift();
+    int cfg_high;
+    #(0.3 * period_ns);
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (4) @(negedge core_clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    note("shift mode: scan_mode and scan_en high, scan_clk held low, both resets released");
+
+    // Check the ports for 64 core cycles
+    cfg_high = 0;
+    for (int each = 0; each < 64; each++) begin
+      @(posedge sample_clk);
+      for (int channel = 0; channel < channels; channel++) begin
+        if (ca_ck[channel] !== 1'b0)
+          fail($sformatf("ca%0d_ck is %b in shift mode, expected low", channel, ca_ck[channel]));
+        if (ca_cmd[channel] !== 12'h000)
+          fail($sformatf("ca%0d_cmd is %03x in shift mode, expected NOP", channel, ca_cmd[channel]));
+      end
+      if (act_ready !== 1'b0 || res_valid !== 1'b0)
+        fail($sformatf("act_ready %b res_valid %b in shift mode with scan_clk low, the core domain left reset",
+                       act_ready, res_valid));
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
+        fail("an AXI valid or ready output rose in shift mode with scan_clk low");
+      if (cfg_clk_out !== 1'b0)
+        cfg_high++;
+    end
+    if (cfg_high != 0)
+      fail($sformatf("cfg_clk_out was not low at %0d of 64 samples in shift mode, expected to follow scan_clk", cfg_high));
+    note("shift mode: command lanes quiet, cfg_clk_out low, core and cfg domains held for 64 core cycles");
+
+    // Drop scan_mode with both resets low
+    @(negedge core_clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (2) @(negedge core_clk);
+    #(0.3 * period_ns);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    repeat (24) @(negedge core_clk);
+    note("shift mode left with both resets asserted");
+  endtask
+
   // Power up with both resets, then release them together
   task automatic power_up();
     u_dram0.set_period(period_ns, seed ^ 32'h0101_0101);
@@ -657,6 +716,8 @@ module bgs_tb;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     repeat (24) @(negedge core_clk);
+    if (test == "both_resets")
+      visit_shift();
     #(0.3 * period_ns);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -998,6 +1059,7 @@ module bgs_tb;
   endtask
 
   task automatic test_core_reset();
+    int prea_before [4];
     int beats;
     int reads_before;
     int acts_before;
@@ -1057,6 +1119,26 @@ module bgs_tb;
       fail($sformatf("first ACT on channel 0 only %0d cycles after release, tRC is 100", cycle - release_at));
     note($sformatf("first ACT on channel 0 %0d cycles after release", cycle - release_at));
     wait_results("phase 3");
+
+    // Recover with tRAS above tRC and every other term
+    // The DRAM models fail any command before the recovery ends. Wait for each PREA.
+    program_timing(2, 2, 60, 3, 20, 20, 8);
+    for (int channel = 0; channel < channels; channel++)
+      prea_before[channel] = model_prea_cycle(channel);
+    core_reset(2);
+    u_result.ignore = 0;
+    release_at = cycle;
+    wait_act_ready("core reset release");
+    for (int channel = 0; channel < channels; channel++) begin
+      while (model_prea_cycle(channel) == prea_before[channel]) begin
+        @(posedge sample_clk);
+        if (cycle - release_at > recovery_bound() + 64)
+          fail($sformatf("no PREA on channel %0d %0d cycles after release, the recovery is %0d",
+                         channel, cycle - release_at, recovery_bound()));
+      end
+    end
+    note($sformatf("PREA on every channel by %0d cycles after release, recovery %0d from tRAS",
+                   cycle - release_at, recovery_bound()));
     finish(refused_pushed == 16'd0);
   endtask
 

@@ -42,6 +42,8 @@ step xcheck tests/xcheck/run.sh
 step xcheck_bad_input tests/xcheck/run.sh --bad
 step function_top verdict "$out/function_top.txt" signoff run signoff/bgs_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
 step function_channel verdict "$out/function_channel.txt" signoff run signoff/bgs_channel.toml --only lock,design,bench --out build/signoff/ci_channel
+step coverage_top verdict "$out/coverage_top.txt" signoff run signoff/bgs_top.toml --only coverage --out build/signoff/ci_coverage_top
+step coverage_channel verdict "$out/coverage_channel.txt" signoff run signoff/bgs_channel.toml --only coverage --out build/signoff/ci_coverage_channel
 step flow make ci-flow
 step early_channel verdict "$out/early_channel.txt" signoff run signoff/bgs_channel.toml --early build/bgs_channel/3_3_place_gp.odb
 step early_top verdict "$out/early_top.txt" signoff run signoff/bgs_top.toml --early build/bgs_top/1_synth.v
