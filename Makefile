@@ -37,7 +37,8 @@ SYNTH   := flow/lib/synth.tcl flow/lib/wrappers.v
 FLOORPLAN := flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/regions.tcl
 PLACE   := flow/lib/scan.tcl flow/lib/report.tcl flow/lib/detail_place_report.tcl
 
-.PHONY: all ci ci-flow synth-channel floorplan-channel place-channel cts-channel views-channel \
+.PHONY: all ci ci-flow synth-channel floorplan-channel place-channel cts-channel grt-channel route-channel \
+	final-channel views-channel \
 	synth-top floorplan-top place-top pictures clean-channel clean-top
 
 all: place-channel place-top
@@ -81,16 +82,33 @@ $(BUILD)/%.checked: $(BUILD)/%.odb flow/lib/check_stage.tcl $(wildcard constrain
 # Partition clock tree
 cts-channel: $(CHANNEL)/4_cts.odb
 
-$(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/bgs_channel/clock.tcl flow/lib/clock_post.tcl
+$(CHANNEL)/4_cts.odb: $(CHANNEL)/3_place.odb flow/bgs_channel/clock.tcl flow/bgs_channel/clock_post.tcl flow/lib/report.tcl
 	$(call orfs,bgs_channel,do-4_1_cts do-4_cts)
 
-# Partition views for the top, one session a corner, from the partition with its clock tree
+# Partition routing, judged at global route first
+grt-channel: $(CHANNEL)/5_1_grt.odb
+
+$(CHANNEL)/5_1_grt.odb: $(CHANNEL)/4_cts.odb
+	$(call orfs,bgs_channel,do-5_1_grt)
+
+route-channel: $(CHANNEL)/5_route.odb
+
+$(CHANNEL)/5_route.odb: $(CHANNEL)/5_1_grt.odb
+	$(call orfs,bgs_channel,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Partition fill, final report and GDS
+final-channel: $(CHANNEL)/6_final.gds
+
+$(CHANNEL)/6_final.gds: $(CHANNEL)/5_route.odb
+	$(call orfs,bgs_channel,do-finish do-gds)
+
+# Partition views for the top, one session a corner, from the routed partition
 views-channel: $(CHANNEL)/abstract/bgs_channel.lef
 
-$(CHANNEL)/abstract/bgs_channel.lef: $(CHANNEL)/4_cts.odb flow/bgs_channel/views.tcl
+$(CHANNEL)/abstract/bgs_channel.lef: $(CHANNEL)/6_final.gds flow/bgs_channel/views.tcl
 	$(foreach corner,slow typical fast,\
 		$(call orfs,bgs_channel,run RUN_SCRIPT=$(PROJECT)/flow/bgs_channel/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
-			CORNERS=$(corner) VIEW_SOURCE=4_cts VIEW_SESSION=1) &&) true
+			CORNERS=$(corner) VIEW_SOURCE=6_final VIEW_SESSION=1) &&) true
 
 # Top level
 synth-top: $(TOP)/1_synth.v
@@ -130,3 +148,6 @@ doc/images/bgs_channel_placed.png: $(CHANNEL)/3_place.odb flow/lib/picture.tcl
 
 doc/images/bgs_top_placed.png: $(TOP)/3_place.odb flow/lib/picture.tcl
 	$(call picture,$<,$@,900,u_act_store/* u_drain/* u_regs/* u_obuf*/* u_cmdq*/* u_clkrst/*)
+
+# Top level from the clock tree to GDS
+include flow/bgs_top/stages.mk

@@ -83,12 +83,17 @@ set_input_delay {*}$outside -min 0 $boundary_inputs
 set_output_delay {*}$outside -max $boundary_budget $boundary_outputs
 set_output_delay {*}$outside -min 0 $boundary_outputs
 
-# Test ports, budgeted like the boundary. Case analysis leaves them no functional path in
-# this mode, but the chains cross the boundary as other ports do.
+# Test ports, budgeted like the boundary
 set_input_delay {*}$outside -max $boundary_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $boundary_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Drop the chain ports from functional timing. scan_in reaches only scan-flop SI pins and
+# lockup latches, which scan_en at 0 deselects, and scan_out is driven by chain ends alone.
+# The shift mode times both against scan_clk, and tests/scan checks the structure.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # Asynchronous reset
 # Bound the reset's path to the synchronizer and drop its hold check. It is asserted

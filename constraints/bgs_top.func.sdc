@@ -92,12 +92,18 @@ set_input_delay {*}$host -min 0 $host_inputs
 set_output_delay {*}$host -max $host_budget $host_outputs
 set_output_delay {*}$host -min 0 $host_outputs
 
-# Test ports, budgeted like the host streams. Case analysis leaves them no functional path
-# in this mode.
+# Test ports, budgeted like the host streams
 set_input_delay {*}$host -max $host_budget [get_ports {scan_en scan_in*}]
 set_input_delay {*}$host -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$host -max $host_budget [get_ports scan_out*]
 set_output_delay {*}$host -min 0 [get_ports scan_out*]
+
+# Drop the chain ports from functional timing. scan_in reaches only scan-flop SI pins,
+# lockup latches and the partitions' scan_in pins, which scan_en at 0 deselects, and
+# scan_out is driven by chain ends alone. The shift mode times both against scan_clk, and
+# tests/scan checks the structure.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # AXI4-Lite, timed from the forwarded cfg_clk_out at its pin
 set fabric_inputs [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready}]

@@ -47,6 +47,10 @@ step coverage_channel verdict "$out/coverage_channel.txt" signoff run signoff/bg
 step flow make ci-flow
 step early_channel verdict "$out/early_channel.txt" signoff run signoff/bgs_channel.toml --early build/bgs_channel/3_3_place_gp.odb
 step early_top verdict "$out/early_top.txt" signoff run signoff/bgs_top.toml --early build/bgs_top/1_synth.v
+step scan_shift tests/scan/run.sh bgs_channel --odb build/bgs_channel/3_3_place_gp.odb
+step scan_shift_bad_input tests/scan/run.sh bgs_channel --odb build/bgs_channel/3_3_place_gp.odb --bad
+step scan_inputs tests/scan/inputs.sh build/bgs_channel/3_3_place_gp.odb
+step scan_inputs_bad_input tests/scan/inputs.sh --bad build/bgs_channel/3_3_place_gp.odb
 step floorplan python3 tests/check_floorplan.py
 step floorplan_bad_input python3 tests/check_floorplan.py --expect-fail tests/cases/floorplan_bad
 

@@ -29,7 +29,7 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN  = 15
+export HOLD_SLACK_MARGIN  = 8
 
 # Floorplan: the first synthesis at 58% of the core, aspect 9:8, a width of whole sites and
 # M5 tracks (flow/lib/outline.py), two free rows at the north and south edges under the pins,
@@ -55,9 +55,12 @@ export POST_DETAIL_PLACE_TCL   = $(PROJECT_DIR)/flow/lib/detail_place_report.tcl
 # Clock tree
 export MODE_SDC_FILE          = $(SDC_FILE)
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/lib/clock_post.tcl
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 
 # Reports
 export SKIP_REPORT_METRICS = 1
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl

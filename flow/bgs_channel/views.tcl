@@ -12,10 +12,23 @@ puts "Views: $corner timing model of $::env(VIEW_SOURCE)"
 # every arc. The model takes the clock tree's insertion from the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/bgs_channel.func.sdc
+
+# Free the scan controls and clock the chains, so that the model carries the shift arcs
+# from scan_clk beside the functional ones. The top selects the mode by its own case
+# analysis, which a black box cannot pass on.
+unset_case_analysis [get_ports {scan_mode scan_clk}]
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+set_clock_groups -physically_exclusive -group scan_clk -group [get_clocks {core_clk rdqs*}]
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# Take the routed partition's extracted parasitics, or estimates before routing
+if {$::env(VIEW_SOURCE) eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name bgs_channel_$corner $views/bgs_channel_$corner.lib
 

@@ -1,0 +1,1 @@
+# Top level stages from the clock tree to GDS
