@@ -709,6 +709,13 @@ Timing exceptions
      - asynchronous by design. Release is synchronized, and assertion is timed after the
        plain flops.
 
+   * - ``scan_in`` ports to the chains, chain ends to ``scan_out``, in the functional mode
+     - false path
+     - the chain ports carry no functional data. ``scan_in`` reaches only scan-flop SI pins,
+       lockup latches and the partitions' ``scan_in`` pins, which ``scan_en`` at 0
+       deselects, and ``tests/scan/inputs.sh`` checks that structure on the database. The
+       shift mode times the same ports against scan_clk.
+
 scan_clk and the functional clocks belong to different modes, and no path between them is
 timed.
 
