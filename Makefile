@@ -129,6 +129,11 @@ place-top: $(TOP)/3_place.checked
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(PLACE) flow/bgs_top/place.tcl
 	$(call orfs,bgs_top,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
+# Both levels to GDS, the partition's views, then the sign-off command and the own checks
+.PHONY: signoff
+signoff: $(CHANNEL)/6_final.gds $(CHANNEL)/abstract/bgs_channel.lef $(TOP)/6_final.gds
+	tests/signoff.sh
+
 clean-channel:
 	rm -rf $(CHANNEL)
 

@@ -61,5 +61,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_DIR)/flow/lib/detail_place_report.tcl
 
+# Clock tree: a planned trunk to the partitions, the tree builder below the top's roots,
+# and the constraints read again against the built tree
+export MODE_SDC_FILE          = $(SDC_FILE)
+export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Routing. Timing repair at global routing is left out, see route_post.tcl.
+export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/route_post.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# GDS: the partition's own layout is merged in
+export CHANNEL_GDS    ?= $(PROJECT_DIR)/build/bgs_channel/6_final.gds
+export ADDITIONAL_GDS  = $(CHANNEL_GDS)
+
 # Reports
 export SKIP_REPORT_METRICS = 1

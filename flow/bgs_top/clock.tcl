@@ -1,0 +1,142 @@
+# Top level clock tree
+
+source $::env(BLOCK_DIR)/clock_lib.tcl
+
+# Estimate the tree's wires on M5, where it is routed, rather than at the platform's
+# average, which has nearly three times the resistance
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / [clock_micron]}]
+set core_top [expr {double([$core yMax]) / [clock_micron]}]
+set delay_candidates {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+  HB4xp67_ASAP7_75t_R}
+
+# Split each clock port's loads into partition clock pins and the top's root cells
+proc clock_port_loads {port} {
+  set partition_pins {}
+  set root_pins {}
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend partition_pins $iterm
+    } else {
+      lappend root_pins $iterm
+    }
+  }
+  puts [format "Clock: %s reaches %d partition pins and %d root cells" $port \
+    [llength $partition_pins] [llength $root_pins]]
+  return [list $partition_pins $root_pins]
+}
+
+# Stand the core clock's root cells under its port, so that the top's tree and the
+# divider start at the middle of the north edge
+lassign [clock_port_loads core_clk] partition_pins root_pins
+lassign [clock_centre [lindex [[$block findBTerm core_clk] getBPins] 0]] port_x port_y
+set ::clock_roots {}
+foreach iterm $root_pins {
+  set inst [$iterm getInst]
+  clock_move $inst $port_x [expr {$core_top - 4.0}]
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal]} {
+      lappend ::clock_roots [$output getNet]
+    }
+  }
+}
+
+# Build and balance the core clock's partition trunk
+lassign [clock_trunk core_clk $partition_pins $root_pins $port_x [expr {$core_top - 2.0}] $middle] near far
+set delays [clock_trunk_tune $near $far $delay_candidates]
+foreach iterm [concat $partition_pins] {
+  puts [format "Clock: %-16s %6.1f ps at the slow corner" [clock_pin_name $iterm] \
+    [clock_arrival [clock_pin_name $iterm]]]
+}
+
+# Give scan_clk the same trunk. It is no clock in the functional constraints, so it takes
+# the core clock's delay buffers.
+lassign [clock_port_loads scan_clk] partition_pins root_pins
+lassign [clock_centre [lindex [[$block findBTerm scan_clk] getBPins] 0]] port_x port_y
+lassign [clock_trunk scan_clk $partition_pins $root_pins $port_x [expr {$core_top - 2.0}] $middle] near far
+foreach pair $near {
+  lassign $pair iterm delay_name
+  [$block findInst $delay_name] swapMaster [[ord::get_db] findMaster [dict get $delays [[$iterm getInst] getName]]]
+}
+
+# Add the roots of the generated clocks defined on cells
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {![regexp {^(.+)/([^/]+)$} [get_full_name $source] -> inst_name pin_name]} {
+      continue
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    if {$net ni $::clock_roots} {
+      lappend ::clock_roots $net
+    }
+  }
+}
+puts "Clock: roots [lmap net $::clock_roots {$net getName}]"
+
+# Speed up the divided clock's source path: stand the divider register and any inverter
+# after it beside the clock's root cell, at their strongest drive
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {![regexp {^(.+)/([^/]+)$} [get_full_name $source] -> inst_name pin_name]} {
+      continue
+    }
+    set root [$block findInst $inst_name]
+    lassign [clock_centre $root] root_x root_y
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [clock_driver [$iterm getNet]]
+      set path {}
+      while {$driver ne ""} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^INVx\d+_(ASAP7_75t_\w+)$} $master -> vt]} {
+          lappend path [list $inst INVx4_$vt]
+          set driver [clock_driver [[$inst findITerm A] getNet]]
+        } elseif {[regexp {^SDFHx\d+_(ASAP7_75t_\w+)$} $master -> vt]} {
+          lappend path [list $inst SDFHx4_$vt]
+          break
+        } else {
+          set path {}
+          break
+        }
+      }
+      if {![string match SDF* [lindex $path end 1]]} {
+        continue
+      }
+      foreach step $path {
+        lassign $step inst stronger
+        puts "Clock: [[$inst getMaster] getName] [$inst getName] as $stronger beside $inst_name"
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+        clock_move $inst $root_x $root_y
+      }
+    }
+  }
+}
+
+# Take the SRAMs off the tree. The tree builder would give them a macro tree of their own,
+# clocked well before the registers, so they join the register tree once it is built.
+set ::sram_clock_pins {}
+foreach net $::clock_roots {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "Clock: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Build the top's own trees below the roots only. Nets behind clock gates get a tree only
+# when they are listed.
+set tree_nets [clock_tree_nets $::clock_roots]
+puts "Clock: [llength $tree_nets] nets for the tree builder"
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(CTS_BUF_LIST) -clk_nets [join [lmap net $tree_nets {$net getName}]]]

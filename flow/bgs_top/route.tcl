@@ -1,0 +1,55 @@
+# Top level global routing
+
+# Connect each port under a partition straight to its partition pin. No row lies in the
+# 2.16 um strip between the south edge and the partitions, so the port buffers stand in
+# the channels and their nets run along that strip, where only a few horizontal tracks
+# pass. Each pin is driven or received by the partition's own port buffer.
+set block [ord::get_db_block]
+set bottom [[$block getDieArea] yMin]
+set buffers {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [[lindex [$port getBPins] 0] getBBox] eq "" ||
+      [[[lindex [$port getBPins] 0] getBBox] yMin] != $bottom} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$buffer getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || $other eq $net || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set partition_pins 0
+    foreach load [$other getITerms] {
+      if {[[[$load getInst] getMaster] getName] eq "bgs_channel"} {
+        incr partition_pins
+      }
+    }
+    if {$partition_pins == 1 && [$other getITermCount] == 2} {
+      lappend buffers [$buffer getName]
+    }
+  }
+}
+puts "Route: [llength $buffers] port buffers between the south edge and the partitions removed"
+if {[llength $buffers]} {
+  remove_buffers {*}$buffers
+}
+
+# Give the upper layers all their tracks. The four activation banks stand across the band
+# from the north edge down to 116.6 um and block M1 to M4, so every net between the west
+# half and the centre crosses them on M6 or passes the 16 um beneath them, and global
+# routing overflowed at the west edge of the first bank with a quarter of M6 held back.
+# M2 and M3 keep a share for pin access and the rails' vias.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M5 0.05
+set_global_routing_layer_adjustment M6-M7 0.0
+set_routing_layers -signal M2-M7 -clock M4-M7

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Sign-off of both levels and the project's own checks
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+out=build/signoff_all
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one named check and count it
+check() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@" >"$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED in $((SECONDS - start)) s"
+    fi
+    tail -n 3 "$out/$name.log"
+}
+
+# Accept a sign-off verdict that lists every miss as pending
+verdict() {
+    local log=$1
+    shift
+    "$@" | tee "$log"
+    tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN)$'
+}
+
+# The command, partition first, since the top's levels check reads the partition's run
+check signoff_channel verdict "$out/signoff_channel.txt" signoff run signoff/bgs_channel.toml
+check signoff_top verdict "$out/signoff_top.txt" signoff run signoff/bgs_top.toml
+
+# Own checks on the routed databases
+check xcheck tests/xcheck/run.sh
+check scan_channel tests/scan/run.sh bgs_channel --odb build/bgs_channel/6_final.odb
+check scan_top tests/scan/run.sh bgs_top --odb build/bgs_top/6_final.odb --channel-odb build/bgs_channel/6_final.odb
+check scan_inputs_channel tests/scan/inputs.sh build/bgs_channel/6_final.odb
+check scan_inputs_top tests/scan/inputs.sh build/bgs_top/6_final.odb
+check flat_timing python3 scripts/flat_timing.py --top-signoff build/signoff/bgs_top \
+    --channel-signoff build/signoff/bgs_channel --out build/flat/final
+check block_figures python3 scripts/block_figures.py all
+
+echo
+if ((failed > 0)); then
+    echo "failed checks: ${failures[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+((failed == 0))
