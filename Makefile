@@ -140,8 +140,9 @@ clean-channel:
 clean-top:
 	rm -rf $(TOP)
 
-# Layout pictures of the placed levels
-pictures: doc/images/bgs_channel_placed.png doc/images/bgs_top_placed.png
+# Layout pictures of the placed and routed levels
+pictures: doc/images/bgs_channel_placed.png doc/images/bgs_top_placed.png doc/images/bgs_channel_routed.png \
+	doc/images/bgs_top_routed.png
 
 # Render, then reduce to a 16-colour palette to keep the committed file small
 picture = PICTURE_ODB=$(1) PICTURE_FILE=$(BUILD)/$(notdir $(2)) PICTURE_WIDTH=$(3) PICTURE_UNITS='$(4)' \
@@ -150,6 +151,12 @@ picture = PICTURE_ODB=$(1) PICTURE_FILE=$(BUILD)/$(notdir $(2)) PICTURE_WIDTH=$(
 
 doc/images/bgs_channel_placed.png: $(CHANNEL)/3_place.odb flow/lib/picture.tcl
 	$(call picture,$<,$@,480,g_group??0??.u_group/* g_group??1??.u_group/* g_group??2??.u_group/* g_group??3??.u_group/* g_group*.u_lane/* u_sched/*)
+
+doc/images/bgs_channel_routed.png: $(CHANNEL)/6_final.odb flow/lib/picture.tcl
+	$(call picture,$<,$@,480,g_group??0??.u_group/* g_group??1??.u_group/* g_group??2??.u_group/* g_group??3??.u_group/* g_group*.u_lane/* u_sched/*)
+
+doc/images/bgs_top_routed.png: $(TOP)/6_final.odb flow/lib/picture.tcl
+	$(call picture,$<,$@,900,u_act_store/* u_drain/* u_regs/* u_obuf*/* u_cmdq*/* u_clkrst/*)
 
 doc/images/bgs_top_placed.png: $(TOP)/3_place.odb flow/lib/picture.tcl
 	$(call picture,$<,$@,900,u_act_store/* u_drain/* u_regs/* u_obuf*/* u_cmdq*/* u_clkrst/*)

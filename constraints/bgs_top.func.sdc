@@ -98,11 +98,13 @@ set_input_delay {*}$host -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$host -max $host_budget [get_ports scan_out*]
 set_output_delay {*}$host -min 0 [get_ports scan_out*]
 
-# Drop the chain ports from functional timing. scan_in reaches only scan-flop SI pins,
-# lockup latches and the partitions' scan_in pins, which scan_en at 0 deselects, and
-# scan_out is driven by chain ends alone. The shift mode times both against scan_clk, and
-# tests/scan checks the structure.
-set_false_path -from [get_ports scan_in*]
+# Bound the chain inputs to a period and drop the rest of their functional timing. The
+# bound keeps the crossings from scan_in into the strobe domains bounded. scan_in reaches
+# only scan-flop SI pins, lockup latches and the partitions' scan_in pins, which scan_en
+# at 0 deselects, and scan_out is driven by chain ends alone. The shift mode times both
+# against scan_clk, and tests/scan checks the structure.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] $period
+set_false_path -hold -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # AXI4-Lite, timed from the forwarded cfg_clk_out at its pin

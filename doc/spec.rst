@@ -710,7 +710,8 @@ Timing exceptions
        plain flops.
 
    * - ``scan_in`` ports to the chains, chain ends to ``scan_out``, in the functional mode
-     - false path
+     - maximum delay of one core period from ``scan_in``, no hold check, false path to
+       ``scan_out``
      - the chain ports carry no functional data. ``scan_in`` reaches only scan-flop SI pins,
        lockup latches and the partitions' ``scan_in`` pins, which ``scan_en`` at 0
        deselects, and ``tests/scan/inputs.sh`` checks that structure on the database. The

@@ -93,6 +93,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["g_group[*].u_lane.entry_word", "scan_lockup_*"]
+reason = "each lane FIFO entry holds its falling half in latches open while the strobe is low, and the chains change clock through lockup latches"
+
+[[allow]]
+what = "unread_input"
+names = ["bcast_addr[0]", "bcast_addr[1]", "bcast_addr[10]", "bcast_addr[11]", "bcast_addr[20]", "bcast_addr[21]", "bcast_addr[30]", "bcast_addr[31]"]
+reason = "bank b broadcasts only word addresses with b in their two low bits, so a unit compares the upper eight bits"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[29]", "desc_data[30]", "desc_data[31]", "desc_data[32]", "desc_data[33]", "desc_data[34]", "desc_data[35]", "desc_data[36]", "desc_data[37]", "desc_data[38]", "desc_data[39]", "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]"]
+reason = "the descriptor uses bits 28 to 0 of the 46-bit queue entry, and the rest are reserved"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_group[*].u_lane.write_gray"]
+reason = "Gray-coded lane write pointer into core_clk through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+reason = "asynchronous assertion, release through the reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_group[*].u_lane.entry_word", "g_group[*].u_lane.g_entry[*].rise_store"]
+to = ["g_group[*].u_lane.data"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "static"
+from = ["u_sched.lane_clear"]
+to = ["g_group[*].u_lane.select", "g_group[*].u_lane.write_gray"]
+reason = "asynchronous clear of the lane write side, changed only after the strobe has been quiet for RL + 12 core cycles (reset recovery)"
+
 # Power
 [power]
 workload = "test=workload"
