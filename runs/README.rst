@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each run below was made with ``make`` from this repository, four threads a run. Timing is
-at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates, 35 ps of setup and 8 ps
-of hold uncertainty, and ideal clocks unless the row says otherwise. Overflow is global
-placement's final density overflow and its routing estimate; no run has reached routing,
-so no DRC count exists yet. Area is cell area and utilization of the core.
+Each run below was made with ``make`` from this repository, four threads a run unless the
+row says otherwise. Timing is at SS (0.63 V, 100 C) for setup and FF for hold, with 5%
+derates, 35 ps of setup and 8 ps of hold uncertainty, and ideal clocks up to placement. From
+C6 on, clocks are propagated through the built tree. Overflow is global placement's final
+density overflow and its routing estimate up to placement, and global routing's overflow
+from C6 on. DRC is the detailed router's count. Area is cell area and utilization of the
+core.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +133,53 @@ so no DRC count exists yet. Area is cell area and utilization of the core.
      - 
      - 21,711 cells
      - Top level: placed timing of the top's own logic
+   * - C6
+     - bgs_channel
+     - clock tree stopped (DPL-0036 after 7,910 hold buffers); eight threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - Channel partition: clock tree, hold repair and global routing
+   * - C7
+     - bgs_channel
+     - global routing stopped (GRT-0116); eight threads
+     - -89.6 ps
+     - -0.75 ns
+     - +7.3 ps
+     - 5,821
+     -
+     - 4,690 hold buffers
+     - Channel partition: clock tree, hold repair and global routing
+   * - C8
+     - bgs_channel
+     - global routing stopped (GRT-0116); eight threads
+     - -21.2 ps
+     - -0.15 ns
+     - +7.7 ps
+     - 128
+     -
+     - 2,734 hold buffers
+     - Channel partition: clock tree, hold repair and global routing
+   * - C9
+     - bgs_channel
+     - GDS and views; sign-off run (SIGNOFF FAIL, misses in signoff/pending); eight threads
+     - -99.5 ps (sign-off, SS)
+     - -0.19 ns
+     - +0.0 ps in func at FF; -103.2 ps removal in shift
+     - 0
+     - 0
+     - 7,558 um2, 71.3% of the core
+     - Channel partition: clock tree, hold repair and global routing
+   * - T6
+     - bgs_top
+     - global routing, on the views of C5
+     - -219.6 ps (SS, one corner a session)
+     -
+     - -225.4 ps (FF)
+     - 0
+     -
+     - 12,518 hold buffers
+     - Top level: clock tree and routing

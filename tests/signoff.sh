@@ -46,7 +46,9 @@ check scan_inputs_channel tests/scan/inputs.sh build/bgs_channel/6_final.odb
 check scan_inputs_top tests/scan/inputs.sh build/bgs_top/6_final.odb
 check flat_timing python3 scripts/flat_timing.py --top-signoff build/signoff/bgs_top \
     --channel-signoff build/signoff/bgs_channel --out build/flat/final
-check block_figures python3 scripts/block_figures.py all
+for figure in slvt utilization channels power; do
+    check figure_$figure python3 scripts/block_figures.py $figure
+done
 
 echo
 if ((failed > 0)); then
