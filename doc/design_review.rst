@@ -4,7 +4,7 @@ Bulkhead-BGS design review
 The plan was reviewed before design work, from the requirements and the plan alone. Each
 finding below was shown with a failing case, and the plan was fixed. No requirement was
 eased. Testbench tests are named by their plusarg, and all twelve pass on the RTL. Flow runs
-and scripts of the project's own that do not exist yet are marked planned.
+are named by their record in runs/, and what is still open is marked so.
 
 Findings of the plan review
 ---------------------------
@@ -76,8 +76,9 @@ Findings of the plan review
      - moderate
      - In shift mode a gate after the last flop holds ``ca_ck`` low and ``ca_cmd`` at NOP.
        Functional operation after scan starts through a core reset and the reset recovery.
-     - scan shift simulation through every chain, with ``ca_ck`` and ``ca_cmd`` checked
-       constant (project script, planned)
+     - ``tests/scan/run.sh``: every chain of both levels flushed, ``ca_ck`` and ``ca_cmd``
+       checked at every change (passes on the routed partition, run C9), and the shift phase
+       of ``+test=both_resets``
    * - DR8
      - The result write port does not mark where a set ends, so the drain can neither place
        ``res_last`` nor know how many sums the last beat holds.
@@ -102,8 +103,9 @@ Findings of the plan review
      - Only the 32 capture flops hang on the first branch, and the FIFO write side hangs on
        a buffered branch behind it. The insertion and spread limits apply to the capture
        flops.
-     - partition clock tree run, insertion and spread of all 16 lanes at SS and FF
-       (planned)
+     - partition clock tree runs C6 to C9: capture flops at 52 to 55 ps at SS. The lane
+       table of all 16 lanes (``scripts/flat_timing.py``) waits for the routed top. Sign-off
+       finds the capture flops 110 ps ahead of their clock's mean arrival (pending)
    * - DR11
      - With the divider on the balanced trunk, cfg_clk insertion is near 480 ps against
        420 ps. Top clusters at about 330 ps and partition flops at 550 ps give 220 ps of skew
@@ -111,7 +113,9 @@ Findings of the plan review
      - serious
      - The divider is clocked from a tap near the root (cfg_clk about 400 ps), and the top's
        clusters are delayed at their roots to the partitions' arrival (about 550 ps).
-     - flat timing and clock report across the hierarchy (project script, planned)
+     - ``scripts/flat_timing.py`` and the top's tree report (run T6). On the old partition
+       views cfg_clk reaches 481 to 570 ps and the divider's early tap gives ``cfg_phase``
+       a 225 ps hold miss: open
    * - DR12
      - With ck_out taken as inverted core_clk, the clock reaches its pin about 70 ps ahead
        of the command bits, which carry a flop's clock-to-output of 89 ps, so the
@@ -119,8 +123,9 @@ Findings of the plan review
      - moderate
      - ck_out comes from a rising-edge and a falling-edge toggle flop joined by an XOR, and
        each command bit leaves through a matching XOR cell, all in one cluster at the pins.
-     - sign-off port budgets of ``ca_cmd`` against ``ca_ck`` on the routed partition, and
-       flat timing of all four command lanes (project script, planned)
+     - sign-off port budgets of ``ca_cmd`` against ``ca_ck`` on the routed partition (pass
+       in run C9), and ``scripts/flat_timing.py`` for all four lanes. Synthesis removes the
+       zero flops, so the matching XOR cells are missing: open
 
 Findings of a later review
 --------------------------

@@ -8,7 +8,7 @@ block. The channel partition `bgs_channel` is hardened once and placed four time
 top `bgs_top`, which holds 24 SRAM macros, the activation store, the output drain, the command
 queues and the AXI4-Lite register file.
 
-![bgs_top placed: four partitions along the south edge, activation banks at the middle of the north edge, output buffers and queues above the far end of each partition](doc/images/bgs_top_placed.png)
+![bgs_channel routed: four group columns over the four lane receivers at the south edge, the scheduler between groups 1 and 2, boundary registers under the north pin field](doc/images/bgs_channel_routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -16,53 +16,72 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The figures below come from the runs named in the last column, recorded in
-[runs/](runs/README.rst). The partition's RTL has not changed since commit `fadf7ff`, so run C4
-holds for the current RTL. Run T5 was made on the top RTL of commit `7948752`. Bench and
-mutant figures come from `signoff run --only lock,design,bench,mutants` on commit `3879ce2`.
-Timing so far is at placement with ideal clocks, so it is an estimate, and every figure that
-rests on the SRAMs uses their typical-only models.
+The design is not signed off. The partition has been routed to GDS and taken through a whole
+`signoff run` (run C9, on commit `2acd356`): 23 checks pass, including routing, DRC, LVS,
+equivalence, gate-level simulation, crossings, IR drop and power, and slack, clocks and
+electrical are open with their misses in [signoff/pending](signoff/pending). The top has been
+through its clock tree and global routing on the views of run C5 (run T6); its detailed
+routing, GDS and sign-off run are the next work. Bench, mutant and coverage figures come from
+`signoff run --only` on commit `451b56b`. The SRAMs have typical views only, so every figure
+that rests on them is an estimate.
+
+RTL freeze: the RTL is frozen as of commit `7948752`, the last commit that changed `rtl/`.
+A later change to `rtl/` needs a reason from a report, a review or a failing test, named in
+its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cycles per 1 KB row, worst unit, R = 8 | at most 256 | 256.0 | bench `+test=workload` |
 | R = 4 at read latency 16 | full rate | 256.1 | bench `+test=r4_rl16` |
-| Bench runs | all pass | 12 of 12, about 19 s together | bench |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | mutants |
-| Partition cells | 52,000 bar (26,000 planned) | 47,063 | C4 |
+| Bench runs | all pass | 12 of 12 on RTL, and on the synthesized and routed partition netlists | C9 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, both levels | coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | mutants |
+| Partition cells | 52,000 bar (26,000 planned) | 47,063 at synthesis | C9 |
 | Top's own cells | 32,000 bar (16,000 planned) | 21,711 placed | T5 |
-| Partition utilization | 58% | 58.1% at synthesis, 65.0% after repair | C4 |
-| Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | T4 |
-| Outline | about 3:1 | 486.216 x 159.30 um (3.05:1), partitions 109.296 x 98.28 um | T4 |
-| SLVT share | at most 32% | 18.9% partition, 20% top | C4, T4 |
-| Partition setup WNS at placement (SS) | no worse than -56 ps | 0.0 ps on a latch, +128.5 ps on flops | C4 |
-| Top setup WNS at placement (SS) | no worse than -56 ps | -284.5 ps (scan inputs), no failing path in the top's own units | T5 |
-| core_clk insertion, skew | 595 ps, 80 ps in a partition, 100 ps across | stock tree only: 468 to 548 ps in the partition | C5 |
-| Strobe insertion and spread at capture flops | 120 ps, 25 ps | stock tree only: 228 to 282 ps | C5 |
-| cfg_clk insertion | 420 ps | not measured | |
-| Read lane setup and hold at the pin | 150 ps | placement: +52.9 ps slack with ideal strobes | C4 |
-| Command lane window and bit-to-clock skew | 380 ps, 60 ps | stock tree estimate: about 67 ps of skew | C5 |
-| Idle to full-load standard-cell power | at most 15% | not measured | |
-| Static IR drop | 1.0% partition, 1.5% top | not measured | |
-| Setup and hold at SS and FF, routed, extracted | no violation | not run | |
-| DRC and LVS | clean | not run | |
+| Partition utilization | 58% | 58.1% at synthesis, 71.3% routed | C9 |
+| Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | T6 |
+| Outline | about 3:1 | die 486.216 x 159.30 um (3.05:1), partition 109.296 x 98.28 um | T6 |
+| SLVT share | at most 32% | 21.2% partition, 15.6% top, 20.4% block | C9, T6 |
+| Partition setup, routed (SS) | no violation | -101.0 ps on 12 endpoints (boundary inputs, one scan input) | C9 |
+| Partition hold, routed | no violation | none in func at SS, TT and FF; -103.2 ps removal of `rst_n` in shift | C9 |
+| Strobe insertion at capture flops (SS) | at most 120 ps | 52 to 55 ps in all four lanes of the partition | C9 |
+| core_clk at partition flops (SS) | 595 ps, 80 ps skew in a partition | mean 339 ps from the partition pin, routed (C9); 301.7 to 414.5 ps, 112.8 ps of skew, with placement parasitics (C7) | C7, C9 |
+| core_clk insertion and skew across the block, cfg_clk | 595 ps, 100 ps, 420 ps | top tree on C5 views: partition flops 538 to 667 ps, cfg_clk 481 to 570 ps | T6 |
+| Lane table, command window, flat timing | 150 ps, 380 ps, 60 ps | not measured on routed data: `scripts/flat_timing.py` needs the top's sign-off run | |
+| Partition IR drop | 1.0% of the 2.5% budget | 0.42% | C9 |
+| Partition power, full-load window | | 17.6 mW (TT) | C9 |
+| Idle to full-load standard-cell power | at most 15% | not measured: the top's own cells get no activity in the script's simulation | |
+| DRC, LVS, routing of the partition | clean | clean | C9 |
 
-The design is not signed off. Closed so far: the specification, interface and review table;
-the Murphi models of the scheduling protocol (`make model`: no error in 4.7 million and 0.56
-million states); the reference model and the bench cases; every unit of the RTL at full
-size; the testbench with its twelve runs and the mutant bar; the four-state reset check; the
-constraints of both levels and modes; the flow through placement of both levels, with scan
-chains stitched by location.
+Closed: the specification, interface and review table; the Murphi models (`make model`); the
+reference model and bench cases; the RTL at full size, now frozen; the testbench with its
+twelve runs, the mutant bar and full coverage, both in CI; the four-state reset check; the
+constraints of both levels and modes; the partition from synthesis to GDS with scan chains,
+the planned strobe branches, the command-lane cluster and hold repair, and its timing views
+with shift arcs; the scan shift simulation of both levels and the scan-input fan-out check
+(`tests/scan/`), which pass on the routed partition; the flat timing, lane table and
+command-lane script (`scripts/flat_timing.py`) and the block figures script
+(`scripts/block_figures.py`), each seen to fail on its bad input.
 
-Open: the clock trees as planned (the stock tree misses the strobe and core insertion
-limits), hold repair, routing, GDS and the partition views for shift mode; the whole
-sign-off run at both levels; the own scripts for flat timing, the lane table, the command lane,
-the power ratio, IR drop and the scan shift simulation; coverage;
-and the top's scan inputs at placement. Both levels are larger than planned (partition
-47,063 cells against 26,000, top 21,711 against 16,000), mainly from the groups' MACs and
-staging stores; `STAGE_ELEMS` stays at 48 because at 40 the R = 4 run falls to 270 cycles a
-row ([runs/stage_elems.rst](runs/stage_elems.rst)). The partition's timing views carry functional arcs only, so the top's
-shift-mode check fails wherever they are read (`ca0_ck` to `ca3_ck` unconstrained).
+Open, in the order of the next work:
+
+- The top's detailed routing, GDS and whole sign-off run, on the views of the routed
+  partition. On the old views the top's tree misses the plan: cfg_clk reaches its flops at
+  up to 570 ps against 420 ps, the divider's early tap gives `cfg_phase` a hold miss of
+  225 ps, and hold repair stopped after 12,518 buffers ([runs/top_route.rst](runs/top_route.rst)).
+- core_clk skew inside the partition (112.8 ps against 80 ps in run C7), which also costs the boundary
+  inputs their hold buffers and the setup misses above
+  ([runs/channel_clock_tree.rst](runs/channel_clock_tree.rst)).
+- The partition's port buffers on the scan and strobe ports and the slew at the strobe mux
+  inputs, the shift-mode reset timing, and the lane capture flops' distance from their
+  clock's mean arrival (`signoff/pending`).
+- The command lane: synthesis drops the zero flops, so the bits do not pass a matching XOR
+  cell; the flat command-window figures wait for the top.
+- The idle to full-load power ratio, and a rebuild of both levels from a clean checkout with
+  `make signoff`, which has not been run yet.
+- Both levels are larger than planned, mainly from the groups' MACs and staging stores;
+  `STAGE_ELEMS` stays at 48 because at 40 the R = 4 run falls to 270 cycles a row
+  ([runs/stage_elems.rst](runs/stage_elems.rst)).
 
 ## Building and testing
 
@@ -73,10 +92,16 @@ rumur`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, mutants, synthesis, partition placement, early sign-off and floorplan checks |
+| `make ci` | the test command: model tests, bench, mutants, coverage, synthesis, partition placement, early sign-off, scan and floorplan checks |
 | `make place-channel` | synthesis, floorplan, power grid and placement of `bgs_channel` |
-| `make place-top` | the same for `bgs_top`, with the placed partition's abstract |
+| `make final-channel views-channel` | the partition's clock tree, routing, GDS, and its LEF and Liberty views (one session a corner) |
+| `make place-top cts-top route-top final-top` | the top from synthesis to GDS on the routed partition's views |
+| `make signoff` | both levels to GDS, then `signoff run` on each level and the own checks (`tests/signoff.sh`); hours, outside CI |
+| `tests/scan/run.sh BLOCK --odb DB` | the scan shift simulation of a level's netlist |
+| `python3 scripts/flat_timing.py` | flat timing of both levels with the clock, lane and command-lane figures |
+| `python3 scripts/block_figures.py FIGURE` | SLVT share, utilization, channel widths and the power ratio |
 | `make model` | the Murphi models of the scheduling protocol (outside CI) |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 
-Results go to `build/`, which you can make a link to a cache folder.
+Results go to `build/`, which you can make a link to a cache folder. Sign-off, the flow and the
+own scripts use only the ASAP7 kit as installed with OpenROAD-flow-scripts.
