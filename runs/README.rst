@@ -183,3 +183,13 @@ core.
      -
      - 12,518 hold buffers
      - Top level: clock tree and routing
+   * - F1
+     - bgs_top with bgs_channel
+     - flat timing of T6 at global routing and the routed C9 (``scripts/flat_timing.py``)
+     - -90.0 ps
+     - -0.10 ns
+     - -321.2 ps (SS), -219.7 ps (FF)
+     -
+     -
+     -
+     - Flat timing of the top on the routed partition

@@ -21,7 +21,9 @@ The design is not signed off. The partition has been routed to GDS and taken thr
 equivalence, gate-level simulation, crossings, IR drop and power, and slack, clocks and
 electrical are open with their misses in [signoff/pending](signoff/pending). The top has been
 through its clock tree and global routing on the views of run C5 (run T6); its detailed
-routing, GDS and sign-off run are the next work. Bench, mutant and coverage figures come from
+routing, GDS and sign-off run are the next work. Run F1 is flat timing of the top at global
+routing with the routed partition: the partition carries extracted parasitics and the top
+none, so its figures are estimates ([runs/flat_timing.rst](runs/flat_timing.rst)). Bench, mutant and coverage figures come from
 `signoff run --only` on commit `451b56b`. The SRAMs have typical views only, so every figure
 that rests on them is an estimate.
 
@@ -44,10 +46,12 @@ its commit.
 | SLVT share | at most 32% | 21.2% partition, 15.6% top, 20.4% block | C9, T6 |
 | Partition setup, routed (SS) | no violation | -101.0 ps on 12 endpoints (boundary inputs, one scan input) | C9 |
 | Partition hold, routed | no violation | none in func at SS, TT and FF; -103.2 ps removal of `rst_n` in shift | C9 |
-| Strobe insertion at capture flops (SS) | at most 120 ps | 52 to 55 ps in all four lanes of the partition | C9 |
-| core_clk at partition flops (SS) | 595 ps, 80 ps skew in a partition | mean 339 ps from the partition pin, routed (C9); 301.7 to 414.5 ps, 112.8 ps of skew, with placement parasitics (C7) | C7, C9 |
-| core_clk insertion and skew across the block, cfg_clk | 595 ps, 100 ps, 420 ps | top tree on C5 views: partition flops 538 to 667 ps, cfg_clk 481 to 570 ps | T6 |
-| Lane table, command window, flat timing | 150 ps, 380 ps, 60 ps | not measured on routed data: `scripts/flat_timing.py` needs the top's sign-off run | |
+| Strobe insertion and spread at the capture flops, 16 lanes | 120 ps, 25 ps | 56.6 to 65.4 ps, spread at most 7.4 ps (SS); 32.8 to 40.4 ps (FF) | F1 |
+| core_clk insertion to partition flops, skew in a partition (SS) | 595 ps, 80 ps | 400.3 to 497.6 ps, 74.3 ps | F1 |
+| core_clk skew across the block, cfg_clk insertion (SS) | 100 ps, 420 ps | 212.6 ps (top flops up to 612.9 ps), 332.2 ps | F1 |
+| Lane data-to-strobe slack, 16 lanes ([runs/lane_table.rst](runs/lane_table.rst)) | no violation at 150 ps | setup +66.2 ps, hold +76.4 ps worst (SS) | F1 |
+| Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 500.7 and 447.3 ps; 17.6 ps without the duty error, 58.8 to 62.1 ps at the ports | F1 |
+| Flat setup and hold, func (SS / FF) | no violation | -90.0 / 0.0 ps setup, -321.2 / -219.7 ps hold (`cfg_phase` from the divider) | F1 |
 | Partition IR drop | 1.0% of the 2.5% budget | 0.42% | C9 |
 | Partition power, full-load window | | 17.6 mW (TT) | C9 |
 | Idle to full-load standard-cell power | at most 15% | not measured: the top's own cells get no activity in the script's simulation | |
@@ -76,7 +80,8 @@ Open, in the order of the next work:
   inputs, the shift-mode reset timing, and the lane capture flops' distance from their
   clock's mean arrival (`signoff/pending`).
 - The command lane: synthesis drops the zero flops, so the bits do not pass a matching XOR
-  cell; the flat command-window figures wait for the top.
+  cell. The window holds in F1, but the literal bit-to-clock skew at the ports reaches
+  62.1 ps in one lane.
 - The idle to full-load power ratio, and a rebuild of both levels from a clean checkout with
   `make signoff`, which has not been run yet.
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
