@@ -175,19 +175,26 @@ end-of-line keep-outs, shorts and spacing on M2 to M4::
     Short                0   1209     68    734     25    848     58    339     36    827     17     25
     eolKeepOut           0   2616      0    809      0   1397      0    411      0    192      0     15
 
-The second pass stood at 13,948 violations at 30% after nine minutes. The run was left going,
-with fill and the final report after it, so no DRC count, final timing or routed picture
-exists yet. ``build/bgs_top_h/top_grt.png`` shows the placement after the tree, the repairs and
-global routing.
+That run stopped in its second pass. Detailed routing was started again from the same global
+route on eight threads. Its violation count by pass::
+
+    18415  4602  4380  987  704  669  533  507  482  453
+
+It converges more slowly than the partition's, which went from 19,455 to none in 13 passes,
+and had not finished when this record was written, so no DRC count, final timing, GDS or
+routed picture of the top exists yet. ``build/bgs_top_h/top_grt.png`` shows the placement
+after the tree, the repairs and global routing.
 
 Not checked
 -----------
 
-- The GDS merge needs ``build/bgs_channel/6_final.gds``, which does not exist, so no GDS was
-  written and the KLayout rule check was not run.
-- The shift mode was not timed: the partition views are functional only.
-- Sign-off itself was not run on this layout.
+- No GDS was written and the KLayout rule check was not run, since routing did not finish.
+- Sign-off was run only early on the global route (``--early``): constraints, exceptions and
+  taps pass, in both modes, on the routed partition's views, which now carry shift arcs.
+- Flat timing of this global route with the routed partition is run F1
+  (``runs/flat_timing.rst``).
 - Power was not analysed, and the grid was not changed. Its M6 to M7 vias use a cut pitch of
   0.078 um, 46 nm of spacing between 32 nm cuts, above the 45 nm that the deck wants.
-- The views are those of the partition with the stock tree. Once the rebuilt partition's
-  views exist, the tree's target moves with them, since it is taken from the views.
+- The views are those of the partition with the stock tree. The routed partition's views
+  now exist (run C9), and the tree's target moves with them, since it is taken from the
+  views: the top is to be rebuilt from placement on them.
