@@ -178,7 +178,7 @@ end-of-line keep-outs, shorts and spacing on M2 to M4::
 That run stopped in its second pass. Detailed routing was started again from the same global
 route on eight threads. Its violation count by pass::
 
-    18415  4602  4380  987  704  669  533  507  482  453
+    18415  4602  4380  987  704  669  533  507  482  453  389  349
 
 It converges more slowly than the partition's, which went from 19,455 to none in 13 passes,
 and had not finished when this record was written, so no DRC count, final timing, GDS or
