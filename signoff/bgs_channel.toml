@@ -109,6 +109,11 @@ what = "unread_input"
 names = ["desc_data[29]", "desc_data[30]", "desc_data[31]", "desc_data[32]", "desc_data[33]", "desc_data[34]", "desc_data[35]", "desc_data[36]", "desc_data[37]", "desc_data[38]", "desc_data[39]", "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]"]
 reason = "the descriptor uses bits 28 to 0 of the 46-bit queue entry, and the rest are reserved"
 
+# Read-lane capture flops
+[[timing.offset]]
+name = ["g_group*u_lane*rise_capture*", "g_group*u_lane*fall_capture*"]
+reason = "each lane's 32 capture flops hang on a short strobe branch of their own (at most 120 ps of strobe insertion, the specification's), so that data is taken at the pin's window; the FIFO write side behind them is clocked later on purpose and sets the strobe's mean arrival"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
