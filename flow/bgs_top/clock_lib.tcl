@@ -265,7 +265,8 @@ proc clock_spread {values} {
 }
 
 # Partition clock latency in a view: the midpoint of its rising clock tree paths
-proc clock_view_latency {lib_file pin} {
+# The partition's clock tree path in its view: min, max or mid (their mean)
+proc clock_view_latency {lib_file pin {which mid}} {
   set file [open $lib_file]
   set text [read $file]
   close $file
@@ -281,5 +282,10 @@ proc clock_view_latency {lib_file pin} {
     }
     lappend values $value
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  switch $which {
+    min {return [lindex $values 0]}
+    max {return [lindex $values 1]}
+    mid {return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]}
+  }
+  error "Clock: no clock tree path $which"
 }

@@ -8,8 +8,12 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Aim the top's registers at the partitions' registers: the arrival at the partition clock
-# pins at the slow corner plus the partition's own latency, as its slow view gives it
+# Aim the top's registers at the middle of the partitions' registers at the slow corner:
+# the arrival at the partition clock pins plus the partition's earliest register in its slow
+# view, plus half of the in-partition skew that flat timing of the routed partition measured
+# (74.3 ps, run F1). The view's latest path lies 100 ps after its earliest, past the latest
+# core_clk register, so its midpoint would put the top late. The block skew limit (100 ps)
+# holds only while the top's registers stay inside the partitions' spread.
 set partition_arrivals {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "bgs_channel"} {
@@ -17,10 +21,14 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [clock_spread $partition_arrivals] pin_mean pin_least pin_latest
-set internal [clock_view_latency $::env(CHANNEL_VIEWS)/bgs_channel_slow.lib core_clk]
-set target [expr {$pin_mean + $internal}]
-puts [format "Clock: partition pins at %.1f to %.1f ps, %.1f ps inside, target %.1f ps" \
-  $pin_least $pin_latest $internal $target]
+set internal [clock_view_latency $::env(CHANNEL_VIEWS)/bgs_channel_slow.lib core_clk min]
+set half_partition_skew 37.0
+set target [expr {$pin_mean + $internal + $half_partition_skew}]
+# The fast corner may move the target later by at most this much, so that the top stays
+# inside the partitions' spread at the slow corner
+set target_limit [expr {$target + 15.0}]
+puts [format "Clock: partition pins at %.1f to %.1f ps, earliest register %.1f ps inside, target %.1f ps, at most %.1f ps" \
+  $pin_least $pin_latest $internal $target $target_limit]
 set fast_arrivals {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "bgs_channel"} {
@@ -28,7 +36,8 @@ foreach inst [$block getInsts] {
   }
 }
 set fast_partition [expr {[lindex [clock_spread $fast_arrivals] 0] + \
-  [clock_view_latency $::env(CHANNEL_VIEWS)/bgs_channel_fast.lib core_clk]}]
+  [clock_view_latency $::env(CHANNEL_VIEWS)/bgs_channel_fast.lib core_clk min] + \
+  $half_partition_skew * [clock_view_latency $::env(CHANNEL_VIEWS)/bgs_channel_fast.lib core_clk min] / $internal}]
 
 # Delay the top's core clock tree at its root, measuring the delay buffer on the first four
 set root [[[$block findInst u_clkrst/u_core_mux] findITerm Y] getNet]
@@ -51,7 +60,8 @@ puts [format "Clock: %s delays %.1f ps at the slow corner" $master $step]
 # buffer's delay of the target. Counting with a longer delay than the measured one leaves
 # each round short of the target, since a buffer in front of a branch also carries that
 # branch's wire. The top's tree scales more between the corners than the partition's, so
-# the last rounds move the target until the fast corner is balanced, with a margin for hold.
+# the last rounds move the target toward balance at the fast corner, with a margin for hold,
+# as far as the limit above allows.
 set hold_margin 10.0
 for {set round 1} {$round <= 5} {incr round} {
   survey $root
@@ -65,7 +75,7 @@ for {set round 1} {$round <= 5} {incr round} {
     break
   }
   if {$round >= 3} {
-    set target [expr {max($target, ($fast_partition + $hold_margin) * $mean / $fast_mean)}]
+    set target [expr {min($target_limit, max($target, ($fast_partition + $hold_margin) * $mean / $fast_mean))}]
     puts [format "Clock: target %.1f ps, for %.1f ps at the fast corner" $target [expr {$fast_partition + $hold_margin}]]
   }
   clock_pad $root $target [expr {1.25 * $step}] $master

@@ -67,7 +67,9 @@ export MODE_SDC_FILE          = $(SDC_FILE)
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# SLVT buffers, as in the partition, so that the top's branches scale between the corners
+# as the partition's tree does
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 
 # Routing. Timing repair at global routing is left out, see route_post.tcl.
 export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/route.tcl

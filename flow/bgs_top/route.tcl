@@ -42,6 +42,32 @@ if {[llength $buffers]} {
   remove_buffers {*}$buffers
 }
 
+# Buffer the inputs that reach logic bare. The flow's buffer_ports skips inputs under case
+# analysis (scan_mode) and the scan inputs stitched after placement.
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+  if {[llength $iterms] == 0 || ([llength $iterms] == 1 && [regexp {^(BUF|bgs_channel)} [lindex $masters 0]])} {
+    continue
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax]) / double($micron)}]
+  set y [expr {min(max([$box yMin], [$core yMin] + $micron), [$core yMax] - $micron) / double($micron)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer_[incr port_buffers]
+  puts "Route: [$port getName] ([llength $iterms] loads) takes a port buffer"
+}
+if {$port_buffers} {
+  detailed_placement
+}
+
 # Give the upper layers all their tracks. The four activation banks stand across the band
 # from the north edge down to 116.6 um and block M1 to M4, so every net between the west
 # half and the centre crosses them on M6 or passes the 16 um beneath them, and global
