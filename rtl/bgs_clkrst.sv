@@ -67,7 +67,9 @@ module bgs_clkrst (
     both_asserted <= {both_asserted[4:0], 1'b1} & {6{!core_rst_n_sync && !cfg_rst_n_core_sync}};
   end
 
-  assign hold = both_asserted[5];
+  // Stop it only once cfg_reset is high, too. At power-up the wait register can start full, and
+  // cfg_clk would then stop before cfg_reset has held the AXI outputs low.
+  assign hold = both_asserted[5] && cfg_reset;
 
   // Divide by two. The toggle is written as an if so that a four-state simulation leaves the
   // unknown start on the first edge, since every start value is valid in silicon.

@@ -23,7 +23,7 @@ proc clock_buffer {name master x y input} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   clock_move $inst $x $y
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net

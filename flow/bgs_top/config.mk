@@ -80,5 +80,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export CHANNEL_GDS    ?= $(PROJECT_DIR)/build/bgs_channel/6_final.gds
 export ADDITIONAL_GDS  = $(CHANNEL_GDS)
 
+# Final database
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final.tcl
+
 # Reports
 export SKIP_REPORT_METRICS = 1
