@@ -50,6 +50,9 @@ foreach iterm $root_pins {
 # Build and balance the core clock's partition trunk
 lassign [clock_trunk core_clk $partition_pins $root_pins $port_x [expr {$core_top - 2.0}] $middle] near far
 set delays [clock_trunk_tune $near $far $delay_candidates]
+set ::trunk_near $near
+set ::trunk_far $far
+set ::trunk_candidates $delay_candidates
 foreach iterm [concat $partition_pins] {
   puts [format "Clock: %-16s %6.1f ps at the slow corner" [clock_pin_name $iterm] \
     [clock_arrival [clock_pin_name $iterm]]]
