@@ -93,6 +93,36 @@ lef = "build/bgs_channel/abstract/bgs_channel.lef"
 gds = "build/bgs_channel/6_final.gds"
 lib = { slow = "build/bgs_channel/abstract/bgs_channel_slow.lib", typical = "build/bgs_channel/abstract/bgs_channel_typical.lib", fast = "build/bgs_channel/abstract/bgs_channel_fast.lib" }
 
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the chains change clock through lockup latches"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register file answers only OKAY (00) and SLVERR (10), so bit 0 of each response is 0"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clkrst.u_core_reset_sync.stage"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_clkrst.u_cfg_reset_core_sync.stage", "u_clkrst.u_cfg_reset_sync.stage"]
+reason = "asynchronous assertion, release through the configuration reset synchronizers of both clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_ch*.rst_n"]
+reason = "the partitions take rst_n asynchronously and release it through their own reset synchronizer, which the partition's sign-off checks; the top's gate only holds the release until two core cycles after the top's units leave reset"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
