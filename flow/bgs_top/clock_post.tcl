@@ -124,6 +124,12 @@ dict for {inst_name pin_names} $srams {
     }
     set source [[[$parent getInst] findITerm A] getNet]
   }
+
+  # Tap above the delay chains. A BUFx2 delay buffer that also drove an SRAM's buffer and its
+  # wire ran 60 ps slow, with every register below it (run T7).
+  while {[string match clock_delay_* [[[clock_driver $source] getInst] getName]]} {
+    set source [[[[clock_driver $source] getInst] findITerm A] getNet]
+  }
   set net [clock_buffer ${inst_name}_clock BUFx4_ASAP7_75t_L $x $y $source]
   foreach iterm $iterms {
     $iterm connect $net
