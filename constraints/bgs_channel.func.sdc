@@ -84,8 +84,12 @@ set_output_delay {*}$outside -max $boundary_budget $boundary_outputs
 set_output_delay {*}$outside -min 0 $boundary_outputs
 
 # Test ports, budgeted like the boundary
-set_input_delay {*}$outside -max $boundary_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max $boundary_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# Time scan_in from the clock's ideal edge. Its bound below ignores clock latency, and from the
+# registers' mean arrival it would lose that arrival (about 340 ps at SS) from the period.
+set_input_delay -clock core_clk -max $boundary_budget [get_ports scan_in*]
+set_input_delay -clock core_clk -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $boundary_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

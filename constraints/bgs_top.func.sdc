@@ -93,8 +93,12 @@ set_output_delay {*}$host -max $host_budget $host_outputs
 set_output_delay {*}$host -min 0 $host_outputs
 
 # Test ports, budgeted like the host streams
-set_input_delay {*}$host -max $host_budget [get_ports {scan_en scan_in*}]
-set_input_delay {*}$host -min 0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$host -max $host_budget [get_ports scan_en]
+set_input_delay {*}$host -min 0 [get_ports scan_en]
+# Time scan_in from the clock's ideal edge. Its bound below ignores clock latency, and from the
+# registers' mean arrival it would lose that arrival (about 490 ps at SS) from the period.
+set_input_delay -clock core_clk -max $host_budget [get_ports scan_in*]
+set_input_delay -clock core_clk -min 0 [get_ports scan_in*]
 set_output_delay {*}$host -max $host_budget [get_ports scan_out*]
 set_output_delay {*}$host -min 0 [get_ports scan_out*]
 

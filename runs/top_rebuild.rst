@@ -1,0 +1,136 @@
+Top level: rebuild on the routed partition
+==========================================
+
+Runs
+----
+
+Run T6 balanced the top's registers against the views of the stock-tree partition (run C5).
+The top was built again on the views of the routed partition (run C9), first from T5's
+placement (run T7), then from synthesis after an RTL change (run T8)::
+
+    make cts-top route-top TOP=$PWD/build/bgs_top_r NUM_CORES=8 -o $PWD/build/bgs_top_r/3_place.odb
+    make cts-top route-top TOP=$PWD/build/bgs_top_n NUM_CORES=6 -o $PWD/build/bgs_top_n/3_place.odb
+
+T8's synthesis, floorplan and placement ran as the ``synth-top``, ``floorplan-top`` and
+``place-top`` rules do, in the folder of the run. Its detailed routing ran on ten threads.
+
+Clock target
+------------
+
+T6 moved the top's target late until the fast corner was balanced, which left the top's
+registers 115 ps behind the partitions' at SS in flat timing (run F1) and broke the block's
+skew limit. ``flow/bgs_top/clock_post.tcl`` now aims the top's registers at the partitions'
+earliest register in the slow view plus half of the in-partition skew that F1 measured, and
+lets the fast corner move that target by 15 ps at most. The tree builder takes SLVT buffers,
+as in the partition::
+
+    Clock: partition pins at 174.1 to 177.9 ps, earliest register 265.0 ps inside, target 477.9 ps, at most 492.9 ps
+    Clock: round 5, 5402 registers at 462.9 to 495.9 ps, mean 483.6 ps, 252.1 ps at the fast corner, 580 delay buffers
+
+The top's tree still scales by 1.9 between SS and FF, and the partition's by 1.5, so the top
+runs about 34 ps ahead of the partitions at FF.
+
+What T7 showed
+--------------
+
+After repair, T7's registers spread over 396 to 555 ps at SS, and the partition pins over
+152 to 178 ps. Two causes were found in the reports:
+
+- The SRAMs' clock buffers were tapped from nets driven by the BUFx2 delay buffers. Such a
+  buffer then drove the SRAM buffer and its wire as well and ran 56 to 60 ps slow, with every
+  register below it::
+
+      5   25.2  142.7   56.3 1438.4 ^ clock_delay_485/Y (BUFx2_ASAP7_75t_SL)
+      2   18.0  103.0   60.1 1498.5 ^ clock_delay_238/Y (BUFx2_ASAP7_75t_SL)
+
+  The SRAMs are now tapped above the delay chains. Standing their buffers beside the tap
+  instead of beside the SRAM was tried once: the SRAM clocks came late and hold repair
+  stopped at its limit (RSZ-0060) with 182 SRAM inputs failing, so the buffers stay at the
+  SRAMs.
+- The tree builder buffers the trunk's long wires below the centre buffer, which undoes the
+  near delays chosen before it. The delays are tuned again after the tree
+  (``clock_trunk_tune`` in ``clock_post.tcl``). T8's tree was built before that change, so
+  its partition pins still lie 152.5 to 177.8 ps apart after repair.
+
+T7's detailed routing was stopped in its ninth pass at 188 violations, after 83 minutes on
+eight threads, once T8 was started. Its netlist does not hold the RTL change below.
+
+Sign-off's logic checks on T7's global route
+--------------------------------------------
+
+``signoff run`` with ``--only`` on a copy of the configuration that names T7's global route
+found three faults, each mended before T8:
+
+- rtl, structure and crossings stopped in Yosys, which refuses a net and an instance of the
+  same name (``clock_delay_1``). The clock procedures now name their nets with a ``_net``
+  suffix, and ``flow/bgs_top/final.tcl`` renames any such net in the final database (620 in T7).
+- structure listed the top's two lockup latches and the constant bit 0 of the AXI responses,
+  and crossings the reset inputs. They are now listed in ``signoff/bgs_top.toml``.
+- gatesim failed every test from one random start state (seed 3) on the layout netlist::
+
+      BENCH FAIL [13.838 ns] axi: AXI valid or ready output high 13 cycles into configuration reset
+
+  The divider's six-cycle wait register could start full, so cfg_clk stopped before cfg_reset
+  had held the AXI outputs low. The divider now also waits for cfg_reset
+  (``rtl/bgs_clkrst.sv``). The RTL bench (32 of 32) and the four-state xcheck pass on the change.
+
+Results after the tree and repair
+---------------------------------
+
+Placement parasitics, one corner a session (``flow/bgs_top/report.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T6
+     - T8
+     - Limit
+   * - core_clk at the top's registers, SS
+     - 588 to 776 ps
+     - 397.3 to 530.2 ps (61.6 ps skew)
+     - 80 ps of skew
+   * - core_clk at the partition pins, SS
+     - 154 to 180 ps
+     - 152.5 to 177.8 ps
+     -
+   * - block skew from the views, SS
+     - over 100 ps
+     - 103.5 ps
+     - 100 ps
+   * - cfg_clk at its registers, SS
+     - 481 to 570 ps
+     - 454.7 to 539.3 ps
+     - 420 ps
+   * - worst setup at SS
+     - -219.6 ps
+     - -136.5 ps (3 endpoints, scan inputs)
+     - 0
+   * - hold at FF
+     - -225.4 ps
+     - clean
+     - 0
+   * - hold buffers
+     - 12,518
+     - 7,273
+     -
+
+The block skew here adds the view's earliest and latest clock tree paths to the pins, and the
+view's latest path lies past the partition's latest register, so it reads high. Flat timing
+gives the measured figure.
+
+The three setup misses were scan inputs into chain heads. The scan_in bound ignores clock
+latency, but its input delay counted from the registers' mean arrival, which took that arrival
+(490 ps at SS) out of the period. scan_in is now timed from the clock's ideal edge in both
+levels' functional constraints.
+
+Global routing of T8 converged with no overflow after the south port buffers were removed
+and scan_mode and two scan inputs got a port buffer (``flow/bgs_top/route.tcl``). Repair on
+the routed estimate found 636 slew violations and inserted 1,125 buffers in 571 nets.
+
+Not checked
+-----------
+
+cfg_clk's insertion in this report counts from the core_clk port through the divider's
+register and reads 454.7 to 539.3 ps, while flat timing of T6 read 314 to 332 ps. The two were
+not reconciled here.
