@@ -239,7 +239,11 @@ def channels(args):
     return verdict
 
 
-# IR drop per level
+# Cell models for the netlist simulation
+
+GROUP = re.compile(r"\b(\w+)\s*\(([^()]*)\)\s*\{")
+BRACE = re.compile(r"[{}]")
+
 
 def liberty_groups(text, start, end):
     """Groups directly inside text[start:end], as (kind, argument, body start, body end)"""
@@ -362,24 +366,144 @@ DUMP = """// Power window dump, a second top beside the bench
 `timescale 1ns/1ps
 
 module figures_dump;
-  real   from_ns;
-  real   to_ns;
-  string dump;
+  localparam int SIGNALS = @SIGNALS@;
 
-  // Dump the window and stop at its end
+  real         from_ns;
+  real         to_ns;
+  string       dump;
+  string       counts;
+  int          stream;
+  bit          counting;
+  bit          level [SIGNALS];
+  int unsigned toggles [SIGNALS];
+  real         high_ns [SIGNALS];
+  real         since_ns [SIGNALS];
+
+  // Count a change of one of the top's signals
+  function automatic void change(int index, bit value);
+    if (value == level[index])
+      return;
+    if (counting) begin
+      toggles[index]++;
+      if (level[index])
+        high_ns[index] += $realtime - since_ns[index];
+      since_ns[index] = $realtime;
+    end
+    level[index] = value;
+  endfunction
+
+  // Take the level of every signal
+  function automatic void sample();
+@SAMPLE@
+  endfunction
+
+  // Watch every signal on the top's own cells
+@WATCH@
+
+  // Dump the window, count the top's changes and stop at the window's end
   initial begin
     if ($value$plusargs("figures_from_ns=%f", from_ns) && $value$plusargs("figures_to_ns=%f", to_ns)
-        && $value$plusargs("figures_vcd=%s", dump)) begin
+        && $value$plusargs("figures_vcd=%s", dump) && $value$plusargs("figures_counts=%s", counts)) begin
       #(from_ns);
       $dumpfile(dump);
       $dumpvars(0, bgs_tb.dut);
+      sample();
+      foreach (since_ns[index])
+        since_ns[index] = $realtime;
+      counting = 1;
       #(to_ns - from_ns);
+      counting = 0;
+      stream = $fopen(counts, "w");
+      foreach (toggles[index]) begin
+        if (level[index])
+          high_ns[index] += $realtime - since_ns[index];
+        $fdisplay(stream, "%0d %0d %.4f", index, toggles[index], high_ns[index]);
+      end
+      $fclose(stream);
       $display("FIGURES WINDOW END %0t", $realtime);
       $finish;
     end
   end
 endmodule
 """
+
+
+# Activity of the top's own cells
+
+def top_signals(netlist, models, out):
+    """Each pin of the top's standard cells, with the top's signal it sees or a constant"""
+    if os.path.isfile(out) and os.path.getmtime(out) > max(os.path.getmtime(netlist), os.path.getmtime(models)):
+        return json.load(open(out))
+    ports = {name: re.findall(r"\w+", pins) for name, pins in
+             re.findall(r"^module (\w+) \(([^)]*)\);", open(models).read(), re.M)}
+    text = open(netlist).read()
+    body = text[text.index(";", text.index("module bgs_top")) + 1:text.rindex("endmodule")]
+    signals, cells = {}, []
+    for statement in body.split(";"):
+        match = re.fullmatch(r"\s*(\w+)\s+(\w+)\s*\((.*)\)\s*", statement, re.S)
+        if not match or match.group(1) not in ports or match.group(1).startswith(PHYSICAL_NAMES):
+            continue
+        master, name, connections = match.groups()
+        given = dict(re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)", connections))
+        if len(given) != len(re.findall(r"\.\w+\s*\(", connections)):
+            raise CannotRun(f"{os.path.relpath(netlist, ROOT)}: unparsed connections of {name}")
+        pins = []
+        for pin in ports[master]:
+            value = given.get(pin, "")
+            if value in ("1'b0", "1'b1"):
+                pins.append([pin, value[-1]])
+                continue
+            if value.startswith("\\"):
+                reference = f"bgs_tb.dut.{value} "
+            elif re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", value):
+                reference = f"bgs_tb.dut.{value}"
+            elif not value:
+                reference = f"bgs_tb.dut.{name}.{pin}"
+            else:
+                raise CannotRun(f"{os.path.relpath(netlist, ROOT)}: pin {name}/{pin} sees {value!r}, not a net")
+            pins.append([pin, signals.setdefault(reference, len(signals))])
+        cells.append([name, pins])
+    if not cells:
+        raise CannotRun(f"no standard cells found in {os.path.relpath(netlist, ROOT)}")
+    found = {"signals": sorted(signals, key=signals.get), "cells": cells}
+    json.dump(found, open(out, "w"))
+    return found
+
+
+def dump_module(found):
+    sample = "\n".join(f"    level[{index}] = {reference};" for index, reference in enumerate(found["signals"]))
+    watch = "\n".join(f"  always @({reference}) change({index}, {reference});" for index, reference in enumerate(found["signals"]))
+    return DUMP.replace("@SIGNALS@", str(len(found["signals"]))).replace("@SAMPLE@", sample).replace("@WATCH@", watch)
+
+
+def write_saif(counts, found, start, end, out):
+    """Window activity of the top's cells, one SAIF net per cell pin"""
+    if os.path.isfile(out) and os.path.getmtime(out) > os.path.getmtime(counts):
+        return out
+    duration = round((end - start) * 1000)
+    figures = {}
+    for number, line in enumerate(open(counts), 1):
+        fields = line.split()
+        if len(fields) != 3:
+            raise CannotRun(f"unparsed line {number} of {os.path.relpath(counts, ROOT)}")
+        figures[int(fields[0])] = (int(fields[1]), min(duration, round(float(fields[2]) * 1000)))
+    if len(figures) != len(found["signals"]):
+        raise CannotRun(f"{os.path.relpath(counts, ROOT)} counts {len(figures)} signals, not {len(found['signals'])}")
+    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', '(DESIGN "bgs_top")', "(TIMESCALE 1 ps)",
+             f"(DURATION {duration})", "(INSTANCE bgs_tb", " (INSTANCE dut"]
+    for name, pins in found["cells"]:
+        lines += [f"  (INSTANCE {name}", "   (NET"]
+        for pin, signal in pins:
+            if signal in ("0", "1"):
+                toggles, high = 0, duration if signal == "1" else 0
+            else:
+                toggles, high = figures[signal]
+            lines.append(f"    ({pin} (T0 {duration - high}) (T1 {high}) (TX 0) (TC {toggles}) (IG 0))")
+        lines += ["   )", "  )"]
+    lines += [" )", ")", ")"]
+    open(out + ".part", "w").write("\n".join(lines) + "\n")
+    os.replace(out + ".part", out)
+    return out
 
 
 def bench_settings():
@@ -394,18 +518,25 @@ def bench_settings():
     return bench, workload.split() + [f"+period_ns={clocks[0]['period_ns']:g}"]
 
 
-def build_simulation(folder, netlists, masters):
-    bench, _ = bench_settings()
-    models = os.path.join(folder, "cells.sv")
-    cell_models(masters, models)
-    dump = os.path.join(folder, "dump.sv")
-    open(dump, "w").write(DUMP)
+def trace_config(args):
+    if args.trace_config:
+        return open(need(path_of(args.trace_config), "trace configuration")).read()
 
-    # Leave the bench out of the trace. With it traced, Verilator 5.046 stops with an internal
-    # error in V3Localize, and with that pass turned off it crashes later.
+    # Leave the bench out of the trace, and keep bgs_top a module of its own. Traced any further,
+    # Verilator 5.046 stops with an internal error in V3Localize (with -fno-localize it crashes).
+    # The top's own cells stay out of the dump, since the dut instance is declared in the bench,
+    # so the dump module counts their changes itself.
+    return f'`verilator_config\ntracing_off -file "{ROOT}/tb/*"\nno_inline -module "bgs_top"\n'
+
+
+def build_simulation(folder, netlists, trace, found):
+    bench, _ = bench_settings()
+    dump = os.path.join(folder, "dump.sv")
+    open(dump, "w").write(dump_module(found))
+    models = os.path.join(folder, "cells.sv")
+
     untraced = os.path.join(folder, "bench.vlt")
-    # Keep bgs_top a module of its own too: inlined into the bench, its cells drop out of the trace.
-    open(untraced, "w").write(f'`verilator_config\ntracing_off -file "{ROOT}/tb/*"\nno_inline -module "bgs_top"\n')
+    open(untraced, "w").write(trace)
     sram_models = [need(os.path.join(ROOT, "tb", "models", f"{name}.v"), "SRAM model") for name in SRAMS]
     files = [untraced, models] + sram_models + netlists + [os.path.join(ROOT, name) for name in bench["files"]] + [dump]
     program = os.path.join(folder, "obj", "Vfigures")
@@ -417,14 +548,15 @@ def build_simulation(folder, netlists, masters):
                "--build-jobs", str(THREADS), "--threads", "1", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "-Mdir", os.path.join(folder, "obj")] + files
     recipe = os.path.join(folder, "obj", "recipe.txt")
+    written = " ".join(hashlib.sha1(open(path, "rb").read()).hexdigest()[:12] for path in (untraced, models, dump))
     same = lambda text: re.sub(r"--build-jobs \d+ ", "", text)
-    if os.path.isfile(program) and os.path.isfile(recipe) and same(open(recipe).read()) == same(" ".join(command)):
+    if os.path.isfile(program) and os.path.isfile(recipe) and same(open(recipe).read()) == same(" ".join(command) + "\n" + written):
         say(f"reusing {os.path.relpath(program, ROOT)}")
         return program
     say(f"building the netlist simulation ({len(files)} files)")
     begun = time.time()
     tool(command, {}, os.path.join(folder, "build.log"), minutes=90)
-    open(recipe, "w").write(" ".join(command))
+    open(recipe, "w").write(" ".join(command) + "\n" + written)
     say(f"built in {time.time() - begun:.0f} s")
     return program
 
@@ -474,16 +606,20 @@ def power_windows(args, program, folder):
 
 def dump_window(program, folder, window, start, end):
     _, plusargs = bench_settings()
-    vcd = os.path.join(folder, f"{window}_{start:g}_{end:g}.vcd")
-    log = os.path.join(folder, f"{window}_{start:g}_{end:g}.log")
-    if os.path.isfile(vcd) and os.path.isfile(log) and "FIGURES WINDOW END" in open(log, errors="replace").read():
+    base = os.path.join(folder, f"{window}_{start:g}_{end:g}")
+    vcd, counts, log = base + ".vcd", base + ".counts.txt", base + ".log"
+    if (all(os.path.isfile(path) and os.path.getmtime(path) > os.path.getmtime(program) for path in (vcd, counts, log))
+            and "FIGURES WINDOW END" in open(log, errors="replace").read()):
         say(f"{window} window: reusing {os.path.relpath(vcd, ROOT)}")
-        return vcd
+        return vcd, counts
+    for path in (vcd, counts):
+        if os.path.isfile(path):
+            os.remove(path)
     text = simulate(program, plusargs, log,
-                    [f"+figures_from_ns={start}", f"+figures_to_ns={end}", f"+figures_vcd={vcd}"])
-    if bench_failed(text) or "FIGURES WINDOW END" not in text:
+                    [f"+figures_from_ns={start}", f"+figures_to_ns={end}", f"+figures_vcd={vcd}", f"+figures_counts={counts}"])
+    if bench_failed(text) or "FIGURES WINDOW END" not in text or not os.path.isfile(counts):
         raise CannotRun(f"the {window} window run did not reach {end} ns; see {os.path.relpath(log, ROOT)}")
-    return vcd
+    return vcd, counts
 
 
 def liberty_files(abstract):
@@ -493,21 +629,36 @@ def liberty_files(abstract):
     return [need(path, "Liberty file") for path in files]
 
 
-def window_power(folder, window, vcd, netlists, spefs, period_ns):
-    out = os.path.splitext(vcd)[0] + ".power.json"
+def window_power(folder, window, vcd, saif, netlists, spefs, period_ns):
+    base = os.path.splitext(vcd)[0]
+    if os.path.dirname(saif) != folder:
+        base += "." + hashlib.sha1(saif.encode()).hexdigest()[:8]
+    out, cells = base + ".power.json", base + ".cells.tsv"
     environment = {
         "FIGURES_LIBS": " ".join(liberty_files(False)),
         "FIGURES_NETLISTS": " ".join(netlists), "FIGURES_TOP_SPEF": spefs["bgs_top"],
         "FIGURES_CHANNEL_SPEF": spefs["bgs_channel"], "FIGURES_PARTITIONS": " ".join(PARTITIONS),
-        "FIGURES_VCD": vcd, "FIGURES_SCOPE": "bgs_tb/dut", "FIGURES_OUT": out,
+        "FIGURES_VCD": vcd, "FIGURES_SAIF": saif, "FIGURES_SCOPE": "bgs_tb/dut", "FIGURES_OUT": out, "FIGURES_CELLS": cells,
         "FIGURES_PERIOD_NS": str(period_ns)}
+    inputs = [vcd, saif, os.path.join(SCRIPTS, "block_power.tcl")] + netlists + list(spefs.values())
+    if all(os.path.isfile(path) and os.path.getmtime(path) > max(map(os.path.getmtime, inputs)) for path in (out, cells)):
+        say(f"{window}: reusing {os.path.relpath(out, ROOT)}")
+        return json.load(open(out)), cells
     say(f"{window}: timing and power in sta")
-    text = tool(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.join(SCRIPTS, "block_power.tcl")],
-                environment, os.path.splitext(vcd)[0] + ".sta.log", minutes=60)
-    if not os.path.isfile(out):
+    for path in (out, cells):
+        if os.path.isfile(path):
+            os.remove(path)
+    tool(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.join(SCRIPTS, "block_power.tcl")],
+         environment, base + ".sta.log", minutes=60)
+    if not (os.path.isfile(out) and os.path.isfile(cells)):
         raise CannotRun(f"sta wrote no power for the {window} window")
     figures = json.load(open(out))
-    return figures, text
+    return figures, cells
+
+
+def power_stamp(args):
+    """Scratch folder of a pair of databases, and of the trace configuration when it is not the usual one"""
+    return stamp(path_of(args.channel_odb), path_of(args.top_odb), extra=trace_config(args) if args.trace_config else "")
 
 
 def power(args):
@@ -516,7 +667,7 @@ def power(args):
     channel, top = survey(channel_odb), survey(top_odb)
     level_name(channel, "bgs_channel")
     level_name(top, "bgs_top")
-    folder = os.path.join(SCRATCH, "power", stamp(channel_odb, top_odb))
+    folder = os.path.join(SCRATCH, "power", power_stamp(args))
     os.makedirs(folder, exist_ok=True)
     say(f"scratch {os.path.relpath(folder, ROOT)}")
 
@@ -534,14 +685,15 @@ def power(args):
 
 def window_ratio(args, verdict, folder, channel_odb, top_odb, channel, top):
     # Write the netlists and their parasitics, then build the simulation
-    netlists, spefs, kinds = [], {}, set()
+    netlists, spefs, names, kinds = [], {}, {}, set()
     for name, database in (("bgs_channel", channel_odb), ("bgs_top", top_odb)):
         netlist, spefs[name] = os.path.join(folder, f"{name}.v"), os.path.join(folder, f"{name}.spef")
+        names[name] = os.path.join(folder, f"{name}.names.tsv")
         log = os.path.join(folder, f"{name}.netlist.log")
-        if not (os.path.isfile(netlist) and os.path.isfile(spefs[name]) and os.path.isfile(log)):
+        if not all(os.path.isfile(path) for path in (netlist, spefs[name], names[name], log)):
             say(f"writing the netlist and parasitics of {os.path.relpath(database, ROOT)}")
             openroad("block_netlist.tcl", {
-                "FIGURES_ODB": database, "FIGURES_NETLIST": netlist, "FIGURES_SPEF": spefs[name],
+                "FIGURES_ODB": database, "FIGURES_NETLIST": netlist, "FIGURES_SPEF": spefs[name], "FIGURES_NAMES": names[name],
                 "FIGURES_LIBS": " ".join(liberty_files(True)),
                 "FIGURES_RC": os.path.join(FLOW_HOME, "platforms", "asap7", "setRC.tcl"),
                 "FIGURES_RCX": os.path.join(FLOW_HOME, "platforms", "asap7", "rcx_patterns.rules")}, log + ".part")
@@ -553,46 +705,141 @@ def window_ratio(args, verdict, folder, channel_odb, top_odb, channel, top):
         say(f"{name}: parasitics {kind.group(1)}")
         netlists.append(netlist)
     masters = {inst["master"] for found in (channel, top) for inst in found.instances if not inst["type"].startswith("BLOCK")}
-    program = build_simulation(folder, netlists, masters)
+    models = os.path.join(folder, "cells.sv")
+    cell_models(masters, models)
+    found = top_signals(netlists[1], models, os.path.join(folder, "top_signals.json"))
+    say(f"bgs_top: {len(found['cells'])} standard cells watched through {len(found['signals'])} signals")
+    program = build_simulation(folder, netlists, trace_config(args), found)
 
     # Find the windows, then dump each one
     windows = power_windows(args, program, folder)
     for window, (start, end) in windows.items():
         say(f"{window} window: {start:g} to {end:g} ns")
+
+    # Dump each span once, since a windows file can lay one window over another
+    spans = {}
+    for window, span in windows.items():
+        spans.setdefault(span, window)
     with ThreadPoolExecutor(max_workers=min(2, THREADS)) as pool:
-        jobs = {window: pool.submit(dump_window, program, folder, window, *span) for window, span in windows.items()}
-        dumps = {window: job.result() for window, job in jobs.items()}
+        jobs = {span: pool.submit(dump_window, program, folder, first, *span) for span, first in spans.items()}
+        dumps = {window: jobs[span].result() for window, span in windows.items()}
+    for window, (start, end) in windows.items():
+        vcd, counts = dumps[window]
+        if args.top_saif:
+            saif = need(path_of(args.top_saif), "SAIF of the top")
+            say(f"{window}: activity of the top's cells from {os.path.relpath(saif, ROOT)}")
+        else:
+            saif = write_saif(counts, found, start, end, os.path.splitext(vcd)[0] + ".saif")
+        dumps[window] = (vcd, saif)
 
     # Take the power of each window
     period_ns = float(re.search(r"\+period_ns=(\S+)", " ".join(bench_settings()[1])).group(1))
     with ThreadPoolExecutor(max_workers=min(2, THREADS)) as pool:
-        jobs = {window: pool.submit(window_power, folder, window, dumps[window], netlists, spefs, period_ns) for window in windows}
-        results = {window: job.result() for window, job in jobs.items()}
+        jobs = {span: pool.submit(window_power, folder, first, *dumps[first], netlists, spefs, period_ns)
+                for span, first in spans.items()}
+        results = {window: jobs[span].result() for window, span in windows.items()}
 
     say("corner: typical (TT Liberty of LVT, RVT and SLVT at 0.7 V and 25 C); SRAM macros left out, partitions counted from their own netlist")
     totals = {}
+    expected = {"top": len(top.cells()), **{name: len(channel.cells()) for name in PARTITIONS}}
     for window, (figures, _) in results.items():
-        annotated = 100.0 * figures["annotated"] / max(1, figures["pins"])
-        verdict.expect(annotated >= ANNOTATED_MINIMUM,
-                       f"{window}: {figures['annotated']} of {figures['pins']} standard-cell pins annotated, "
-                       f"{annotated:.2f}% (at least {ANNOTATED_MINIMUM:g}%)")
-        expected = {"top": len(top.cells()), **{name: len(channel.cells()) for name in PARTITIONS}}
-        counted = {name: figures["levels"].get(name, [0, 0])[0] for name in expected}
+        levels = figures["levels"]
+        counted = {name: levels.get(name, [0])[0] for name in expected}
         if counted != expected:
             raise CannotRun(f"{window}: the timer counts {counted} standard cells, the databases {expected}")
-        parts = {name: figures["levels"][name][1] for name in expected}
+        pins = sum(levels[name][2] for name in expected)
+        annotated = sum(levels[name][3] for name in expected)
+        verdict.expect(100.0 * annotated / max(1, pins) >= ANNOTATED_MINIMUM,
+                       f"{window}: {annotated} of {pins} standard-cell pins annotated, "
+                       f"{100.0 * annotated / max(1, pins):.2f}% (at least {ANNOTATED_MINIMUM:g}%)")
+        for name in expected:
+            share = 100.0 * levels[name][3] / max(1, levels[name][2])
+            verdict.expect(share >= ANNOTATED_MINIMUM, f"{window}: {name} {levels[name][3]} of {levels[name][2]} pins "
+                           f"annotated, {share:.2f}% (at least {ANNOTATED_MINIMUM:g}%)")
+        parts = {name: levels[name][1] for name in expected}
         line = ", ".join(f"{name} {watts * 1e3:.4g} mW" for name, watts in parts.items())
         totals[window] = sum(parts.values())
         say(f"{window} ({windows[window][0]:g} to {windows[window][1]:g} ns): {totals[window] * 1e3:.4g} mW ({line})")
-        missing = [name for name in ["top"] + PARTITIONS if parts.get(name, 0) <= 0]
+        missing = [name for name in expected if parts.get(name, 0) <= 0]
         if missing:
             raise CannotRun(f"{window}: no power for {missing}")
-    if stamp(channel_odb, top_odb) != os.path.basename(folder):
+    if power_stamp(args) != os.path.basename(folder):
         raise CannotRun("a database changed during the run")
+    breakdown(folder, {window: cells for window, (_, cells) in results.items()}, names, period_ns)
     ratio = 100.0 * totals["idle"] / totals["full"]
     verdict.expect(ratio <= IDLE_RATIO_LIMIT, f"idle over full load: {totals['idle'] * 1e3:.4g} / {totals['full'] * 1e3:.4g} mW "
                    f"= {ratio:.2f}% (at most {IDLE_RATIO_LIMIT:g}%), parasitics {' and '.join(sorted(kinds))}")
     return verdict
+
+
+KINDS = {"clock_tree": "clock tree", "clock_gate": "clock gates", "register": "registers", "combinational": "combinational"}
+
+
+def unit_of(original, kind):
+    """Hierarchy of a cell's name before renaming, with the group index folded"""
+    if kind == "clock_tree" and re.match(r"clk(buf|load)_", original):
+        return "(CTS buffers)"
+    parts = re.split(r"(?<!\\)/", original)
+    if len(parts) == 1:
+        return "(level glue)"
+    return re.sub(r"\[\d+\]", "[*]", "/".join(parts[:-1]).replace("\\", ""))
+
+
+def breakdown(folder, tables, names, period_ns):
+    originals = {}
+    for level, path in names.items():
+        originals[level] = dict(line.rstrip("\n").split("\t", 1) for line in open(path) if "\t" in line)
+    sums = {}
+    for window, path in tables.items():
+        kinds, units, nets = {}, {}, {}
+        with open(path) as stream:
+            header = stream.readline().rstrip("\n").split("\t")
+            if header[:4] != ["level", "cell", "master", "kind"]:
+                raise CannotRun(f"unexpected cell table header in {os.path.relpath(path, ROOT)}")
+            for number, line in enumerate(stream, 2):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != len(header):
+                    raise CannotRun(f"unparsed line {number} of {os.path.relpath(path, ROOT)}")
+                level, cell, master, kind, internal, switching, leakage, net, density, _ = fields
+                internal, switching, leakage = float(internal), float(switching), float(leakage)
+                local = cell.split("/", 1)[1] if level != "top" else cell
+                original = originals["bgs_top" if level == "top" else "bgs_channel"].get(local, local)
+                scope = "top" if level == "top" else "partition"
+                key = (scope, kind)
+                kinds.setdefault(key, [0.0, 0.0])
+                kinds[key][0] += internal + switching
+                kinds[key][1] += leakage
+                unit = (scope, unit_of(original, kind))
+                units[unit] = units.get(unit, 0.0) + internal + switching + leakage
+                if net:
+                    place = net if level == "top" else f"u_ch*/{net.split('/', 1)[1]}"
+                    entry = nets.setdefault(place, [0.0, 0.0, master, kind, original])
+                    entry[0] += switching + internal
+                    entry[1] = max(entry[1], float(density) * period_ns * 1e-9)
+        sums[window] = {"kinds": kinds, "units": units, "nets": nets}
+
+    say("breakdown by cell kind, mW, full load / idle (dynamic is internal and switching; partitions summed over the four)")
+    for scope in ("top", "partition"):
+        for kind, label in KINDS.items():
+            full, idle = (sums[window]["kinds"].get((scope, kind), [0.0, 0.0]) for window in ("full", "idle"))
+            say(f"  {scope:9} {label:14} dynamic {full[0] * 1e3:8.4f} / {idle[0] * 1e3:8.4f}, "
+                f"leakage {full[1] * 1e3:7.4f} / {idle[1] * 1e3:7.4f}")
+    say("units with the most idle power, mW, full load / idle (partition units summed over the four)")
+    idle_units = sums["idle"]["units"]
+    for unit in sorted(idle_units, key=idle_units.get, reverse=True)[:12]:
+        full = sums["full"]["units"].get(unit, 0.0)
+        say(f"  {unit[0]:9} {unit[1]:40} {full * 1e3:8.4f} / {idle_units[unit] * 1e3:8.4f}")
+    say("nets whose drivers take the most idle dynamic power, mW, full load / idle, and transitions per core_clk cycle when idle")
+    idle_nets = sums["idle"]["nets"]
+    for net in sorted(idle_nets, key=lambda name: idle_nets[name][0], reverse=True)[:15]:
+        power, toggles, master, kind, original = idle_nets[net]
+        full = sums["full"]["nets"].get(net, [0.0])[0]
+        say(f"  {net:48} {KINDS[kind]:14} {master:24} {full * 1e3:7.4f} / {power * 1e3:7.4f} mW, {toggles:.3f}")
+    out = os.path.join(folder, "breakdown.json")
+    json.dump({window: {"kinds": {f"{scope} {kind}": value for (scope, kind), value in found["kinds"].items()},
+                        "units": {f"{scope} {unit}": value for (scope, unit), value in found["units"].items()}}
+               for window, found in sums.items()}, open(out, "w"), indent=1)
+    say(f"breakdown written to {os.path.relpath(out, ROOT)}")
 
 
 # Command line
@@ -607,6 +854,8 @@ def main():
     parser.add_argument("--channel-edit", help="Tcl run on the channel database before it is surveyed")
     parser.add_argument("--top-edit", help="Tcl run on the top database before it is surveyed")
     parser.add_argument("--windows", help="file of NAME_ns = VALUE lines that replace the workload's windows")
+    parser.add_argument("--top-saif", help="SAIF that replaces the counted activity of the top's own cells")
+    parser.add_argument("--trace-config", help="Verilator configuration that replaces the one choosing what is dumped")
     parser.add_argument("--case", help="bad-input folder whose args.txt adds options")
     parser.add_argument("--expect-fail", action="store_true", help="pass only when a figure fails its limit")
     parser.add_argument("--threads", type=int, default=THREADS, help="at most this many at once (default 3)")
