@@ -163,3 +163,25 @@ doc/images/bgs_top_placed.png: $(TOP)/3_place.odb flow/lib/picture.tcl
 
 # Top level from the clock tree to GDS
 include flow/bgs_top/stages.mk
+
+# Partition ECO on the routed partition, in a folder of its own, then its final report, GDS
+# and views. ECO_SCOPE=flavors swaps threshold voltages only; ECO_SCOPE=full adds the edits
+# that need placement and routing.
+.PHONY: eco-channel
+eco-channel: ECO := $(BUILD)/bgs_channel_eco
+eco-channel: ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/bgs_channel/config.mk WORK_HOME=$(ECO) RESULTS_DIR=$(ECO) \
+	LOG_DIR=$(ECO)/logs REPORTS_DIR=$(ECO)/reports OBJECTS_DIR=$(ECO)/objects \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+eco-channel: ECO_SCOPE ?= flavors
+eco-channel: flow/bgs_channel/eco.tcl flow/bgs_channel/eco_lib.tcl flow/bgs_channel/views.tcl
+	test -f $(CHANNEL)/6_final.odb && test -f $(CHANNEL)/6_final.spef
+	mkdir -p $(ECO)
+	cp $(CHANNEL)/6_final.sdc $(ECO)/6_1_fill.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_channel/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_SOURCE=$(CHANNEL)/6_final.odb ECO_SPEF=$(CHANNEL)/6_final.spef ECO_SCOPE=$(ECO_SCOPE)
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc
+	$(foreach corner,slow typical fast,\
+		$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_channel/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+			CORNERS=$(corner) VIEW_SOURCE=6_final VIEW_SESSION=1 &&) true
