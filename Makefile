@@ -31,6 +31,7 @@ check = $(foreach mode,func shift,\
 	flow/lib/check_log.sh $(BUILD)/$(1)/logs/$(2)_check_$(mode).log &&) true
 
 CHANNEL := $(BUILD)/bgs_channel
+CHANNEL_ECO := $(BUILD)/bgs_channel_eco
 TOP     := $(BUILD)/bgs_top
 RTL     := $(wildcard rtl/*.sv)
 SYNTH   := flow/lib/synth.tcl flow/lib/wrappers.v
@@ -120,7 +121,7 @@ $(TOP)/1_synth.v: $(RTL) $(SYNTH) constraints/bgs_top.func.sdc
 
 floorplan-top: $(TOP)/2_floorplan.odb
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(CHANNEL)/abstract/bgs_channel.lef $(FLOORPLAN) flow/bgs_top/config.mk \
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(CHANNEL_ECO)/abstract/bgs_channel.lef $(FLOORPLAN) flow/bgs_top/config.mk \
 		$(addprefix flow/bgs_top/,setup.tcl floorplan.tcl pdn.tcl)
 	$(call orfs,bgs_top,do-1_synth do-floorplan)
 
@@ -131,7 +132,7 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(PLACE) flow/bgs_top/place.tcl
 
 # Both levels to GDS, the partition's views, then the sign-off command and the own checks
 .PHONY: signoff
-signoff: $(CHANNEL)/6_final.gds $(CHANNEL)/abstract/bgs_channel.lef $(TOP)/6_final.gds
+signoff: $(CHANNEL_ECO)/abstract/bgs_channel.lef $(TOP)/6_final.gds
 	tests/signoff.sh
 
 clean-channel:
@@ -185,3 +186,8 @@ eco-channel: flow/bgs_channel/eco.tcl flow/bgs_channel/eco_lib.tcl flow/bgs_chan
 	$(foreach corner,slow typical fast,\
 		$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_channel/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
 			CORNERS=$(corner) VIEW_SOURCE=6_final VIEW_SESSION=1 &&) true
+
+# The partition after its ECO, which the top's views and GDS come from
+$(CHANNEL_ECO)/abstract/bgs_channel.lef: $(CHANNEL)/abstract/bgs_channel.lef flow/bgs_channel/eco.tcl \
+		flow/bgs_channel/eco_lib.tcl
+	$(MAKE) eco-channel

@@ -193,3 +193,33 @@ core.
      -
      -
      - Flat timing of the top on the routed partition
+   * - T7
+     - bgs_top
+     - detailed routing stopped in its ninth pass (188 violations), on the views of C9; eight threads
+     - -81.0 ps (SS, placement parasitics, scan inputs)
+     - -0.18 ns
+     - clean (FF)
+     - 0
+     - 188, stopped
+     - 8,732 hold buffers
+     - Top level: rebuild on the routed partition
+   * - T8
+     - bgs_top
+     - from synthesis with the divider fix; tree, repair and global routing; detailed routing on ten threads
+     - -136.5 ps (SS, placement parasitics, scan inputs)
+     - -0.24 ns
+     - clean (FF)
+     - 0
+     - see below
+     - 7,273 hold buffers
+     - Top level: rebuild on the routed partition
+   * - P1
+     - bgs_top with bgs_channel
+     - idle to full-load power (``scripts/block_figures.py power``) on C9 and T6 at global routing
+     -
+     -
+     -
+     -
+     -
+     - 19.68 of 80.12 mW, 24.57%
+     - pending row power_ratio

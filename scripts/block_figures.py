@@ -848,7 +848,7 @@ def main():
     global THREADS
     parser = argparse.ArgumentParser(description="Block figures that sign-off does not judge")
     parser.add_argument("figure", choices=["power", "slvt", "utilization", "channels", "all"])
-    parser.add_argument("--channel-odb", default="build/bgs_channel/6_final.odb")
+    parser.add_argument("--channel-odb", default="build/bgs_channel_eco/6_final.odb")
     parser.add_argument("--top-odb", default="build/bgs_top/6_final.odb")
     parser.add_argument("--synth-odb", default="build/bgs_channel/1_synth.odb")
     parser.add_argument("--channel-edit", help="Tcl run on the channel database before it is surveyed")

@@ -5,8 +5,8 @@ patience = 2
 
 [files]
 synth = "build/bgs_channel/1_synth.v"
-odb = "build/bgs_channel/6_final.odb"
-gds = "build/bgs_channel/6_final.gds"
+odb = "build/bgs_channel_eco/6_final.odb"
+gds = "build/bgs_channel_eco/6_final.gds"
 
 [[mode]]
 name = "func"

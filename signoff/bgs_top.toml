@@ -89,9 +89,9 @@ model = ["tb/models/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "bgs_channel"
-lef = "build/bgs_channel/abstract/bgs_channel.lef"
-gds = "build/bgs_channel/6_final.gds"
-lib = { slow = "build/bgs_channel/abstract/bgs_channel_slow.lib", typical = "build/bgs_channel/abstract/bgs_channel_typical.lib", fast = "build/bgs_channel/abstract/bgs_channel_fast.lib" }
+lef = "build/bgs_channel_eco/abstract/bgs_channel.lef"
+gds = "build/bgs_channel_eco/6_final.gds"
+lib = { slow = "build/bgs_channel_eco/abstract/bgs_channel_slow.lib", typical = "build/bgs_channel_eco/abstract/bgs_channel_typical.lib", fast = "build/bgs_channel_eco/abstract/bgs_channel_fast.lib" }
 
 # Structure
 [[allow]]

@@ -12,8 +12,8 @@ export SDC_FILE      = $(PROJECT_DIR)/constraints/bgs_top.func.sdc
 # Leave scan_en free, so that shift paths get hold repair
 export SCAN_ENABLE_FREE = 1
 
-# Macros: the SRAMs from the kit, and the placed partition's views
-export CHANNEL_VIEWS  = $(PROJECT_DIR)/build/bgs_channel/abstract
+# Macros: the SRAMs from the kit, and the views of the partition after its ECO
+export CHANNEL_VIEWS  = $(PROJECT_DIR)/build/bgs_channel_eco/abstract
 export SRAMS          = fakeram_256x64 fakeregfile_64x64 fakeregfile_32x46
 export SRAM_LIBS      = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(CHANNEL_VIEWS)/bgs_channel.lef
@@ -77,7 +77,7 @@ export POST_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # GDS: the partition's own layout is merged in
-export CHANNEL_GDS    ?= $(PROJECT_DIR)/build/bgs_channel/6_final.gds
+export CHANNEL_GDS    ?= $(PROJECT_DIR)/build/bgs_channel_eco/6_final.gds
 export ADDITIONAL_GDS  = $(CHANNEL_GDS)
 
 # Final database

@@ -38,8 +38,8 @@ $(TOP)/6_final.odb: $(TOP)/5_route.odb
 	$(call orfs,bgs_top,$(top_dirs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call top_report,6_final)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(CHANNEL)/6_final.gds
-	$(call orfs,bgs_top,$(top_dirs) CHANNEL_GDS=$(CHANNEL)/6_final.gds do-gds)
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(CHANNEL_ECO)/abstract/bgs_channel.lef
+	$(call orfs,bgs_top,$(top_dirs) CHANNEL_GDS=$(CHANNEL_ECO)/6_final.gds do-gds)
 
 # The clock plan's limits on the tree, as a check that stops on a miss
 .PHONY: check-clock-top

@@ -24,7 +24,7 @@ case $block in
     *) usage ;;
 esac
 odb=build/$block/6_final.odb
-channel_odb=build/bgs_channel/6_final.odb
+channel_odb=build/bgs_channel_eco/6_final.odb
 bad=0
 seed=1
 timeout=3600
