@@ -173,6 +173,16 @@ core.
      - 0
      - 7,558 um2, 71.3% of the core
      - Channel partition: clock tree, hold repair and global routing
+   * - C10
+     - bgs_channel
+     - ECO on C9's routed database (flavour swaps), GDS and views; sign-off run (SIGNOFF OPEN)
+     - met (sign-off, SS)
+     - 0
+     - +0.0 ps in func; -103.2 ps removal in shift
+     - 0
+     - 0
+     - 7,558 um2, 71.3% of the core
+     - Channel partition: ECO on the routed database
    * - T6
      - bgs_top
      - global routing, on the views of C5

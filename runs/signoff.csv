@@ -12,8 +12,8 @@ bgs_channel,exceptions,15
 bgs_channel,hold_slack_ns,-0.103154
 bgs_channel,max_delays_ns,1.111
 bgs_channel,period_ns,1.111
-bgs_channel,power_mw,17.5988
-bgs_channel,setup_slack_ns,-0.101045
+bgs_channel,power_mw,17.5986
+bgs_channel,setup_slack_ns,0
 bgs_channel,synth_cells,47063
 bgs_channel,timed_endpoints,32375
 bgs_channel,wire_length_um,244757
