@@ -215,12 +215,12 @@ core.
      - Top level: rebuild on the routed partition
    * - T8
      - bgs_top
-     - from synthesis with the divider fix; tree, repair and global routing; detailed routing on ten threads
+     - from synthesis with the divider fix; tree, repair and global routing; detailed routing on ten threads, unfinished
      - -136.5 ps (SS, placement parasitics, scan inputs)
      - -0.24 ns
      - clean (FF)
      - 0
-     - see below
+     - 32 after 26 passes
      - 7,273 hold buffers
      - Top level: rebuild on the routed partition
    * - P1

@@ -49,8 +49,9 @@ After repair, T7's registers spread over 396 to 555 ps at SS, and the partition 
   SRAMs.
 - The tree builder buffers the trunk's long wires below the centre buffer, which undoes the
   near delays chosen before it. The delays are tuned again after the tree
-  (``clock_trunk_tune`` in ``clock_post.tcl``). T8's tree was built before that change, so
-  its partition pins still lie 152.5 to 177.8 ps apart after repair.
+  (``clock_trunk_tune`` in ``clock_post.tcl``). In T8 that brought the far pins within
+  2.6 ps of the near ones at the end of ``clock_post.tcl``, but after repair and legalization
+  the pins again lie 152.5 to 177.8 ps apart at SS. The step that moves them was not found.
 
 T7's detailed routing was stopped in its ninth pass at 188 violations, after 83 minutes on
 eight threads, once T8 was started. Its netlist does not hold the RTL change below.
@@ -127,6 +128,19 @@ levels' functional constraints.
 Global routing of T8 converged with no overflow after the south port buffers were removed
 and scan_mode and two scan inputs got a port buffer (``flow/bgs_top/route.tcl``). Repair on
 the routed estimate found 636 slew violations and inserted 1,125 buffers in 571 nets.
+
+Detailed routing of T8
+----------------------
+
+T8's detailed routing ran on ten threads from 02:43. The violation count by pass::
+
+    12399 3713 2760 471 341 295 226 213 198 198 134 102 68 63 63 63 35 35 34 34 31 31 27 27 27 32
+
+After 26 passes (about 2 h 20 min) 32 remained, mostly shorts on M6 beside the SRAM pins of
+the output buffers ``u_obuf2``, ``u_obuf3``, ``u_obuf14`` and ``u_obuf15`` (x near 40 to 60 um
+and 430 um, y 100 to 120 um), where their read data and the drain's nets cross. The run was
+still going when this record was written, so T8 has no GDS, no whole sign-off run and no
+flat timing with the top's own parasitics yet.
 
 Not checked
 -----------
