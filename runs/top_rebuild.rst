@@ -147,4 +147,15 @@ Not checked
 
 cfg_clk's insertion in this report counts from the core_clk port through the divider's
 register and reads 454.7 to 539.3 ps, while flat timing of T6 read 314 to 332 ps. The two were
-not reconciled here.
+not reconciled. One path of T8 at SS, to ``u_regs/axi_bresp[1]`` (458 ps), shows where the
+time goes::
+
+    74.5 2325.1 ^ u_clkrst/u_divider_mux/Y (AO22x2_ASAP7_75t_R)
+    88.7 2437.6 v u_clkrst/divider$_SDFF_PP0_/QN (SDFHx4_ASAP7_75t_L)
+    38.6 2476.2 ^ u_clkrst/_45_/Y (INVx4_ASAP7_75t_R)
+    72.3 2548.6 ^ u_clkrst/u_cfg_mux/Y (AO22x2_ASAP7_75t_R)
+    29.5 2578.0 ^ delaybuf_0_/Y (BUFx8_ASAP7_75t_SL)
+    19.3 2597.4 ^ delaybuf_1_/Y (BUFx8_ASAP7_75t_SL)
+
+The two clock muxes stay in RVT at the top (the partition swaps its own to SLVT), and the tree
+builder put two delay buffers under the cfg_clk root. Both are candidates for the next tree.
