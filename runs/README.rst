@@ -220,7 +220,7 @@ core.
      - -0.24 ns
      - clean (FF)
      - 0
-     - 32 after 26 passes
+     - 21 after 39 passes
      - 7,273 hold buffers
      - Top level: rebuild on the routed partition
    * - P1

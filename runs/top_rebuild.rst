@@ -135,8 +135,10 @@ Detailed routing of T8
 T8's detailed routing ran on ten threads from 02:43. The violation count by pass::
 
     12399 3713 2760 471 341 295 226 213 198 198 134 102 68 63 63 63 35 35 34 34 31 31 27 27 27 32
+    27 27 19 19 19 19 17 49 49 21 21 21 21
 
-After 26 passes (about 2 h 20 min) 32 remained, mostly shorts on M6 beside the SRAM pins of
+After 26 passes (about 2 h 20 min) 32 remained, and after 39 passes (2 h 40 min) 21,
+mostly shorts on M6 beside the SRAM pins of
 the output buffers ``u_obuf2``, ``u_obuf3``, ``u_obuf14`` and ``u_obuf15`` (x near 40 to 60 um
 and 430 um, y 100 to 120 um), where their read data and the drain's nets cross. The run was
 still going when this record was written, so T8 has no GDS, no whole sign-off run and no

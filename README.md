@@ -27,7 +27,7 @@ The design is not signed off. Both levels have sign-off misses, listed with thei
 - Top: rebuilt from synthesis on the partition's routed views (run T8), after sign-off's
   gate-level simulation of the layout netlist found a power-up fault in the cfg_clk divider
   ([runs/top_rebuild.rst](runs/top_rebuild.rst)). Its tree, repair and global routing are
-  done, and its detailed routing was down to 32 violations after 26 passes, at the SRAM pins
+  done, and its detailed routing was down to 21 violations after 39 passes, at the SRAM pins
   of the output buffers, when this commit was made. The top therefore has no GDS and no whole
   sign-off run yet. Sign-off's logic checks (bench, coverage, rtl, equiv, structure, crossings,
   size) were run with `--only` on the global route of run T7, and sdc, constrained and
@@ -85,7 +85,7 @@ measurement, which now covers the top's own cells.
 
 Open, in the order of the next work:
 
-- The top's detailed routing (32 violations after 26 passes, shorts on M6 beside the SRAM
+- The top's detailed routing (21 violations after 39 passes, shorts on M6 beside the SRAM
   pins of four output buffers), then its GDS, a whole sign-off run, flat timing with the
   top's own parasitics, the scan shift simulation of the routed top and its picture. The
   partition pins still spread over 25 ps after repair, and cfg_clk reads 539.3 ps in the
