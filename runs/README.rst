@@ -215,12 +215,12 @@ core.
      - Top level: rebuild on the routed partition
    * - T8
      - bgs_top
-     - from synthesis with the divider fix; tree, repair and global routing; detailed routing on ten threads, unfinished
-     - -136.5 ps (SS, placement parasitics, scan inputs)
-     - -0.24 ns
-     - clean (FF)
+     - from synthesis with the divider fix to GDS, on the partition of C10; sign-off run (SIGNOFF FAIL); detailed routing on ten threads
+     - -45.8 ps (sign-off, SS)
+     - -0.21 ns
+     - -74.1 ps (FF), 329 endpoints
      - 0
-     - 21 after 39 passes
+     - 0 after 47 passes
      - 7,273 hold buffers
      - Top level: rebuild on the routed partition
    * - P1

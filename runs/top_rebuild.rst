@@ -132,17 +132,48 @@ the routed estimate found 636 slew violations and inserted 1,125 buffers in 571 
 Detailed routing of T8
 ----------------------
 
-T8's detailed routing ran on ten threads from 02:43. The violation count by pass::
+T8's detailed routing ran on ten threads from 02:43 and ended with no violation after 47
+passes (2 h 49 min, 19 GB at its peak). The violation count by pass::
 
     12399 3713 2760 471 341 295 226 213 198 198 134 102 68 63 63 63 35 35 34 34 31 31 27 27 27 32
-    27 27 19 19 19 19 17 49 49 21 21 21 21
+    27 27 19 19 19 19 17 49 49 21 21 21 21 16 16 159 2 2 2 2 0
 
-After 26 passes (about 2 h 20 min) 32 remained, and after 39 passes (2 h 40 min) 21,
-mostly shorts on M6 beside the SRAM pins of
-the output buffers ``u_obuf2``, ``u_obuf3``, ``u_obuf14`` and ``u_obuf15`` (x near 40 to 60 um
-and 430 um, y 100 to 120 um), where their read data and the drain's nets cross. The run was
-still going when this record was written, so T8 has no GDS, no whole sign-off run and no
-flat timing with the top's own parasitics yet.
+From pass 20 on, the last 20 to 30 were shorts on M6 beside the SRAM pins of the output
+buffers ``u_obuf2``, ``u_obuf3``, ``u_obuf14`` and ``u_obuf15`` (x near 40 to 60 um and
+430 um, y 100 to 120 um), where their read data and the drain's nets cross. The final stage
+and the GDS merge with the partition of run C10 followed (``do-6_1_fill`` to ``do-gds``), and
+then a whole sign-off run, ``signoff run signoff/bgs_top.toml -j 12`` (24 minutes)::
+
+    SIGNOFF FAIL bgs_top (not signed off): 24 passed; failed: crossings, ir, slack, clocks, electrical, record; open: levels
+
+DRC, LVS, routing, gatesim (24 of 24, on the divider fix), bench, coverage, mutants, rtl,
+equiv, structure, power, grid, macros, sdc, constrained and exceptions pass. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst
+   * - slack, setup at SS
+     - -45.8 ps on 14 endpoints, res_ready into a clock gate's enable in u_drain
+   * - slack, hold, func
+     - -43.0 ps at SS, -74.1 ps on 329 endpoints at FF, scan SI pins (u_obuf4)
+   * - slack, shift
+     - output hold at scan_out[19] -226.3 ps, cfg_reset into restart_count -125.7 ps, rst_n removal -35.7 ps
+   * - electrical
+     - 329 pins over the slew limit at SS (1.698 ns at the cfg_clk mux's select, on scan_mode); 310 ports without a buffer
+   * - clocks
+     - 48 clock pins over 60 ps at TT, 196.5 ps in u_obuf4
+   * - ir
+     - 3.46% on VSS, 3.30% on VDD, at u_cmdq0's SRAM, against 1.5%
+   * - crossings
+     - scan_in into the partitions' scan_in pins, not listed
+   * - record
+     - the run was not made with ``--record``
+
+Each miss now has a row in ``signoff/pending``, and the crossing an entry in
+``signoff/bgs_top.toml``. Both were written after this run and have not been run.
+
 
 Not checked
 -----------

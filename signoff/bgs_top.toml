@@ -123,6 +123,12 @@ from = ["rst_n"]
 to = ["u_ch*.rst_n"]
 reason = "the partitions take rst_n asynchronously and release it through their own reset synchronizer, which the partition's sign-off checks; the top's gate only holds the release until two core cycles after the top's units leave reset"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_ch*.scan_in"]
+reason = "scan_in changes only in shift mode; in the functional mode scan_en at 0 deselects every SI pin behind it, and its one-period bound keeps the path timed"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

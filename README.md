@@ -26,12 +26,12 @@ The design is not signed off. Both levels have sign-off misses, listed with thei
   and the unbuffered scan ports.
 - Top: rebuilt from synthesis on the partition's routed views (run T8), after sign-off's
   gate-level simulation of the layout netlist found a power-up fault in the cfg_clk divider
-  ([runs/top_rebuild.rst](runs/top_rebuild.rst)). Its tree, repair and global routing are
-  done, and its detailed routing was down to 21 violations after 39 passes, at the SRAM pins
-  of the output buffers, when this commit was made. The top therefore has no GDS and no whole
-  sign-off run yet. Sign-off's logic checks (bench, coverage, rtl, equiv, structure, crossings,
-  size) were run with `--only` on the global route of run T7, and sdc, constrained and
-  exceptions early on T8's tree.
+  ([runs/top_rebuild.rst](runs/top_rebuild.rst)). T8 is routed with no violation (47 passes)
+  and streamed to GDS with the partition of C10. A whole `signoff run` on it (commit
+  `6cbd786` with the flow of `ac2fea0`) passes bench, gatesim (24 of 24, on the RTL fix),
+  coverage, mutants, rtl, equiv, structure, routing, LVS, power, grid, macros, placement,
+  sdc, constrained and exceptions. Slack, electrical, clocks, IR drop and crossings fail on
+  that run; each has a pending row now, written after it. DRC passes too. The verdict is `SIGNOFF FAIL bgs_top: 24 passed; failed: crossings, ir, slack, clocks, electrical, record; open: levels`. record fails because the run was not made with `--record`.
 - Flat timing F1 was made on the older top (T6) at global routing, so its top figures are
   estimates ([runs/flat_timing.rst](runs/flat_timing.rst)).
 
@@ -60,7 +60,9 @@ named in its commit.
 | SLVT share | at most 32% | 21.2% partition, 15.6% top, 20.4% block | C9, T6 |
 | Partition setup, routed (SS) | no violation | none | C10 |
 | Partition hold, routed | no violation | none in func at SS, TT and FF; -103.2 ps removal of `rst_n` in shift | C10 |
-| Top setup and hold, routed | no violation | not routed yet; after the tree (placement parasitics) -136.5 ps at SS on three scan inputs before their constraint fix, hold clean at FF | T8 |
+| Top setup and hold, routed | no violation | setup -45.8 ps on 14 endpoints (SS); hold -43.0 ps (SS), -74.1 ps on 329 endpoints (FF), scan SI pins | T8 |
+| Top IR drop | 1.5% of the 2.5% budget | 3.46% (VSS), 3.30% (VDD), at the u_cmdq0 SRAM | T8 |
+| DRC, LVS, routing of the top | clean | routing, LVS and DRC clean | T8 |
 | Strobe insertion and spread at the capture flops, 16 lanes | 120 ps, 25 ps | 56.6 to 65.4 ps, spread at most 7.4 ps (SS); 32.8 to 40.4 ps (FF) | F1 |
 | core_clk insertion to partition flops, skew in a partition (SS) | 595 ps, 80 ps | 400.3 to 497.6 ps, 74.3 ps | F1 |
 | core_clk skew across the block (SS) | 100 ps | 212.6 ps on T6 (F1); 103.5 ps estimated from the views on T8 | F1, T8 |
@@ -85,11 +87,13 @@ measurement, which now covers the top's own cells.
 
 Open, in the order of the next work:
 
-- The top's detailed routing (21 violations after 39 passes, shorts on M6 beside the SRAM
-  pins of four output buffers), then its GDS, a whole sign-off run, flat timing with the
-  top's own parasitics, the scan shift simulation of the routed top and its picture. The
-  partition pins still spread over 25 ps after repair, and cfg_clk reads 539.3 ps in the
-  top's own report against 420 ps ([runs/top_rebuild.rst](runs/top_rebuild.rst)).
+- The top's timing and electrical misses on its routed database (signoff/pending): setup on
+  14 endpoints, hold at scan SI pins, shift-mode hold and removal, the scan_mode slew,
+  clock-pin slew in u_obuf4, IR drop at the command-queue SRAMs, the ports that run straight
+  to the partitions, and the scan_in crossing entry, which is written but not yet run. Flat
+  timing with the top's own parasitics, the scan shift simulation of the routed top and the
+  power ratio on it have not been run. cfg_clk reads 539.3 ps in the top's own report
+  against 420 ps ([runs/top_rebuild.rst](runs/top_rebuild.rst)).
 - The idle power ratio misses: the partitions' register clock leaves and the top's tree run
   ungated and draw 10.7 of the 19.7 mW idle, and the top keeps 69.5% of its full-load power
   when idle (run P1, on T6 at global routing).
