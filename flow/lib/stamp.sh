@@ -9,10 +9,14 @@ mkdir -p "$(dirname "$stamp")"
 # Hash every input, and name the missing ones, so that a file that appears counts too
 {
     for file in "$@"; do
+        # Paths inside the project count from its folder, so that a checkout elsewhere keeps
+        # its stamps
+        name=${file#"$PWD"/}
         if [[ -f $file ]]; then
-            sha256sum "$file"
+            hash=$(sha256sum <"$file") || exit 1
+            echo "${hash%% *}  $name"
         else
-            echo "missing $file"
+            echo "missing $name"
         fi
     done
 } >"$stamp.new" || exit 1
