@@ -102,7 +102,7 @@ $(CHANNEL)/4_cts.odb: $(call inputs,channel_cts,$(CHANNEL)/3_place.odb flow/bgs_
 # Partition routing, judged at global route first
 grt-channel: $(CHANNEL)/5_1_grt.odb
 
-$(CHANNEL)/5_1_grt.odb: $(call inputs,channel_grt,$(CHANNEL)/4_cts.odb)
+$(CHANNEL)/5_1_grt.odb: $(call inputs,channel_grt,$(CHANNEL)/4_cts.odb flow/bgs_channel/route.tcl)
 	$(call orfs,bgs_channel,do-5_1_grt)
 
 route-channel: $(CHANNEL)/5_route.odb
