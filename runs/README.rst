@@ -333,3 +333,23 @@ core.
      -
      - 47,300 cells at synthesis; core_clk registers 239.1 to 318.4 ps at SS
      - Channel partition: rebuild with gated boundary registers and earlier clock taps
+   * - C13
+     - bgs_channel
+     - C12 rebuilt, global routing with more room on M2 and M3, detailed routing on ten threads (0 violations, 2 h 4 min), GDS, views, threshold-voltage ECO; sign-off run SIGNOFF FAIL on two stale pending rows and the slew limit
+     - met (sign-off, SS)
+     - 0
+     - +3.2 ps (sign-off), both modes
+     - 0
+     - 0
+     - 7,568 um2, 71.4% of the core
+     - Both levels routed after the rebuild: C13 and T9
+   * - T9
+     - bgs_top
+     - placement trial carried on: tree, repair and global routing on C12's tree-stage views; detailed routing on five threads unfinished (4,023 violations after its second pass)
+     - -5.1 ps (global routing, placement parasitics, SS)
+     - -0.005 ns
+     - -9.6 ps (FF), 7,856 hold buffers
+     - 0
+     - 16,575 after pass 1, 4,023 after pass 2
+     - 54,276 um2, 69.6% after hold repair
+     - Both levels routed after the rebuild: C13 and T9

@@ -19,31 +19,35 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 The design is not signed off. Both levels have sign-off misses, listed with their figures in
 [signoff/pending](signoff/pending).
 
-The figures below come from the routed partition C10 (commit `a18e6b4`) and the routed top
-T8 (commit `2824c64`). Their databases were lost with the machine that held them, and the
-design has changed since: the partition's wide boundary registers now have clock gates, its
-clock gates hang on earlier taps, the fixes that the ECOs carried are part of the build, and
-the top's partitions stand 4.32 um above the south edge so that the lane port buffers have
-rows (die 486.216 x 161.46 um). The rebuild of the current design has reached the
-partition's clock tree (run C12, [runs/channel_rebuild.rst](runs/channel_rebuild.rst)); no
-level of it has been routed, and the top has not been started.
+The partition figures below come from run C13, the current design's partition routed to
+GDS (flow at commit `53ef380`, [runs/rebuild_route.rst](runs/rebuild_route.rst)). The top
+figures still come from the routed top T8 (commit `2824c64`), built on the partition before
+its boundary registers were gated; its database was lost with the machine that held it. The
+current top (run T9: die 486.216 x 161.46 um, partitions 4.32 um above the south edge so
+that the lane port buffers have rows) has been placed, clocked and globally routed on the
+partition's tree-stage views, and its detailed routing was in its third pass when this
+round ended, so it has no routed database, sign-off run or flat timing.
 
-- Partition: routed to GDS (run C9) and taken through a threshold-voltage ECO on the routed
-  database (`make eco-channel`, run C10). A whole `signoff run` on C10 (commit `a18e6b4`)
-  passes every check but slack and electrical: setup now passes at every corner, and the
-  misses left are `rst_n` hold and removal in shift mode, the slew at the strobe mux inputs
-  and the unbuffered scan ports.
+- Partition: C13 is routed with no violation (seven passes, 2 h 4 min on ten threads),
+  streamed to GDS and taken through the threshold-voltage ECO (`make eco-channel`). A whole
+  `signoff run --record` on it gives `SIGNOFF FAIL bgs_channel: 24 passed; failed: slack,
+  electrical`. Setup and hold pass at every corner in both modes; the slack failure and one
+  of the electrical ones are the two pending rows that C13 no longer needs, now removed (a
+  run of only those two groups then gives slack PASS and electrical OPEN). The miss left is
+  the slew limit (91 pins, worst 0.346 ns against 0.32 ns at SS). Among the
+  passing checks are DRC, LVS, routing, gatesim (24 of 24), bench, coverage, mutants, rtl,
+  equiv, crossings, clocks, power and IR drop. The scan shift simulation and the scan-input
+  check pass on the routed partition.
 - Top: rebuilt from synthesis on the partition's routed views (run T8), after sign-off's
   gate-level simulation of the layout netlist found a power-up fault in the cfg_clk divider
   ([runs/top_rebuild.rst](runs/top_rebuild.rst)). T8 is routed with no violation (47 passes)
   and streamed to GDS with the partition of C10. A whole `signoff run --record` on it (commit
-  `2824c64`, figures in `runs/signoff.csv`) gives `SIGNOFF OPEN bgs_top: 25 passed; open: ir,
-  slack, clocks, electrical, levels`. Among the passing checks are DRC, LVS, routing, gatesim
-  (24 of 24), bench, coverage, mutants, rtl, equiv, crossings, structure, power, grid and
-  macros. The scan shift simulation passes on the routed top.
-- Flat timing F2 on both routed levels with sign-off's parasitics
+  `2824c64`) gave `SIGNOFF OPEN bgs_top: 25 passed; open: ir, slack, clocks, electrical,
+  levels`. The scan shift simulation passed on the routed top.
+- Flat timing F2 on the routed T8 and C10 with sign-off's parasitics
   ([runs/flat_timing.rst](runs/flat_timing.rst)) and the block figures P2
-  ([runs/power_ratio.rst](runs/power_ratio.rst)) give the figures of the table below.
+  ([runs/power_ratio.rst](runs/power_ratio.rst)) give the block-level figures of the table
+  below; neither has been run on C13.
 
 Bench, mutant and coverage figures come from sign-off runs on the commits named in
 [runs/](runs/). The SRAMs have typical views only, so every figure that rests on them is an
@@ -61,17 +65,17 @@ named in its commit.
 |---|---|---|---|
 | Cycles per 1 KB row, worst unit, R = 8 | at most 256 | 256.0 | bench `+test=workload` |
 | R = 4 at read latency 16 | full rate | 256.1 | bench `+test=r4_rl16` |
-| Bench runs | all pass | 12 of 12 on RTL, and on the synthesized and routed partition netlists | C10 |
+| Bench runs | all pass | sign-off's bench 20 of 20 items and gatesim 24 of 24 on the routed partition (C13); 12 of 12 runs on RTL and the synthesized and routed netlists (C10) | C13, C10 |
 | Coverage | 90% of lines and branches | 100% of lines and branches, both levels | coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | mutants |
-| Partition cells | 52,000 bar (26,000 planned) | 47,063 at synthesis | C9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (partition) | C13 |
+| Partition cells | 52,000 bar (26,000 planned) | 47,300 at synthesis | C13 |
 | Top's own cells | 32,000 bar (16,000 planned) | 21,710 placed; 30,980 after the tree and hold repair | T8 |
-| Partition utilization | 58% | 58.06% at synthesis, 71.28% routed | P2 (C10) |
+| Partition utilization | 58% | 58.06% at synthesis (C9); 71.4% routed (7,567.6 of 10,602.6 um2) | C13 |
 | Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | P2 (T8) |
-| Outline | about 3:1 | die 486.216 x 159.30 um (3.05:1), partition 109.296 x 98.28 um | T8 |
+| Outline | about 3:1 | die 486.216 x 159.30 um (3.05:1) routed in T8; 486.216 x 161.46 um (3.01:1) in the current flow (T9, not routed); partition 109.296 x 98.28 um | T8, T9 |
 | SLVT share | at most 32% | 21.25% partition, 21.16% top, 21.23% block | P2 (C10, T8) |
-| Partition setup, routed (SS) | no violation | none | C10 |
-| Partition hold, routed | no violation | none in func at SS, TT and FF; -103.2 ps removal of `rst_n` in shift | C10 |
+| Partition setup, routed (SS) | no violation | none (worst slack 0) | C13 |
+| Partition hold, routed | no violation | none, both modes, every corner (worst +3.2 ps) | C13 |
 | Top setup and hold, routed | no violation | setup -45.8 ps on 14 endpoints (SS); hold -43.0 ps (SS), -74.1 ps on 329 endpoints (FF), scan SI pins | T8 |
 | Top IR drop | 1.5% of the 2.5% budget | 3.46% (VSS), 3.30% (VDD), at the u_cmdq0 SRAM | T8 |
 | DRC, LVS, routing of the top | clean | routing, LVS and DRC clean | T8 |
@@ -81,10 +85,10 @@ named in its commit.
 | cfg_clk insertion (SS) | 420 ps | 471.6 to 485.2 ps; misses | F2 |
 | Lane data-to-strobe slack, 16 lanes ([runs/lane_table.rst](runs/lane_table.rst)) | no violation at 150 ps | setup +110.6 ps, hold +63.7 ps worst (SS); +114.5 and +91.4 ps (FF) | F2 |
 | Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 400.5 and 345.4 ps, after ck_out misses by 34.6 ps on ca0 and ca3; skew 18.0 to 19.8 ps without the duty error | F2 |
-| Partition IR drop | 1.0% of the 2.5% budget | 0.42% | C9 |
-| Partition power, full-load window | | 17.6 mW (TT) | C9 |
+| Partition IR drop | 1.0% of the 2.5% budget | 0.27% (VSS), 0.25% (VDD) | C13 |
+| Partition power, full-load window | | 15.81 mW (TT) | C13 |
 | Idle to full-load standard-cell power | at most 15% | 24.94% (20.18 of 80.94 mW); misses | P2 |
-| DRC, LVS, routing of the partition | clean | clean | C10 |
+| DRC, LVS, routing of the partition | clean | clean; slew limit missed on 91 pins (0.346 ns at SS) | C13 |
 
 Closed: the specification, interface and review table; the Murphi models (`make model`); the
 reference model and bench cases; the RTL at full size, frozen; the testbench with its twelve
@@ -99,26 +103,35 @@ measurement, which now covers the top's own cells.
 
 Open, in the order of the next work:
 
-- The rebuild of the current design (run C12 onward): the partition's routing, views and
-  sign-off run, then the top on them. The partition's detailed routing is slow. On C11's
-  placement with six threads its first pass took 43 minutes and the third had 2,887
-  violations after 2 h 35 min, so a whole rebuild takes more than one working day of runs.
-  `make signoff` from a clean checkout has not been run to its end.
+- The top on the routed partition (run T9 onward): detailed routing, the final report and
+  GDS on the views of C13, the whole sign-off run, flat timing, the block figures and the
+  scan shift simulation. T9's tree and global routing ran on C12's tree-stage views; its
+  first detailed-routing pass took 46 minutes on five threads and left 16,575 violations, the
+  second 4,023 after 69 minutes. `make signoff` from a clean checkout has not been run to
+  its end.
+- The partition's slew misses (C13: 91 pins, 0.346 ns against 0.32 ns at SS, in g_group[2]'s
+  staging store). `make eco-channel ECO_SCOPE=full` upsizes the six drivers but reroutes with
+  a whole detailed-routing pass, which was stopped in its first pass.
+- cfg_clk insertion: 449.9 ps at SS on T9's global routing (placement parasitics) against
+  420 ps. The divider's path from the core_clk port to the cfg_clk mux takes 306 ps and the
+  tree below the mux 144 ps in five stages; moving the divider to its tap, with or without
+  repeaters, did not help ([runs/rebuild_route.rst](runs/rebuild_route.rst)).
 - The top's sign-off misses on T8 (signoff/pending). The shift-mode delays, the scan_clk
   leg of the cfg_clk mux and scan_mode's buffer groups now run in the build
   (`flow/bgs_top/clock_post.tcl`, `flow/bgs_top/route.tcl`), and rows under the partitions
-  hold the lane and command-lane port buffers. None of this has been run. `make eco-top`
+  hold the lane and command-lane port buffers. These ran in T9's tree and global routing
+  (no south port buffer more than 10 um from its port); their effect on sign-off is not
+  measured, since T9 is not routed. `make eco-top`
   keeps the routed repair and the clock-leaf moves ([runs/top_eco.rst](runs/top_eco.rst)).
 - IR drop at the top: each command-queue SRAM (6.08 um wide) is crossed by one M5 strap
   pair, so its current leaves through 14 vias. The SRAM grid in `flow/bgs_top/pdn.tcl` puts
-  straps over the SRAMs at 1.08 um pitch, six pairs and 84 vias there. It was built on the
-  floorplan only.
-- The clock targets (run F2). On C11's placement the earlier gate taps bring the
-  partition's latest core_clk register from 409.4 ps to 308.4 ps after its pin at SS
-  (placement parasitics). On C12 its registers arrive 239.1 to 318.4 ps after the pin, 79.3
-  ps apart against 80 ps, which with the symmetric trunk (about 212 ps on T8's placement)
-  comes to about 530 ps against 595 ps. Neither has been routed or timed flat. cfg_clk read
-  485.2 ps against 420 ps in F2; the top's clock gates and muxes are now swapped to SLVT.
+  straps over the SRAMs at 1.08 um pitch, six pairs and 84 vias there. T9 carries it to
+  global routing; its drop has not been analysed.
+- The clock targets (run F2). On C12's tree stage the partition's registers arrive 239.1 to
+  318.4 ps after its pin at SS, 79.3 ps apart against 80 ps. On T9's global routing, with
+  those views, the block's core_clk insertion is 501.1 ps against 595 ps and its skew 96.8 ps
+  against 100 ps (placement parasitics, `flow/bgs_top/report.tcl`); flat timing of the
+  routed levels has not been run on them. C13 passes sign-off's clock checks.
 - The idle power ratio (24.94%, run P2). The partition's boundary registers are now gated;
   the top's register-file parameters, the drain's offer registers and the unit-level gating
   of the partitions' free registers are not, and no power run has been made on the change.
