@@ -345,11 +345,11 @@ core.
      - Both levels routed after the rebuild: C13 and T9
    * - T9
      - bgs_top
-     - placement trial carried on: tree, repair and global routing on C12's tree-stage views; detailed routing on five threads unfinished (4,023 violations after its second pass)
+     - placement trial carried on: tree, repair and global routing on C12's tree-stage views; detailed routing on five threads unfinished (3,122 violations after its third pass)
      - -5.1 ps (global routing, placement parasitics, SS)
      - -0.005 ns
      - -9.6 ps (FF), 7,856 hold buffers
      - 0
-     - 16,575 after pass 1, 4,023 after pass 2
+     - 16,575 after pass 1, 4,023 after pass 2, 3,122 after pass 3
      - 54,276 um2, 69.6% after hold repair
      - Both levels routed after the rebuild: C13 and T9

@@ -145,8 +145,8 @@ T9's detailed routing
 
 Detailed routing of T9 started from the overflow-free global route on five threads, beside
 C13's. Its first pass took 46 min and left 16,575 violations, its second 69 min and left
-4,023, and its third was at 3,021 halfway when this round ended, so T9 has no routed
-database. T8 had needed 47 passes on ten threads (2 h 49 min) to end with no violation.
+4,023, and its third (about 40 min) 3,122; it was still running when this round ended, so
+T9 has no routed database. T8 had needed 47 passes on ten threads (2 h 49 min) to end with no violation.
 
 Not run
 -------

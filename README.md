@@ -25,8 +25,9 @@ figures still come from the routed top T8 (commit `2824c64`), built on the parti
 its boundary registers were gated; its database was lost with the machine that held it. The
 current top (run T9: die 486.216 x 161.46 um, partitions 4.32 um above the south edge so
 that the lane port buffers have rows) has been placed, clocked and globally routed on the
-partition's tree-stage views, and its detailed routing was in its third pass when this
-round ended, so it has no routed database, sign-off run or flat timing.
+partition's tree-stage views, and its detailed routing was still running (3,122 violations
+after its third pass) when this round ended, so it has no routed database, sign-off run or
+flat timing.
 
 - Partition: C13 is routed with no violation (seven passes, 2 h 4 min on ten threads),
   streamed to GDS and taken through the threshold-voltage ECO (`make eco-channel`). A whole
@@ -107,7 +108,7 @@ Open, in the order of the next work:
   GDS on the views of C13, the whole sign-off run, flat timing, the block figures and the
   scan shift simulation. T9's tree and global routing ran on C12's tree-stage views; its
   first detailed-routing pass took 46 minutes on five threads and left 16,575 violations, the
-  second 4,023 after 69 minutes. `make signoff` from a clean checkout has not been run to
+  second 4,023 after 69 minutes, the third 3,122. `make signoff` from a clean checkout has not been run to
   its end.
 - The partition's slew misses (C13: 91 pins, 0.346 ns against 0.32 ns at SS, in g_group[2]'s
   staging store). `make eco-channel ECO_SCOPE=full` upsizes the six drivers but reroutes with
