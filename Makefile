@@ -25,7 +25,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 # Stage checks of a database in each mode: $(call check,BLOCK,STAGE)
 check = $(foreach mode,func shift,\
-	$(call orfs,$(1),run RUN_SCRIPT=$(PROJECT)/flow/lib/check_stage.tcl RUN_LOG_NAME_STEM=$(2)_check_$(mode) \
+	$(call orfs,$(1),$(if $(filter bgs_top,$(1)),$(top_views)) run RUN_SCRIPT=$(PROJECT)/flow/lib/check_stage.tcl RUN_LOG_NAME_STEM=$(2)_check_$(mode) \
 		CHECK_ODB=$(BUILD)/$(1)/$(2).odb CHECK_MODE=$(mode) \
 		CHECK_SDC=$(PROJECT)/constraints/$(1).$(mode).sdc) && \
 	flow/lib/check_log.sh $(BUILD)/$(1)/logs/$(2)_check_$(mode).log &&) true
@@ -124,7 +124,26 @@ $(CHANNEL)/abstract/bgs_channel.lef: $(call inputs,channel_views,$(CHANNEL)/6_fi
 		$(call orfs,bgs_channel,run RUN_SCRIPT=$(PROJECT)/flow/bgs_channel/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
 			CORNERS=$(corner) VIEW_SOURCE=6_final VIEW_SESSION=1) &&) true
 
-# Top level
+# Top level. The top is built on the views of the partition after its ECO. With
+# TOP_VIEWS=cts it starts on the views of the partition's tree stage instead, so that it can
+# be placed, clocked and routed while the partition is routed; its final report, GDS and
+# sign-off still take the routed partition's views.
+TOP_VIEWS ?= eco
+ifeq ($(TOP_VIEWS),cts)
+TOP_VIEW_DIR := $(CHANNEL)/abstract_cts
+else ifeq ($(TOP_VIEWS),eco)
+TOP_VIEW_DIR := $(CHANNEL_ECO)/abstract
+else
+$(error TOP_VIEWS is cts or eco, not $(TOP_VIEWS))
+endif
+top_views = CHANNEL_VIEWS=$(TOP_VIEW_DIR)
+
+# The partition's tree-stage views, one session a corner
+$(CHANNEL)/abstract_cts/bgs_channel.lef: $(call inputs,channel_views_cts,$(CHANNEL)/4_cts.odb flow/bgs_channel/views.tcl)
+	$(foreach corner,slow typical fast,\
+		$(call orfs,bgs_channel,run RUN_SCRIPT=$(PROJECT)/flow/bgs_channel/views.tcl RUN_LOG_NAME_STEM=views_cts_$(corner) \
+			CORNERS=$(corner) VIEW_SOURCE=4_cts VIEW_DIR=abstract_cts VIEW_SESSION=1) &&) true
+
 synth-top: $(TOP)/1_synth.v
 
 $(TOP)/1_synth.v: $(call inputs,top_synth,$(RTL) $(SYNTH) constraints/bgs_top.func.sdc)
@@ -134,14 +153,14 @@ $(TOP)/1_synth.v: $(call inputs,top_synth,$(RTL) $(SYNTH) constraints/bgs_top.fu
 
 floorplan-top: $(TOP)/2_floorplan.odb
 
-$(TOP)/2_floorplan.odb: $(call inputs,top_floorplan,$(TOP)/1_synth.v $(CHANNEL_ECO)/abstract/bgs_channel.lef $(FLOORPLAN) \
+$(TOP)/2_floorplan.odb: $(call inputs,top_floorplan,$(TOP)/1_synth.v $(TOP_VIEW_DIR)/bgs_channel.lef $(FLOORPLAN) \
 		flow/bgs_top/config.mk $(addprefix flow/bgs_top/,setup.tcl floorplan.tcl pdn.tcl))
-	$(call orfs,bgs_top,do-1_synth do-floorplan)
+	$(call orfs,bgs_top,$(top_views) do-1_synth do-floorplan)
 
 place-top: $(TOP)/3_place.checked
 
 $(TOP)/3_place.odb: $(call inputs,top_place,$(TOP)/2_floorplan.odb $(PLACE) flow/bgs_top/place.tcl)
-	$(call orfs,bgs_top,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call orfs,bgs_top,$(top_views) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # Both levels to GDS, the partition's views, then the sign-off command and the own checks
 .PHONY: signoff
@@ -179,15 +198,16 @@ doc/images/bgs_top_placed.png: $(TOP)/3_place.odb flow/lib/picture.tcl
 include flow/bgs_top/stages.mk
 
 # Partition ECO on the routed partition, in a folder of its own, then its final report, GDS
-# and views. ECO_SCOPE=flavors swaps threshold voltages only; ECO_SCOPE=full adds the edits
-# that need placement and routing.
+# and views. ECO_SCOPE=flavors swaps threshold voltages only; ECO_SCOPE=slew adds the
+# upsizing of slew drivers and routes their nets again; ECO_SCOPE=full steps delay cells too,
+# and routes again every touched net.
 .PHONY: eco-channel
 eco-channel: ECO := $(BUILD)/bgs_channel_eco
 eco-channel: ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/bgs_channel/config.mk WORK_HOME=$(ECO) RESULTS_DIR=$(ECO) \
 	LOG_DIR=$(ECO)/logs REPORTS_DIR=$(ECO)/reports OBJECTS_DIR=$(ECO)/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-eco-channel: ECO_SCOPE ?= flavors
+eco-channel: ECO_SCOPE ?= slew
 eco-channel: flow/bgs_channel/eco.tcl flow/lib/eco_lib.tcl flow/bgs_channel/views.tcl
 	test -f $(CHANNEL)/6_final.odb && test -f $(CHANNEL)/6_final.spef
 	mkdir -p $(ECO)

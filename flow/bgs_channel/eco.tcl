@@ -17,11 +17,19 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/bgs_channel.func.sdc
 set_propagated_clock [all_clocks]
 
-# Swap threshold voltages only, with no edit that needs routing, when ECO_SCOPE is flavors
-set ::eco_flavors_only [expr {[info exists ::env(ECO_SCOPE)] && $::env(ECO_SCOPE) eq "flavors"}]
+# ECO_SCOPE=flavors swaps threshold voltages only, with no edit that needs routing. slew
+# adds the slew drivers' upsizing, and routes again only the nets of the upsized cells, since
+# a swapped flavour keeps its layout. full steps delay cells as well, which reroutes the nets
+# of every cell touched.
+set scope [expr {[info exists ::env(ECO_SCOPE)] ? $::env(ECO_SCOPE) : "full"}]
+if {$scope ni {flavors slew full}} {
+  error "ECO: ECO_SCOPE is flavors, slew or full, not $scope"
+}
+set ::eco_flavors_only [expr {$scope ne "full"}]
+puts "ECO: scope $scope"
 
 # Take the fillers out and keep the global routes of untouched nets
-if {!$::eco_flavors_only} {
+if {$scope ne "flavors"} {
   remove_fillers
   source $::env(BLOCK_DIR)/route.tcl
   global_route -start_incremental
@@ -72,10 +80,15 @@ foreach port $boundary_inputs {
 }
 puts "ECO: $topped boundary inputs slowed for hold"
 
-if {$::eco_flavors_only} {
+if {$scope eq "flavors"} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   puts "ECO: [llength [lsort -unique $::eco_changed]] cells swapped, written to $::env(RESULTS_DIR)/6_1_fill.odb"
   exit
+}
+if {$scope eq "slew"} {
+  # The swapped flavours keep their place and their wires
+  puts "ECO: [llength [lsort -unique $::eco_changed]] cells swapped in place"
+  set ::eco_changed {}
 }
 
 # Upsize the drivers of nets over the slew limit

@@ -4,7 +4,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 set corner $::env(CORNERS)
-set views $::env(RESULTS_DIR)/abstract
+# Views in abstract/, or in the folder that VIEW_DIR names (abstract_cts for the tree stage's)
+if {[info exists ::env(VIEW_DIR)]} {
+  set views $::env(RESULTS_DIR)/$::env(VIEW_DIR)
+} else {
+  set views $::env(RESULTS_DIR)/abstract
+}
 file mkdir $views
 puts "Views: $corner timing model of $::env(VIEW_SOURCE)"
 

@@ -6,9 +6,14 @@
 top_dirs = WORK_HOME=$(TOP) RESULTS_DIR=$(TOP) LOG_DIR=$(TOP)/logs REPORTS_DIR=$(TOP)/reports \
 	OBJECTS_DIR=$(TOP)/objects
 
-# Timing of a top database, one session a corner: $(call top_report,STAGE)
+# Up to routing the top takes the partition's views that TOP_VIEWS names (Makefile); the
+# final stage takes those of the partition after its ECO
+top_stage = $(top_dirs) $(top_views)
+top_final_views = CHANNEL_VIEWS=$(CHANNEL_ECO)/abstract
+
+# Timing of a top database, one session a corner: $(call top_report,STAGE,VIEWS)
 top_report = $(foreach corner,slow fast,\
-	$(call orfs,bgs_top,$(top_dirs) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/report.tcl \
+	$(call orfs,bgs_top,$(top_dirs) $(2) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/report.tcl \
 		RUN_LOG_NAME_STEM=$(1)_report_$(corner) CORNERS=$(corner) REPORT_STAGE=$(1)) &&) true
 
 # Clock tree
@@ -18,38 +23,38 @@ cts-top: $(TOP)/4_cts.odb
 # clocks with the slow corner's latency at the fast corner too
 $(TOP)/4_cts.odb: $(call inputs,top_cts,$(TOP)/3_place.odb flow/lib/report.tcl \
 		$(addprefix flow/bgs_top/,clock.tcl clock_lib.tcl clock_post.tcl repair.tcl report.tcl))
-	$(call orfs,bgs_top,$(top_dirs) do-4_1_cts)
-	$(call orfs,bgs_top,$(top_dirs) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/repair.tcl \
+	$(call orfs,bgs_top,$(top_stage) do-4_1_cts)
+	$(call orfs,bgs_top,$(top_stage) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/repair.tcl \
 		RUN_LOG_NAME_STEM=4_2_repair_setup CORNERS=slow REPAIR_INPUT=4_1_cts REPAIR_OUTPUT=4_2_setup)
-	$(call orfs,bgs_top,$(top_dirs) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/repair.tcl \
+	$(call orfs,bgs_top,$(top_stage) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/repair.tcl \
 		RUN_LOG_NAME_STEM=4_3_repair_hold CORNERS=fast REPAIR_INPUT=4_2_setup REPAIR_OUTPUT=4_cts)
-	$(call top_report,4_cts)
+	$(call top_report,4_cts,$(top_views))
 
 # Global and detailed routing
 route-top: $(TOP)/5_route.odb
 
 $(TOP)/5_route.odb: $(call inputs,top_route,$(TOP)/4_cts.odb flow/bgs_top/route.tcl flow/bgs_top/layers.tcl \
 		flow/bgs_top/route_post.tcl)
-	$(call orfs,bgs_top,$(top_dirs) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call orfs,bgs_top,$(top_stage) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Fill, final database and GDS. The merge takes the partition's own GDS.
 final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
-$(TOP)/6_final.odb: $(call inputs,top_final,$(TOP)/5_route.odb)
-	$(call orfs,bgs_top,$(top_dirs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
-	$(call top_report,6_final)
+$(TOP)/6_final.odb: $(call inputs,top_final,$(TOP)/5_route.odb $(CHANNEL_ECO)/abstract/bgs_channel.lef)
+	$(call orfs,bgs_top,$(top_dirs) $(top_final_views) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call top_report,6_final,$(top_final_views))
 
 # The final report writes the parasitics beside the database
 $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
 
 $(TOP)/6_final.gds: $(call inputs,top_gds,$(TOP)/6_final.odb $(CHANNEL_ECO)/abstract/bgs_channel.lef)
-	$(call orfs,bgs_top,$(top_dirs) CHANNEL_GDS=$(CHANNEL_ECO)/6_final.gds do-gds)
+	$(call orfs,bgs_top,$(top_dirs) $(top_final_views) CHANNEL_GDS=$(CHANNEL_ECO)/6_final.gds do-gds)
 
 # The clock plan's limits on the tree, as a check that stops on a miss
 .PHONY: check-clock-top
 check-clock-top: $(TOP)/4_cts.odb
 	$(foreach corner,slow fast,\
-		$(call orfs,bgs_top,$(top_dirs) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/report.tcl \
+		$(call orfs,bgs_top,$(top_stage) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/report.tcl \
 			RUN_LOG_NAME_STEM=4_cts_check_$(corner) CORNERS=$(corner) REPORT_STAGE=4_cts REPORT_JUDGE=1) &&) true
 
 # Picture of the routed top, the top's units coloured as in the placed picture

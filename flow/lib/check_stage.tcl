@@ -24,9 +24,60 @@ sta::redirect_string_begin
 check_setup -verbose
 set findings [sta::redirect_string_end]
 puts -nonewline $findings
-if {[regexp {Warning|Error} $findings]} {
-  lappend failures "check_setup found unconstrained paths or ports"
+
+# The partition's views carry checks against both core_clk and scan_clk, and each mode holds
+# the other clock constant. The timer then lists that clock pin of each partition as
+# unclocked, and each partition input as unconstrained for the held clock. Such an item is
+# let stand only where the partition's pin of the held clock is at a constant, and, for an
+# input, where a path of the mode's own clocks still ends there. Any other finding fails,
+# and so does a finding whose items are not all listed.
+set held_clock [dict get {func scan_clk shift core_clk} $::env(CHECK_MODE)]
+proc held_partition_pin {name held_clock} {
+  if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set clock_pin [get_pins -quiet $inst_name/$held_clock]
+  return [expr {$clock_pin ne "" && [sta::pin_sim_logic_value $clock_pin] in {0 1}}]
 }
+set kind ""
+set let_stand 0
+set findings_listed {}
+foreach line [split $findings \n] {
+  if {[regexp {^Warning: There (?:are|is) (\d+) (.+)\.$} $line -> count kind]} {
+    dict set findings_listed $kind [list $count 0 0]
+    continue
+  }
+  if {$kind eq "" || ![regexp {^\s+(\S+)$} $line -> name]} {
+    if {[regexp {Warning|Error} $line]} {
+      lappend failures "check_setup: [string trim $line]"
+    }
+    continue
+  }
+  lassign [dict get $findings_listed $kind] count listed stands
+  incr listed
+  if {$kind eq "unclocked register/latch pins" && [held_partition_pin $name $held_clock] &&
+      [string match */$held_clock $name]} {
+    incr stands
+  } elseif {$kind eq "unconstrained endpoints" && [held_partition_pin $name $held_clock] &&
+      [llength [find_timing_paths -to [get_pins $name] -path_delay max -group_path_count 1]] > 0} {
+    incr stands
+  } else {
+    lappend failures "check_setup: $kind: $name"
+  }
+  dict set findings_listed $kind [list $count $listed $stands]
+}
+dict for {kind figures} $findings_listed {
+  lassign $figures count listed stands
+  incr let_stand $stands
+  if {$listed != $count} {
+    lappend failures "check_setup: $count $kind, $listed of them listed"
+  }
+}
+puts "Check: $let_stand findings at partition pins under the held $held_clock let stand"
 
 # Macros: inside the core, on the placement grid, clear of each other
 set core [$block getCoreArea]
