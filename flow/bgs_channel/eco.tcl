@@ -89,6 +89,7 @@ if {$scope eq "slew"} {
   # The swapped flavours keep their place and their wires
   puts "ECO: [llength [lsort -unique $::eco_changed]] cells swapped in place"
   set ::eco_changed {}
+  set ::eco_nets {}
 }
 
 # Upsize the drivers of nets over the slew limit

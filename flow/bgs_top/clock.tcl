@@ -87,7 +87,12 @@ foreach clock [all_clocks] {
 puts "Clock: roots [lmap net $::clock_roots {$net getName}]"
 
 # Speed up the divided clock's source path: stand the divider register and any inverter
-# after it beside the clock's root cell, at their strongest drive
+# after it beside the clock's root cell, at their strongest drive. That path, the root cell
+# and the divider's clock mux take SLVT, as the tree's buffers do (CTS_BUF_LIST): at RVT
+# and LVT they made about 240 ps of cfg_clk's 450 ps insertion at SS (run T9).
+proc slvt_master {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_SL]
+}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     if {![regexp {^(.+)/([^/]+)$} [get_full_name $source] -> inst_name pin_name]} {
@@ -104,11 +109,11 @@ foreach clock [all_clocks] {
       while {$driver ne ""} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^INVx\d+_(ASAP7_75t_\w+)$} $master -> vt]} {
-          lappend path [list $inst INVx4_$vt]
+        if {[regexp {^INVx\d+_ASAP7_75t_\w+$} $master]} {
+          lappend path [list $inst INVx4_ASAP7_75t_SL]
           set driver [clock_driver [[$inst findITerm A] getNet]]
-        } elseif {[regexp {^SDFHx\d+_(ASAP7_75t_\w+)$} $master -> vt]} {
-          lappend path [list $inst SDFHx4_$vt]
+        } elseif {[regexp {^SDFHx\d+_ASAP7_75t_\w+$} $master]} {
+          lappend path [list $inst SDFHx4_ASAP7_75t_SL]
           break
         } else {
           set path {}
@@ -123,6 +128,17 @@ foreach clock [all_clocks] {
         puts "Clock: [[$inst getMaster] getName] [$inst getName] as $stronger beside $inst_name"
         $inst swapMaster [[ord::get_db] findMaster $stronger]
         clock_move $inst $root_x $root_y
+      }
+      # The root cell, and the cell that clocks the divider, in place
+      set divider [lindex $path end 0]
+      set divider_mux [[clock_driver [[$divider findITerm CLK] getNet]] getInst]
+      foreach inst [list $root $divider_mux] {
+        set master [[$inst getMaster] getName]
+        set faster [slvt_master $master]
+        if {$faster ne $master} {
+          puts "Clock: $master [$inst getName] as $faster"
+          $inst swapMaster [[ord::get_db] findMaster $faster]
+        }
       }
     }
   }

@@ -1,0 +1,94 @@
+Both levels rebuilt from the repository: C14, T10 and T11
+========================================================
+
+The machine that held C13's and T9's databases was replaced, so both levels were built again
+from the committed files into an empty ``build/``. C14 is the partition rebuilt, T10 the top
+on C14's tree-stage views (``TOP_VIEWS=cts``), and T11 the top on the views of C14 after its
+ECO, the flow's default. Stage times below are wall-clock times on this machine, which ran
+C14's first detailed-routing pass in 12 minutes where C13's took 29 min 36 s.
+
+C14: the partition rebuilt
+--------------------------
+
+``NUM_CORES=10 make build/bgs_channel_eco/abstract/bgs_channel.lef`` rebuilt the partition
+from synthesis. It gave C13's figures again to the buffer and the violation: setup met and
+hold +7.3 ps after the tree, global routing with no overflow and the same demand (M2 94,641,
+M3 163,764), 32 slew buffers and 169 hold buffers after global routing, and detailed routing
+passes of 15,473, 2,372, 1,872, 64, 6, 6 and 0 violations. Stage times::
+
+    global placement   2 min 37 s
+    clock tree         3 min  9 s   (with the repair in clock_post.tcl)
+    global routing     5 min  7 s   (with its repair)
+    detailed routing   1 h 2 min 36 s on ten threads, 17.4 GB at its peak
+    final report       2 min 11 s
+
+The partition ECO with a slew scope
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/bgs_channel/eco.tcl`` gained ``ECO_SCOPE=slew``: the threshold-voltage swaps of the
+flavours scope, which keep their layout and wires, then the slew pass's upsizing, with only the
+upsized cells legalized and only their nets routed again. Its first run still destroyed the
+wires of 550 nets, since the swapped cells' nets stayed in the touched-net list; with that
+list cleared it destroyed 12 (and two scan nets beside the moved cells)::
+
+    ECO: 269 cells swapped in place
+    ECO: slew driver g_group\[2\].u_group/u_staging/_3877_ INVx4_ASAP7_75t_SL -> INVx5_ASAP7_75t_SL
+    ECO: pass 1, 6 slew drivers upsized
+    ECO: 6 cells to place, 51571 locked
+    ECO: wires of 12 of 12 touched nets destroyed
+
+Its detailed routing nonetheless checked the whole partition and found 2,298 violations after
+its first pass, on every layer (M1 metal spacing 345, M2 811, shorts on M3 178), then 1,227;
+in its third pass it stopped with DRT-1231 on two scan pins, and the second attempt started
+again from a whole first pass. That run (ten threads) was stopped after 46 minutes, so that
+the top could start, and the flavours scope (``ECO_SCOPE=flavors``, six minutes with the
+final report, GDS and views) made ``build/bgs_channel_eco`` for T11.
+
+T10: the top on C14's tree-stage views
+---------------------------------------
+
+The Makefile now builds the partition's tree-stage views (``abstract_cts``, one session a
+corner) and starts the top on them with ``TOP_VIEWS=cts``; the top's final stage and GDS
+still take the views and GDS of the partition after its ECO. The top's placement check then
+failed: with the views' scan_clk arcs, ``check_setup`` listed the partitions' scan_clk pins
+as unclocked in the functional mode (their core_clk pins in shift) and 1,772 partition inputs
+as unconstrained for the held clock. ``flow/lib/check_stage.tcl`` now lets such an item stand
+only where the partition's pin of the held clock is at a constant and, for an input, a path
+of the mode's own clocks ends there; every other finding fails, as does a finding whose items
+are not all listed. Both modes then pass (1,776 items let stand in each). With the host
+inputs' two ``set_input_delay`` lines taken out of the functional SDC, the check fails on 139
+ports without an input delay and 138 further unconstrained endpoints.
+
+T10 reproduced T9's tree and global routing on the same views: 17 leaves more than 20 um
+from their registers, core_clk skew across the block 96.8 ps, setup -10.6 ps at SS at the
+tree stage, 1,070 slew buffers after global routing with no overflow (M6 30.4%). Its detailed
+routing on five threads gave T9's counts, 16,575 and 4,023 after two passes (about 68
+minutes beside C14's routing and ECOs), and was stopped in its third pass for T11.
+
+cfg_clk's source path in SLVT
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T9's cfg_clk path (see "Both levels routed after the rebuild: C13 and T9") had the divider
+as SDFHx4 LVT and its output inverter as INVx4 RVT, 133 ps between them; the two clock muxes
+were already SLVT. ``flow/bgs_top/clock.tcl`` now gives the divider and the inverter SLVT, as
+the tree's buffers have (the root cell and the divider's mux are swapped too where they are
+not SLVT). On T10's placement, in a scratch folder with the stage commands of ``cts-top``,
+the latest cfg_clk register moved from 457.5 ps to 418.1 ps at SS at the tree stage
+(placement parasitics), against the specification's 420 ps.
+
+T11: the top on the views of C14's ECO
+--------------------------------------
+
+``NUM_CORES=10 make place-top cts-top route-top final-top`` from synthesis on the views in
+``build/bgs_channel_eco`` (flavours scope). At the tree stage (``flow/bgs_top/report.tcl``,
+one corner a session, placement parasitics)::
+
+    Report: core_clk at 5402 top registers 350.3 to 475.0 ps, mean 407.9 ps, skew 65.3 ps
+    Report: core_clk at the partition registers 359.4 to 479.2 ps, mean 419.3 ps (view 169.2 to 261.5 ps inside)
+    Report: core_clk skew across the block 92.2 ps
+    Report: cfg_clk at 224 registers 339.3 to 412.6 ps, mean 375.7 ps
+    Report: setup at slow worst -14.7 ps, total -21.4 ps, 2 failing endpoints
+    Report: hold at fast worst 0.0 ps, total 0.0 ps, 0 failing endpoints
+
+Global routing ended with no overflow (M6 the fullest at 30.8%), and its repair put in 942
+buffers for 767 slew violations.
