@@ -353,3 +353,33 @@ core.
      - 16,575 after pass 1, 4,023 after pass 2, 3,122 after pass 3
      - 54,276 um2, 69.6% after hold repair
      - Both levels routed after the rebuild: C13 and T9
+   * - C14
+     - bgs_channel
+     - C13 rebuilt from the repository on a new machine: the same figures at every stage, detailed routing on ten threads (0 violations, 1 h 3 min), GDS, views, threshold-voltage ECO; sign-off run SIGNOFF OPEN on the slew row alone; the slew-scope ECO stopped in its routing
+     - met (sign-off, SS)
+     - 0
+     - +3.2 ps (sign-off), both modes
+     - 0
+     - 0
+     - 7,568 um2, 71.4% of the core
+     - Both levels rebuilt from the repository: C14, T10 and T11
+   * - T10
+     - bgs_top
+     - placed, clocked and globally routed on C14's tree-stage views (``TOP_VIEWS=cts``), T9's figures again; detailed routing on five threads stopped in its third pass
+     - -10.6 ps (tree stage, placement parasitics, SS)
+     - -0.011 ns
+     - 0 (tree stage, FF)
+     - 0
+     - 16,575 after pass 1, 4,023 after pass 2
+     - 
+     - Both levels rebuilt from the repository: C14, T10 and T11
+   * - T11
+     - bgs_top
+     - from synthesis on the views of C14's ECO, cfg_clk divider in SLVT; tree, global routing with no overflow; detailed routing on ten threads unfinished (see record)
+     - -14.7 ps (tree stage, placement parasitics, SS)
+     - -0.021 ns
+     - 0 (tree stage, FF)
+     - 0
+     - 17,194 after pass 1, 3,480 after pass 2, ... 97, 97, 46 after pass 15; still running when this record was written
+     - 
+     - Both levels rebuilt from the repository: C14, T10 and T11

@@ -42,7 +42,26 @@ its first pass, on every layer (M1 metal spacing 345, M2 811, shorts on M3 178),
 in its third pass it stopped with DRT-1231 on two scan pins, and the second attempt started
 again from a whole first pass. That run (ten threads) was stopped after 46 minutes, so that
 the top could start, and the flavours scope (``ECO_SCOPE=flavors``, six minutes with the
-final report, GDS and views) made ``build/bgs_channel_eco`` for T11.
+final report, GDS and views) made ``build/bgs_channel_eco`` for T11. A second slew-scope
+run, in a folder of its own on four threads beside T11, gave the same 2,298 violations after
+its first pass (about 40 minutes) and 1,416 at 90% of its second, and was stopped at 00:29 to
+make room for a CI run. Why a reroute of 12 nets meets violations all over a partition that
+routed clean was not found; the slew row stays pending.
+
+C14's sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bgs_channel.toml -j 4 --record`` on the flavours ECO (32 minutes)::
+
+    SIGNOFF OPEN bgs_channel (not signed off): 25 passed; open: electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The figures it recorded equal C13's (``runs/signoff.csv`` did not change): setup slack 0,
+hold +3.2 ps, 15.81 mW, 7,567.6 um2 of cells, 241,100 um of wire. The one open item is the
+pending slew row (91 pins, worst 0.3464 ns against 0.32 ns at SS in both modes). Slack (39 of
+39), DRC, LVS, routing, gatesim (24 of 24), bench (20 of 20), mutants, coverage, clocks, IR
+drop and the rest pass. The scan shift simulation (``tests/scan/run.sh bgs_channel``, 65 s),
+the scan-input check and the four-state reset check (``tests/xcheck/run.sh``, 0 unknown
+values in 400 cycles) pass on this partition.
 
 T10: the top on C14's tree-stage views
 ---------------------------------------
@@ -92,3 +111,11 @@ one corner a session, placement parasitics)::
 
 Global routing ended with no overflow (M6 the fullest at 30.8%), and its repair put in 942
 buffers for 767 slew violations.
+
+T11's detailed routing on ten threads went 17,194, 3,480, 2,633, 407, 271, 230, 216, 182,
+173, 152, 107, 98, 97, 97 and 46 violations in its first fifteen passes (about 1 h 35 min). The
+report after the tenth pass puts 66 of its 107 violations at x 40 to 60 um, y 100 to 120 um
+and 40 at x 420 to 440 um: shorts and end-of-line keep-outs on M6 between the nets of
+``u_obuf2`` and ``u_obuf3`` (and of ``u_obuf14`` and ``u_obuf15``), the slew-repair buffers'
+nets into the output-buffer SRAMs whose pins, all on their left edges, face the neighbouring
+SRAM across a narrow gap. T8 met the same spot and needed 47 passes. The routing was still running when this record was written.
