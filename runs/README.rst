@@ -380,6 +380,6 @@ core.
      - -0.021 ns
      - 0 (tree stage, FF)
      - 0
-     - 17,194 after pass 1, 3,480 after pass 2, ... 97, 97, 46 after pass 15; still running when this record was written
+     - 17,194 after pass 1, 3,480 after pass 2, 15 after pass 33, then 15 to 93 up to pass 43 (71); still running when this record was written
      - 
      - Both levels rebuilt from the repository: C14, T10 and T11

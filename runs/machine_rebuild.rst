@@ -121,10 +121,16 @@ one corner a session, placement parasitics)::
 Global routing ended with no overflow (M6 the fullest at 30.8%), and its repair put in 942
 buffers for 767 slew violations.
 
-T11's detailed routing on ten threads went 17,194, 3,480, 2,633, 407, 271, 230, 216, 182,
-173, 152, 107, 98, 97, 97 and 46 violations in its first fifteen passes (about 1 h 35 min). The
+T11's detailed routing on ten threads, from 23:57, went through 43 passes in 2 h 35 min::
+
+    17194 3480 2633 407 271 230 216 182 173 152 107 98 97 97 46 37 37 30 30 28 28 23 18 18 18
+    24 18 18 16 16 16 16 15 93 89 89 17 17 17 15 15 71 71
+ The
 report after the tenth pass puts 66 of its 107 violations at x 40 to 60 um, y 100 to 120 um
 and 40 at x 420 to 440 um: shorts and end-of-line keep-outs on M6 between the nets of
 ``u_obuf2`` and ``u_obuf3`` (and of ``u_obuf14`` and ``u_obuf15``), the slew-repair buffers'
 nets into the output-buffer SRAMs whose pins, all on their left edges, face the neighbouring
-SRAM across a narrow gap. T8 met the same spot and needed 47 passes. The routing was still running when this record was written.
+SRAM across a narrow gap. After the 40th pass 11 of the 15 left were there, on M6, and 2 at
+x 420 to 440 um. T8 met the same spot and needed 47 passes. The routing was still running
+when this round ended, so T11 has no routed database, final report, GDS, sign-off run, flat
+timing, block figures, scan shift simulation or routed picture.

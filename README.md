@@ -25,8 +25,8 @@ this repository to GDS on a new machine (flow at commit `a600979`,
 stage. The top figures still come from the routed top T8 (commit `2824c64`), built on the
 partition before its boundary registers were gated. The current top (run T11: die 486.216 x
 161.46 um, partitions 4.32 um above the south edge) has been placed, clocked and globally
-routed on the views of C14 after its ECO, and its detailed routing was still running (46 violations
-after its fifteenth pass, around the output-buffer SRAMs) when this round ended, so it has no routed
+routed on the views of C14 after its ECO, and its detailed routing was still running (15 to 93
+violations a pass from its 21st pass to its 43rd, around the output-buffer SRAMs) when this round ended, so it has no routed
 database, sign-off run or flat timing.
 
 - Partition: C14 is routed with no violation (seven passes, 1 h 3 min on ten threads),
@@ -105,7 +105,8 @@ Open, in the order of the next work:
 - The top on the routed partition (run T11 onward): detailed routing to its end, the final
   report and GDS, the whole sign-off run, flat timing, the block figures and the scan shift
   simulation. T11's detailed routing (ten threads) went from 17,194 violations after its first
-  pass to 97 after its fourteenth and 46 after its fifteenth (about 1 h 35 min); the rest are M6 shorts and end-of-line
+  pass to 15 after its 33rd, then rose and fell between 15 and 93 up to its 43rd (71, about 2 h 35
+  min); the rest are M6 shorts and end-of-line
   keep-outs between the slew-repair buffers' nets into the output-buffer SRAMs `u_obuf2` and
   `u_obuf3` (and `u_obuf14` and `u_obuf15`), whose pins, all on their left edges, face the
   neighbouring SRAM across a narrow gap; T8 met the same spot and needed 47 passes. The gap
