@@ -207,7 +207,8 @@ eco-channel: ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_H
 	DESIGN_CONFIG=$(PROJECT)/flow/bgs_channel/config.mk WORK_HOME=$(ECO) RESULTS_DIR=$(ECO) \
 	LOG_DIR=$(ECO)/logs REPORTS_DIR=$(ECO)/reports OBJECTS_DIR=$(ECO)/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-eco-channel: ECO_SCOPE ?= slew
+# The default is flavors: slew's detailed routing has not ended clean on the partition.
+eco-channel: ECO_SCOPE ?= flavors
 eco-channel: flow/bgs_channel/eco.tcl flow/lib/eco_lib.tcl flow/bgs_channel/views.tcl
 	test -f $(CHANNEL)/6_final.odb && test -f $(CHANNEL)/6_final.spef
 	mkdir -p $(ECO)

@@ -82,15 +82,29 @@ foreach channel $::channels {
   }
   lappend macros [lsearch -inline -glob [instances_of fakeregfile_32x46] "u_cmdq$channel/*"]
   set west [expr {$channel < 2}]
+  set gap [lindex $::obuf_gaps $channel]
   set x [expr {$west ? $partition_x($channel) : $partition_x($channel) + $partition_width}]
   foreach name $macros {
-    set width [lindex [master_size [[[$block findInst $name] getMaster] getName]] 0]
+    lassign [master_size [[[$block findInst $name] getMaster] getName]] width height
     if {$west} {
-      place_block $name [snap $x $site] $y MY
-      set x [expr {$x + $width + $::macro_halo}]
+      set left [snap $x $site]
+      place_block $name $left $y MY
+      set x [expr {$x + $width + $gap}]
+      set gap_box [list [expr {$left + $width}] [expr {$left + $width + $gap}]]
     } else {
-      place_block $name [snap [expr {$x - $width}] $site] $y R0
-      set x [expr {$x - $width - $::macro_halo}]
+      set left [snap [expr {$x - $width}] $site]
+      place_block $name $left $y R0
+      set x [expr {$x - $width - $gap}]
+      set gap_box [list [expr {$left - $gap}] $left]
+    }
+    # Keep global placement out of a wide gap on the pin side, so that its routing tracks
+    # serve the pins; repair buffers may still be legalized there
+    if {$gap > 2 * $::macro_halo && $name ne [lindex $macros end]} {
+      lassign $gap_box low high
+      set blockage [odb::dbBlockage_create $block [expr {round($low * $micron)}] \
+        [expr {round($y * $micron)}] [expr {round($high * $micron)}] [expr {round(($y + $height) * $micron)}]]
+      $blockage setSoft
+      puts [format "Floorplan: soft blockage %.3f to %.3f beside %s" $low $high $name]
     }
   }
 }

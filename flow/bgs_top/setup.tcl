@@ -16,6 +16,12 @@ set ::mirror_shift 0.216
 
 # SRAMs. Halos of 2 um keep rows, and with them cells, away from every macro.
 set ::macro_halo 2.0
+# Gaps between the SRAMs of each channel's output-buffer row, channel 0 to 3. Every pin of
+# an output buffer lies on one 28 um edge, and each gap takes the pins of one SRAM. The
+# outer channels' buffers are furthest from the drain and the result port field, so their
+# nets carry repair buffers: T8 and T11 routed in detail for over 40 passes on shorts in
+# those gaps at 2 um. The inner rows end at the activation banks and keep 2 um.
+set ::obuf_gaps {10.0 2.0 2.0 10.0}
 set ::bank_channel 8.0
 set ::bank_column 20.0
 
