@@ -194,4 +194,5 @@ of the specification.
      - The reset values are the longest timings and read latency with every channel
        disabled. A scheduler takes new timings only while its channel has no open row and
        no read outstanding.
-     - ``+test=cfg_reset``
+     - ``+test=cfg_reset``, and ``+test=disable``, which shortens tRCD while the last burst
+       of a row is still in flight

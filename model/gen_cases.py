@@ -25,6 +25,7 @@ from bgs_model import (
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 QUEUE_DEPTH = 12
+IN_FLIGHT_PHASES = 9
 SIZES = {1: 0, 2: 1, 4: 2, 8: 3}
 SPECIAL_ELEMENTS = (-128, 127, -1, 0, 1)
 
@@ -312,9 +313,15 @@ def build_contention(rng):
 
 
 def build_disable(rng):
-    case = Case("disable", "R = 8 and R = 4 sets of 1 or 2 rows, 8 rows per unit.", random_activations(rng))
+    case = Case("disable", f"R = 8 and R = 4 sets of 1 or 2 rows, 8 rows per unit. In phases 1 to {IN_FLIGHT_PHASES} "
+                "only unit 5 runs, two single-row R = 8 sets on bank 0 each.", random_activations(rng),
+                checked=tuple(range(IN_FLIGHT_PHASES + 1)))
     per_unit = {u: unit_rows(rng, random_sets(rng, 8, (8, 4), 2)) for u in range(UNITS)}
     case.pushes = round_robin(0, per_unit)
+
+    # Pairs of rows on one bank, the second activated while the first one's last burst is in flight
+    for phase in range(1, IN_FLIGHT_PHASES + 1):
+        case.pushes += [(phase, 5, make_row(rng, 8, last=True, bank=0)) for _ in range(2)]
     return case
 
 

@@ -150,3 +150,11 @@ fails = "bench:run/test=both_resets"
 [[fault]]
 patch = "tests/cases/recovery_tras_bad.patch"
 fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/read_quiet_bad.patch"
+fails = "bench:run/test=disable"
+
+[[fault]]
+patch = "tests/cases/read_age_bad.patch"
+fails = "bench:run/test=disable"

@@ -1326,7 +1326,54 @@ module bgs_tb;
     note($sformatf("channel %0d enabled again", channel));
     resume_pusher();
     wait_results("phase 0");
+    shorten_in_flight();
     finish(1);
+  endtask
+
+  // Shorten tRCD while the last burst of a row is still in flight
+  // Unit 5 runs alone, two rows a phase on bank 0. Channel 1 is disabled after the first ACT
+  // and tRCD is shortened. The channel is enabled again a little later in each phase after
+  // the first row's last RD, so that the second ACT falls at every point of the RL + 12 cycles
+  // in which the scheduler must still use the old tRCD.
+  task automatic shorten_in_flight();
+    int phase;
+    int acts_before;
+    int rows_before;
+    phase = 1;
+    while (phase_pushes(phase) != 0) begin
+      // Start from the long tRCD, taken by every scheduler
+      program_timing(13, 2, 3, 2, 4, 4, 16);
+      while (u_dram1.timing_waiting)
+        @(posedge sample_clk);
+      void'(load_expected(phase));
+      acts_before = u_dram1.group_acts[1];
+      rows_before = model_done(5);
+      start_push(phase);
+
+      // Disable the channel and shorten tRCD under the first row
+      while (u_dram1.group_acts[1] == acts_before)
+        @(posedge sample_clk);
+      set_ctrl(4'hd);
+      program_timing(5, 2, 3, 2, 4, 4, 16);
+
+      // Enable it again after the first row's last RD
+      while (model_done(5) == rows_before)
+        @(posedge sample_clk);
+      wait_cycles(2 * (phase - 1));
+      set_ctrl(4'hf);
+      wait_results($sformatf("phase %0d", phase));
+      note($sformatf("phase %0d: second ACT %0d cycles after the first row's last RD", phase, u_dram1.rd_gap));
+      phase++;
+    end
+
+    // Check that the phases reached the last frame of the burst's flight
+    if (u_dram1.flight_acts == 0)
+      fail("no second ACT fell while the first row's last burst was in flight");
+    if (u_dram1.flight_latest < u_dram1.t_rl + 12 - 8)
+      fail($sformatf("the latest second ACT in flight came %0d cycles after the last RD, short of the last 8 cycles of RL + 12",
+                     u_dram1.flight_latest));
+    note($sformatf("%0d ACTs while a burst was in flight and a shorter tRCD waited, the latest %0d cycles after its RD",
+                   u_dram1.flight_acts, u_dram1.flight_latest));
   endtask
 
   task automatic test_both_resets();

@@ -39,6 +39,7 @@ module bgs_tb_dram #(
   localparam int GRACE = 16;
   localparam int SETTLE = 16;
   localparam int PUSH_SETTLE = 48;
+  localparam int TAKE_CYCLES = 8;
   localparam int NEVER = -1000000;
 
   localparam int BANK_UNKNOWN = 0;
@@ -68,6 +69,18 @@ module bgs_tb_dram #(
   int  t_faw = 127;
   int  t_rl = 16;
   real period_ns = 1.111;
+
+  // Timings programmed but not yet taken by the scheduler
+  int  held [7];
+  int  programmed [7];
+  bit  timing_waiting = 0;
+  int  quiet_cycles = 0;
+
+  // Bursts in flight
+  int  last_rd = NEVER;
+  int  rd_gap = 0;
+  int  flight_acts = 0;
+  int  flight_latest = NEVER;
 
   // Bank state
   int bank_state [4][4];
@@ -171,14 +184,68 @@ module bgs_tb_dram #(
     return value < 1 ? 1 : value;
   endfunction
 
+  function automatic void apply_timing(int values [7]);
+    t_rcd = at_least_one(values[0]);
+    t_rp = at_least_one(values[1]);
+    t_ras = at_least_one(values[2]);
+    t_rrd = at_least_one(values[3]);
+    t_rc = at_least_one(values[4]);
+    t_faw = at_least_one(values[5]);
+    t_rl = values[6];
+  endfunction
+
+  // Take new timings as the scheduler does
+  // The scheduler keeps its old timings while a row is open, a bank is timing out or a burst
+  // may still be in flight, RL + 12 cycles after the last RD. From the first quiet cycle
+  // either set may be in use, so each rule takes the shorter one until the channel has been
+  // quiet long enough for the scheduler to have loaded the new set.
   function automatic void set_timing(int rcd, int rp, int ras, int rrd, int rc, int faw, int rl);
-    t_rcd = at_least_one(rcd);
-    t_rp = at_least_one(rp);
-    t_ras = at_least_one(ras);
-    t_rrd = at_least_one(rrd);
-    t_rc = at_least_one(rc);
-    t_faw = at_least_one(faw);
-    t_rl = rl;
+    held = '{t_rcd, t_rp, t_ras, t_rrd, t_rc, t_faw, t_rl};
+    programmed = '{rcd, rp, ras, rrd, rc, faw, rl};
+    timing_waiting = 1;
+    quiet_cycles = 0;
+    if (mode == MODE_RUN)
+      follow_timing();
+    else
+      take_timing();
+  endfunction
+
+  function automatic void take_timing();
+    if (timing_waiting)
+      apply_timing(programmed);
+    timing_waiting = 0;
+  endfunction
+
+  function automatic void follow_timing();
+    int shorter [7];
+    if (!timing_waiting)
+      return;
+    if (!channel_quiet(1)) begin
+      quiet_cycles = 0;
+      return;
+    end
+    if (quiet_cycles == 0) begin
+      for (int index = 0; index < 7; index++)
+        shorter[index] = held[index] < programmed[index] ? held[index] : programmed[index];
+      apply_timing(shorter);
+    end
+    quiet_cycles++;
+    if (quiet_cycles >= TAKE_CYCLES)
+      take_timing();
+  endfunction
+
+  // Report whether no row is open, no bank is timing out and, if asked, no burst is in flight
+  function automatic bit channel_quiet(bit reads);
+    if (reads && cycle - last_rd < t_rl + 12)
+      return 0;
+    if (cycle - prea_cycle < t_rp)
+      return 0;
+    for (int group = 0; group < 4; group++)
+      for (int bank = 0; bank < 4; bank++)
+        if (bank_state[group][bank] == BANK_OPEN || cycle - pre_cycle[group][bank] < t_rp
+            || cycle - act_cycle[group][bank] < t_rc)
+          return 0;
+    return 1;
   endfunction
 
   // Give each lane its own strobe period
@@ -215,6 +282,7 @@ module bgs_tb_dram #(
 
   function automatic void reset_assert();
     in_reset = 1;
+    take_timing();
     if (mode != MODE_START) begin
       mode = MODE_FLIGHT;
       quiet_cycle = cycle + GRACE;
@@ -358,6 +426,15 @@ module bgs_tb_dram #(
       fail($sformatf("tRRD: ACT %0d cycles after the previous ACT (tRRD %0d)", at - last_act, t_rrd));
     if (act_history.size() == 4 && at - act_history[0] < t_faw)
       fail($sformatf("tFAW: fifth ACT %0d cycles after the first of four (tFAW %0d)", at - act_history[0], t_faw));
+
+    // Count ACTs that come while new timings wait for a burst in flight alone
+    rd_gap = at - last_rd;
+    if (timing_waiting && channel_quiet(0) && rd_gap < t_rl + 12) begin
+      flight_acts++;
+      if (rd_gap > flight_latest)
+        flight_latest = rd_gap;
+    end
+
     act_history.push_back(at);
     if (act_history.size() > 4)
       void'(act_history.pop_front());
@@ -418,6 +495,7 @@ module bgs_tb_dram #(
       fail($sformatf("tRCD: RD to bank group %0d bank %0d %0d cycles after its ACT (tRCD %0d)",
                      group, bank, cycle - act_cycle[group][bank], t_rcd));
     row = open_row[group][bank];
+    last_rd = cycle;
     if (mode == MODE_RUN) begin
       if (active[group].size() == 0)
         fail($sformatf("RD for unit %0d, which has no activated row", unit));
@@ -530,6 +608,8 @@ module bgs_tb_dram #(
       mode = MODE_QUIET;
     if (mode == MODE_START)
       return;
+    if (mode == MODE_RUN)
+      follow_timing();
     if ($isunknown(word))
       fail($sformatf("unknown bits on ca%0d_cmd: %b", CHANNEL, word));
 
