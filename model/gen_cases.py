@@ -153,9 +153,9 @@ def build_mixed(rng):
 
 def build_slow_group(rng):
     case = Case("slow_group", "Group 0 of every channel runs R = 1, the other groups R = 8 on alternating banks. "
-                "Unit 0 gets 12 descriptors, pushed first, to fill its ring. In phases 1 and 2 only unit 5 "
-                "runs, 12 rows alternating between banks 0 and 1 and then 8 rows on bank 1.",
-                random_activations(rng), checked=(0, 1, 2))
+                "Unit 0 gets 12 descriptors, pushed first, to fill its ring. In phases 1 to 3 only unit 5 "
+                "runs, 12 rows alternating between banks 0 and 1, then 8 rows on bank 1 and 4 rows on bank 0.",
+                random_activations(rng), checked=(0, 1, 2, 3))
     per_unit = {}
     for u in range(UNITS):
         if u == 0:
@@ -172,6 +172,10 @@ def build_slow_group(rng):
     alternating = [make_row(rng, 8, last=k % 2 == 1, bank=k % 2) for k in range(12)]
     single = [make_row(rng, 4, last=True, bank=1) for _ in range(8)]
     case.pushes += [(1, 5, row) for row in alternating] + [(2, 5, row) for row in single]
+
+    # One group alone on bank 0, each ACT held by tRP alone
+    held = [make_row(rng, 4, last=True, bank=0) for _ in range(4)]
+    case.pushes += [(3, 5, row) for row in held]
     return case
 
 

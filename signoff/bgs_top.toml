@@ -152,6 +152,10 @@ patch = "tests/cases/recovery_tras_bad.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
+patch = "tests/cases/trp_copy_bad.patch"
+fails = "bench:run/test=slow_group"
+
+[[fault]]
 patch = "tests/cases/read_quiet_bad.patch"
 fails = "bench:run/test=disable"
 

@@ -1055,6 +1055,23 @@ module bgs_tb;
     if (precharges != rows)
       fail($sformatf("unit 5 had %0d PREs for %0d rows", precharges, rows));
     note($sformatf("unit 5: %0d rows, %0d ACTs, %0d PREs", rows, acts, precharges));
+
+    // One group alone on one bank at an even tRP
+    // Each next row waits only for tRP after the PRE of the row before, so its ACT must take the
+    // first ACT slot at or after tRP. PRE takes slot 4, and tRP 16 puts the due slot on slot 4
+    // as well, where an ACT one cycle late still finds a slot and shows.
+    program_timing(7, 16, 20, 2, 30, 8, 8);
+    beats = load_expected(3);
+    rows = phase_pushes(3);
+    note($sformatf("phase 3: %0d rows for unit 5 alone on bank 0, %0d result beats expected", rows, beats));
+    u_dram1.set_prompt_check(1);
+    start_push(3);
+    wait_results("phase 3");
+    u_dram1.set_prompt_check(0);
+    if (u_dram1.prompt_acts < rows - 1)
+      fail($sformatf("only %0d of the %0d ACTs that followed a PRE on the same bank were held by tRP alone",
+                     u_dram1.prompt_acts, rows - 1));
+    note($sformatf("unit 5: %0d ACTs each in the first ACT slot that tRP allowed", u_dram1.prompt_acts));
     finish(1);
   endtask
 

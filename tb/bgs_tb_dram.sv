@@ -40,6 +40,7 @@ module bgs_tb_dram #(
   localparam int SETTLE = 16;
   localparam int PUSH_SETTLE = 48;
   localparam int TAKE_CYCLES = 8;
+  localparam int PROMPT_LEAD = 4;
   localparam int NEVER = -1000000;
 
   localparam int BANK_UNKNOWN = 0;
@@ -102,6 +103,13 @@ module bgs_tb_dram #(
   int       group_acts [4];
   int       group_precharges [4];
 
+  // ACT slots of a lone group
+  bit prompt_check = 0;
+  int prompt_acts = 0;
+  bit frame_known = 0;
+  int frame_cycle = 0;
+  int asked_since [4];
+
   // Grants passing a requesting group
   bit grant_check = 0;
   int grant_bound = 3;
@@ -155,6 +163,7 @@ module bgs_tb_dram #(
       group_precharges[group] = 0;
       asking[group] = 0;
       grants_passed[group] = 0;
+      asked_since[group] = NEVER;
       for (int bank = 0; bank < 4; bank++) begin
         bank_state[group][bank] = BANK_UNKNOWN;
         open_row[group][bank] = 0;
@@ -283,6 +292,7 @@ module bgs_tb_dram #(
   function automatic void reset_assert();
     in_reset = 1;
     take_timing();
+    frame_known = 0;
     if (mode != MODE_START) begin
       mode = MODE_FLIGHT;
       quiet_cycle = cycle + GRACE;
@@ -296,6 +306,7 @@ module bgs_tb_dram #(
       passed[group] = 0;
       asking[group] = 0;
       grants_passed[group] = 0;
+      asked_since[group] = NEVER;
     end
   endfunction
 
@@ -322,6 +333,12 @@ module bgs_tb_dram #(
 
   function automatic void set_nop_only(bit value);
     nop_only = value;
+  endfunction
+
+  function automatic void set_prompt_check(bit value);
+    prompt_check = value;
+    if (value)
+      prompt_acts = 0;
   endfunction
 
   function automatic void set_grant_check(bit value);
@@ -426,6 +443,8 @@ module bgs_tb_dram #(
       fail($sformatf("tRRD: ACT %0d cycles after the previous ACT (tRRD %0d)", at - last_act, t_rrd));
     if (act_history.size() == 4 && at - act_history[0] < t_faw)
       fail($sformatf("tFAW: fifth ACT %0d cycles after the first of four (tFAW %0d)", at - act_history[0], t_faw));
+    if (prompt_check && mode == MODE_RUN)
+      check_prompt(group, bank, at);
 
     // Count ACTs that come while new timings wait for a burst in flight alone
     rd_gap = at - last_rd;
@@ -444,6 +463,7 @@ module bgs_tb_dram #(
     act_cycle[group][bank] = at;
     acts++;
     group_acts[group]++;
+    asked_since[group] = NEVER;
     if (mode != MODE_RUN)
       return;
     count_grant(group);
@@ -480,6 +500,44 @@ module bgs_tb_dram #(
     end
   endfunction
 
+  function automatic bit act_slot(int at);
+    int slot;
+    slot = ((at - frame_cycle) % 8 + 8) % 8;
+    return slot >= 4 && slot <= 6;
+  endfunction
+
+  // Check that a waiting group's ACT took the first slot that its bank allowed
+  // RD slots give the frame, and an ACT may start in slots 4 to 6 only. A bank that took PRE
+  // still shows as open in the next cycle, so the ACT comes two cycles after PRE at the soonest.
+  function automatic void check_prompt(int group, int bank, int at);
+    int free_at;
+    int due;
+    if (!frame_known || asked_since[group] == NEVER)
+      return;
+    free_at = pre_cycle[group][bank] + t_rp;
+    if (act_cycle[group][bank] + t_rc > free_at)
+      free_at = act_cycle[group][bank] + t_rc;
+    if (prea_cycle + t_rp > free_at)
+      free_at = prea_cycle + t_rp;
+    if (asked_since[group] > free_at - PROMPT_LEAD)
+      return;
+    due = free_at;
+    if (pre_cycle[group][bank] + 2 > due)
+      due = pre_cycle[group][bank] + 2;
+    if (last_act + t_rrd > due)
+      due = last_act + t_rrd;
+    if (last_act + 2 > due)
+      due = last_act + 2;
+    if (act_history.size() == 4 && act_history[0] + t_faw > due)
+      due = act_history[0] + t_faw;
+    while (!act_slot(due))
+      due++;
+    prompt_acts++;
+    if (at > due)
+      fail($sformatf("ACT to bank group %0d bank %0d %0d cycles late: its bank was free from cycle %0d (tRP %0d, tRC %0d), and the first ACT slot then was cycle %0d, not %0d",
+                     group, bank, at - due, free_at, t_rp, t_rc, due, at));
+  endfunction
+
   // Read one burst
   function automatic void read(int group, int bank, int burst, real edge_ns);
     active_t      oldest;
@@ -497,6 +555,8 @@ module bgs_tb_dram #(
     row = open_row[group][bank];
     last_rd = cycle;
     if (mode == MODE_RUN) begin
+      frame_cycle = cycle - group;
+      frame_known = 1;
       if (active[group].size() == 0)
         fail($sformatf("RD for unit %0d, which has no activated row", unit));
       oldest = active[group][0];
@@ -561,11 +621,16 @@ module bgs_tb_dram #(
           ready = 0;
         if (entry.last && reserved > 13)
           ready = 0;
-        if (bank_state[group][entry.bank] != BANK_CLOSED)
-          ready = 0;
-        if (cycle - pre_cycle[group][entry.bank] < t_rp || cycle - act_cycle[group][entry.bank] < t_rc)
-          ready = 0;
       end
+
+      // Note when the unit began to ask for its next row, whatever the state of its bank
+      if (!ready)
+        asked_since[group] = NEVER;
+      else if (asked_since[group] == NEVER)
+        asked_since[group] = cycle;
+      if (ready && (bank_state[group][entry.bank] != BANK_CLOSED || cycle - pre_cycle[group][entry.bank] < t_rp
+                    || cycle - act_cycle[group][entry.bank] < t_rc))
+        ready = 0;
       if (ready) begin
         waited[group]++;
       end else begin
