@@ -64,8 +64,9 @@ the scan-input check and the four-state reset check (``tests/xcheck/run.sh``, 0 
 values in 400 cycles) pass on this partition.
 
 Sign-off's mutant draw on C14 caught 28 of 30 (2 others proved equivalent) and 18 of 20 in
-the control logic, above the specification's bars. Its survivors, all in the scheduler, have
-no better test yet and stay listed here::
+the control logic, above the specification's bars. Its survivors, all in the scheduler, had
+no better test then. The run record Bench against mutants answers them in its section
+Scheduler survivors of C14::
 
     survivor 16 (all): rtl/bgs_sched.sv:277: the value after 'if (current_valid[group]) begin' stuck at 1 in 'if (reset) begin', in the logic of u_sched.next_bank
     survivor 27 (all): rtl/bgs_sched.sv:144: bit 0 of the value after 'end else if (settled) begin' stuck at 1, in the logic of u_sched.trp
