@@ -187,3 +187,95 @@ without the divider's delay.
 
 The command window misses its hold side at SS on ca0 and ca3 by 34 ps (345.4 ps against
 380), where F1 had 447.3 ps on the unrouted top.
+
+Run F3: the routed top T12
+==========================
+
+``scripts/flat_timing.py`` on the routed top of run T12 and the partition of C14 after its
+ECO, with the parasitics that each level's sign-off run extracted, two sessions at a time on
+two threads each (about 10 minutes)::
+
+    python3 scripts/flat_timing.py --top-signoff build/signoff/bgs_top \
+        --channel-signoff build/signoff/bgs_channel --out build/flat/final --jobs 4 --threads 2
+
+Every loaded net of both levels is annotated. 212 checks pass and 14 fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - core_clk insertion to partition flops
+     - 435.4 to 516.0 ps
+     - 293.4 to 353.9 ps
+     - 595 ps
+   * - core_clk mean arrival in u_ch0, u_ch1, u_ch2, u_ch3
+     - 463.5, 467.6, 478.0, 476.6 ps
+     - 317.0, 320.8, 331.3, 330.0 ps
+     -
+   * - core_clk skew within a partition
+     - 66.1 ps
+     - 46.2 ps
+     - 80 ps
+   * - core_clk at the top's own flops
+     - 415.2 to 511.9 ps
+     - 259.9 to 355.3 ps
+     -
+   * - core_clk skew across the block
+     - 100.8 ps
+     - 95.4 ps
+     - 100 ps
+   * - cfg_clk insertion
+     - 345.0 to 380.4 ps
+     - 199.4 to 220.2 ps
+     - 420 ps
+   * - strobe insertion at the capture flops, 16 lanes
+     - 101.8 to 104.9 ps
+     - 55.9 to 58.3 ps
+     - 120 ps
+   * - strobe spread within a lane
+     - 10.0 to 12.6 ps
+     - 3.4 to 6.0 ps
+     - 25 ps
+   * - worst data-to-strobe setup and hold slack, 16 lanes
+     - +117.2 and +55.8 ps
+     - +118.5 and +93.4 ps
+     - 0
+   * - command valid before and after ck_out rising
+     - 449.8 and 356.9 ps
+     - 476.0 and 438.5 ps
+     - 380 ps
+   * - command bit-to-clock skew without the duty error
+     - 61.8 to 63.0 ps
+     - 18.0 to 18.7 ps
+     - 60 ps
+   * - worst setup and hold, func
+     - -146.1 and -29.2 ps
+     - 0 and -50.4 ps
+     - 0
+   * - worst hold, shift
+     - -29.2 ps
+     - -50.4 ps
+     - 0
+
+The lane table in ``runs/lane_table.rst`` now comes from this run.
+
+Against F2, the partitions now sit within 15 ps of each other and cfg_clk, whose divider
+and inverter are SLVT, arrives 105 ps sooner. Block skew misses by 0.8 ps, and the spread of
+the top's own flops (96.7 ps) is most of it.
+
+The worst setup path is again the register file's parameter outputs into u_ch3, a path that
+neither level's own sign-off sees::
+
+    setup    -146.1  u_regs/par_trc[25]$_DFF_P_/QN -> u_ch3/par_trc_q[4]$_DFF_P_/D
+
+The scheduler takes new parameters only while its channel is quiet, but the partition's
+input registers sample them every cycle. The path is therefore timed in one cycle, with no
+multicycle exception, since none has a proof, and it stays a miss. The top's slew and setup
+repair on the routed parasitics (``make eco-top``) is the next step for it.
+
+The command window misses its hold side at SS on all four channels by 18 to 23 ps, and the
+bit-to-clock skew at SS is 1.8 to 3.0 ps over its 60 ps. The hold misses in both modes are
+the top's own, those of its sign-off run.

@@ -1,5 +1,5 @@
-Both levels rebuilt from the repository: C14, T10 and T11
-========================================================
+Both levels rebuilt from the repository: C14, T10 to T12
+=======================================================
 
 The machine that held C13's and T9's databases was replaced, so both levels were built again
 from the committed files into an empty ``build/``. C14 is the partition rebuilt, T10 the top
@@ -135,3 +135,127 @@ SRAM across a narrow gap. After the 40th pass 11 of the 15 left were there, on M
 x 420 to 440 um. T8 met the same spot and needed 47 passes. The routing was still running
 when this round ended, so T11 has no routed database, final report, GDS, sign-off run, flat
 timing, block figures, scan shift simulation or routed picture.
+
+T12: wide gaps beside the outer output-buffer SRAMs
+----------------------------------------------------
+
+Every pin of an output-buffer SRAM (``fakeregfile_64x64``, 8.36 x 28 um, 210 pins) lies on
+one edge, and in T8 and T11 each of those edges faced the back of the next SRAM across 2 um.
+The router has to lift each pin from M4 to M5 inside that gap, and the outer channels' rows,
+whose read data travels furthest to the drain and the result port field, also carry the
+repair buffers' nets there. ``flow/bgs_top/floorplan.tcl`` now takes the gaps from
+``::obuf_gaps`` (``flow/bgs_top/setup.tcl``): 10 um in channels 0 and 3, 2 um in channels 1
+and 2, whose rows end at the activation banks. A wide gap on a pin side gets a soft
+placement blockage, so global placement leaves its rows to the pins' routing while repair
+buffers can still be legalized there::
+
+    Floorplan: u_obuf0/u_buffer/u_mem                  6.912  104.760 MY
+    Floorplan: soft blockage 15.272 to 25.272 beside u_obuf0/u_buffer/u_mem
+    ...
+    Floorplan: u_cmdq3/u_queue/u_mem                 399.762  104.760 R0
+
+``NUM_CORES=10 make place-top cts-top route-top final-top`` from the floorplan on the same
+views as T11. At the tree stage (placement parasitics)::
+
+    Report: core_clk at 5402 top registers 347.3 to 476.9 ps, mean 408.9 ps, skew 71.6 ps
+    Report: core_clk at the partition registers 360.5 to 481.3 ps, mean 420.9 ps (view 169.2 to 261.5 ps inside)
+    Report: core_clk skew across the block 92.2 ps
+    Report: cfg_clk at 224 registers 336.7 to 416.8 ps, mean 375.9 ps
+    Report: setup at slow worst -4.9 ps, total -4.9 ps, 1 failing endpoints
+    Report: hold at fast worst 0.0 ps, total 0.0 ps, 0 failing endpoints
+
+Global routing ended with no overflow (M6 the fullest at 34.3%, against 30.8% in T11). Its
+repair found 490 slew violations, resized 139 cells and put in 877 buffers. Detailed
+routing on ten threads ended clean after 37 passes in 1 h 40 min::
+
+    17188 3647 2878 438 196 117 84 84 37 37 35 35 17 17 13 12 11 13 9 9 9 4 4 4 4 4 4
+    2 2 2 2 2 2 16 13 13 0
+
+The violations left after the tenth pass were no longer in the wide gaps. They stood at the
+pin edges of ``u_obuf4`` (x 136 um) and ``u_obuf11`` (x 315 um) in the inner rows, which
+keep 2 um, and on M6 over ``u_obuf0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outer gaps
+     - Global routing, M6
+     - Detailed routing
+   * - T11
+     - 2 um
+     - 30.8%
+     - 71 violations after 43 passes (2 h 35 min), stopped
+   * - T12
+     - 10 um, soft blockage
+     - 34.3%
+     - clean after 37 passes (1 h 40 min)
+
+The slew scope of the partition ECO ran again in a separate worktree, on five threads, with
+the upsizing and its routing moved ahead of the threshold-voltage swaps (run slew2). Its
+detailed routing still found violations across the whole partition in its first pass (1,369,
+then 1,150), so the swaps were not their cause: the router reroutes most of the partition
+from the incremental global routes. In its third pass it stopped on DRT-1231 at the same two
+scan pins as before (``u_sched/act_ok[8]`` SE and a staging flop's SI), started again from
+its first pass (2,516 violations) and was stopped to free the cores for the top's sign-off.
+The change stays out of the repository and the partition keeps the flavours-scope ECO.
+
+T12's sign-off run
+~~~~~~~~~~~~~~~~~~
+
+The final stage's report on T12's extracted parasitics (``flow/bgs_top/report.tcl``)::
+
+    Report: core_clk at 5402 top registers 358.1 to 511.9 ps, mean 424.6 ps, skew 96.7 ps
+    Report: core_clk at the partition registers 363.2 to 496.5 ps, mean 429.9 ps (view 169.2 to 261.5 ps inside)
+    Report: core_clk skew across the block 107.6 ps
+    Report: cfg_clk at 224 registers 301.2 to 371.2 ps, mean 336.0 ps
+    Report: setup at slow worst -43.7 ps, total -43.7 ps, 1 failing endpoints
+    Report: hold at fast worst -50.4 ps, total -3968.3 ps, 395 failing endpoints
+
+A whole ``signoff run signoff/bgs_top.toml -j 10 --record`` on T12 (commit ``2ef3404``, with
+the partition of C14 after its flavours-scope ECO) took 27 minutes::
+
+    SIGNOFF OPEN bgs_top (not signed off): 25 passed; open: ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, record
+
+DRC, LVS, routing, gatesim (24 of 24), bench (32 of 32), coverage, mutants, equivalence,
+crossings, power, grid and the rest pass. The open items, each in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - T8
+     - T12
+   * - setup, SS
+     - -45.8 ps, 14 endpoints
+     - -43.7 ps, 1 endpoint (chain 3's lockup latch into the divider's SI)
+   * - hold, FF
+     - -74.1 ps, 329 endpoints
+     - -50.4 ps, 395 endpoints (scan SI pins into the command queues)
+   * - shift removal and hold
+     - -35.7, -125.7, -226.3 ps
+     - -36.3 ps (cfg_rst_n removal), -60.8 ps hold at SS
+   * - slew, SS
+     - 329 pins, 1.698 ns
+     - 432 pins, 0.457 ns
+   * - clock pin slew, TT
+     - 48 pins, 196.5 ps
+     - 85 pins, 189.9 ps
+   * - port buffers
+     - 310 ports
+     - 1 port (scan_out[18])
+   * - IR drop
+     - 3.46% VSS, 3.30% VDD
+     - 1.71% VSS, 1.69% VDD (limit 1.5%)
+
+The scan shift simulation (``tests/scan/run.sh bgs_top``, 20 chains, 35,687 flops, 443 s)
+and the scan-input check pass on the routed top.
+
+``make eco-top`` then ran on T12 with five threads. Its setup session moved 45 clock leaves,
+mended 221 slew violations (235 buffers, 51 cells resized) and could not repair the one
+setup endpoint (-43.66 ps). Its hold session found 605 endpoints at FF and put in 1,066
+hold buffers, legalized 1,441 cells and destroyed the wires of 1,240 nets and 344 scan nets
+beside them. The detailed router's first pass then found 14,568 violations, nearly as many
+as T12's own first pass, since it reroutes most of the die from the new global routes. At
+five threads the routing would have run for hours, so it was stopped after that pass and the
+ECO has no routed database.

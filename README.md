@@ -16,37 +16,33 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. Both levels have sign-off misses, listed with their figures in
-[signoff/pending](signoff/pending).
+The design is not signed off. Both levels are routed to GDS and have had a whole sign-off
+run, and their misses are listed with their figures in [signoff/pending](signoff/pending).
 
 The partition figures below come from run C14, the current design's partition rebuilt from
-this repository to GDS on a new machine (flow at commit `a600979`,
-[runs/machine_rebuild.rst](runs/machine_rebuild.rst)); it repeats C13's figures at every
-stage. The top figures still come from the routed top T8 (commit `2824c64`), built on the
-partition before its boundary registers were gated. The current top (run T11: die 486.216 x
-161.46 um, partitions 4.32 um above the south edge) has been placed, clocked and globally
-routed on the views of C14 after its ECO, and its detailed routing was still running (15 to 93
-violations a pass from its 21st pass to its 43rd, around the output-buffer SRAMs) when this round ended, so it has no routed
-database, sign-off run or flat timing.
+this repository to GDS (flow at commit `a600979`,
+[runs/machine_rebuild.rst](runs/machine_rebuild.rst)). The top figures come from run T12, the
+top rebuilt on C14's views with wide gaps beside the outer output-buffer SRAMs (flow at
+commit `5d42148`, sign-off run on commit `2ef3404`), and the block figures from flat timing
+F3 and the block figures script on T12 and C14.
 
 - Partition: C14 is routed with no violation (seven passes, 1 h 3 min on ten threads),
-  streamed to GDS and taken through the threshold-voltage ECO (`make eco-channel
-  ECO_SCOPE=flavors`). A whole `signoff run --record` on it gives `SIGNOFF OPEN bgs_channel:
-  25 passed; open: electrical`; the open item is the pending slew row (91 pins, worst 0.346
-  ns against 0.32 ns at SS). Setup and hold pass at every corner in both modes. Among the
-  passing checks are DRC, LVS, routing, gatesim (24 of 24), bench, coverage, mutants, rtl,
-  equiv, crossings, clocks, power and IR drop. The scan shift simulation, the scan-input
-  check and the four-state reset check pass on it.
-- Top: rebuilt from synthesis on the partition's routed views (run T8), after sign-off's
-  gate-level simulation of the layout netlist found a power-up fault in the cfg_clk divider
-  ([runs/top_rebuild.rst](runs/top_rebuild.rst)). T8 is routed with no violation (47 passes)
-  and streamed to GDS with the partition of C10. A whole `signoff run --record` on it (commit
-  `2824c64`) gave `SIGNOFF OPEN bgs_top: 25 passed; open: ir, slack, clocks, electrical,
-  levels`. The scan shift simulation passed on the routed top.
-- Flat timing F2 on the routed T8 and C10 with sign-off's parasitics
-  ([runs/flat_timing.rst](runs/flat_timing.rst)) and the block figures P2
-  ([runs/power_ratio.rst](runs/power_ratio.rst)) give the block-level figures of the table
-  below; neither has been run on C13 or C14.
+  streamed to GDS and taken through the threshold-voltage ECO (`make eco-channel`, whose
+  default is the flavours scope). A whole `signoff run --record` on it gives `SIGNOFF OPEN
+  bgs_channel: 25 passed; open: electrical`; the open item is the pending slew row (91 pins,
+  worst 0.346 ns against 0.32 ns at SS). Setup and hold pass at every corner in both modes.
+  Among the passing checks are DRC, LVS, routing, gatesim (24 of 24), bench, coverage,
+  mutants, rtl, equiv, crossings, clocks, power and IR drop. The scan shift simulation, the
+  scan-input check and the four-state reset check pass on it.
+- Top: T12 is routed with no violation (37 passes, 1 h 40 min on ten threads) and streamed
+  to GDS with the partition of C14. A whole `signoff run --record` on it gives `SIGNOFF OPEN
+  bgs_top: 25 passed; open: ir, slack, clocks, electrical, levels`. DRC, LVS, routing,
+  gatesim (24 of 24), bench (32 of 32), coverage, mutants, equivalence and crossings pass.
+  The scan shift simulation (20 chains, 35,687 flops) and the scan-input check pass on the
+  routed top.
+- Flat timing F3 ([runs/flat_timing.rst](runs/flat_timing.rst)) on T12 and C14 with
+  sign-off's parasitics of both levels, and the SLVT, utilization and channel figures of
+  `scripts/block_figures.py` on the same databases, give the block-level figures below.
 
 Bench, mutant and coverage figures come from sign-off runs on the commits named in
 [runs/](runs/). The SRAMs have typical views only, so every figure that rests on them is an
@@ -64,26 +60,26 @@ named in its commit.
 |---|---|---|---|
 | Cycles per 1 KB row, worst unit, R = 8 | at most 256 | 256.0 | bench `+test=workload` |
 | R = 4 at read latency 16 | full rate | 256.1 | bench `+test=r4_rl16` |
-| Bench runs | all pass | sign-off's bench 20 of 20 items and gatesim 24 of 24 on the routed partition (C14); 12 of 12 runs on RTL and the synthesized and routed netlists (C10) | C14, C10 |
+| Bench runs | all pass | sign-off's bench 32 of 32 items and gatesim 24 of 24 on the routed top (T12), 20 of 20 and 24 of 24 on the routed partition (C14) | T12, C14 |
 | Coverage | 90% of lines and branches | 100% of lines and branches, both levels | coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (partition) | C14 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (partition, bench at commit `6f2f473`); 28 of 30, 18 of 20 on C14's bench | [runs/bench_mutants.rst](runs/bench_mutants.rst), C14 |
 | Partition cells | 52,000 bar (26,000 planned) | 47,300 at synthesis | C14 |
-| Top's own cells | 32,000 bar (16,000 planned) | 21,710 placed; 30,980 after the tree and hold repair | T8 |
+| Top's own cells | 32,000 bar (16,000 planned) | 21,659 placed; 32,500 routed after the tree, hold and slew repair | T12 |
 | Partition utilization | 58% | 58.06% at synthesis (C9); 71.4% routed (7,567.6 of 10,602.6 um2) | C14 |
-| Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | P2 (T8) |
-| Outline | about 3:1 | die 486.216 x 159.30 um (3.05:1) routed in T8; 486.216 x 161.46 um (3.01:1) in the current flow (T11, not routed); partition 109.296 x 98.28 um | T8, T11 |
-| SLVT share | at most 32% | 21.25% partition, 21.16% top, 21.23% block | P2 (C10, T8) |
+| Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | P3 (T12) |
+| Outline | about 3:1 | die 486.216 x 161.46 um (78,504 um2, 3.01:1), routed; partition 109.296 x 98.28 um (10,742 um2) | T12, C14 |
+| SLVT share | at most 32% | 19.90% partition, 20.57% top, 19.99% block | P3 (C14, T12) |
 | Partition setup, routed (SS) | no violation | none (worst slack 0) | C14 |
 | Partition hold, routed | no violation | none, both modes, every corner (worst +3.2 ps) | C14 |
-| Top setup and hold, routed | no violation | setup -45.8 ps on 14 endpoints (SS); hold -43.0 ps (SS), -74.1 ps on 329 endpoints (FF), scan SI pins | T8 |
-| Top IR drop | 1.5% of the 2.5% budget | 3.46% (VSS), 3.30% (VDD), at the u_cmdq0 SRAM | T8 |
-| DRC, LVS, routing of the top | clean | routing, LVS and DRC clean | T8 |
-| Strobe insertion and spread at the capture flops, 16 lanes | 120 ps, 25 ps | 74.4 to 80.9 ps, spread at most 13.2 ps (SS); 44.1 to 50.2 ps, at most 10.9 ps (FF) | F2 |
-| core_clk insertion to partition flops, skew in a partition (SS) | 595 ps, 80 ps | 521.7 to 634.5 ps, 74.4 ps; misses in all four partitions (u_ch3 634.5 ps) | F2 |
-| core_clk skew across the block (SS) | 100 ps | 160.0 ps (top flops 474.6 to 576.3 ps); misses | F2 |
-| cfg_clk insertion (SS) | 420 ps | 471.6 to 485.2 ps; misses | F2 |
-| Lane data-to-strobe slack, 16 lanes ([runs/lane_table.rst](runs/lane_table.rst)) | no violation at 150 ps | setup +110.6 ps, hold +63.7 ps worst (SS); +114.5 and +91.4 ps (FF) | F2 |
-| Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 400.5 and 345.4 ps, after ck_out misses by 34.6 ps on ca0 and ca3; skew 18.0 to 19.8 ps without the duty error | F2 |
+| Top setup and hold, routed | no violation | setup -43.7 ps on 1 endpoint (SS); hold -29.2 ps (SS), -50.4 ps on 395 endpoints (FF), scan SI pins | T12 |
+| Top IR drop | 1.5% of the 2.5% budget | 1.71% (VSS), 1.69% (VDD), at the u_cmdq0 SRAM | T12 |
+| DRC, LVS, routing of the top | clean | routing, LVS and DRC clean | T12 |
+| Strobe insertion and spread at the capture flops, 16 lanes | 120 ps, 25 ps | 101.8 to 104.9 ps, spread at most 12.6 ps (SS); 55.9 to 58.3 ps, at most 6.0 ps (FF) | F3 |
+| core_clk insertion to partition flops, skew in a partition (SS) | 595 ps, 80 ps | 435.4 to 516.0 ps, 66.1 ps | F3 |
+| core_clk skew across the block (SS) | 100 ps | 100.8 ps (top flops 415.2 to 511.9 ps); misses | F3 |
+| cfg_clk insertion (SS) | 420 ps | 345.0 to 380.4 ps | F3 |
+| Lane data-to-strobe slack, 16 lanes ([runs/lane_table.rst](runs/lane_table.rst)) | no violation at 150 ps | setup +117.2 ps, hold +55.8 ps worst (SS); +118.5 and +93.4 ps (FF) | F3 |
+| Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 449.8 and 356.9 ps, after ck_out misses by 17.9 to 23.1 ps on all four channels; skew 61.8 to 63.0 ps without the duty error, misses | F3 |
 | Partition IR drop | 1.0% of the 2.5% budget | 0.27% (VSS), 0.25% (VDD) | C14 |
 | Partition power, full-load window | | 15.81 mW (TT) | C14 |
 | Idle to full-load standard-cell power | at most 15% | 24.94% (20.18 of 80.94 mW); misses | P2 |
@@ -91,7 +87,7 @@ named in its commit.
 
 Closed: the specification, interface and review table; the Murphi models (`make model`); the
 reference model and bench cases; the RTL at full size, frozen; the testbench with its twelve
-runs, the mutant bar and full coverage, both in CI; the four-state reset check; the
+runs, the mutant bar and full coverage, both in CI, with better tests for three of the four scheduler mutants that survived C14's draw; the four-state reset check; the
 constraints of both levels and modes; the partition from synthesis to GDS with scan chains,
 the planned strobe branches (listed under `[[timing.offset]]`), the command-lane cluster,
 hold repair and its ECO, and its timing views with shift arcs; the scan shift simulation of
@@ -102,47 +98,33 @@ measurement, which now covers the top's own cells.
 
 Open, in the order of the next work:
 
-- The top on the routed partition (run T11 onward): detailed routing to its end, the final
-  report and GDS, the whole sign-off run, flat timing, the block figures and the scan shift
-  simulation. T11's detailed routing (ten threads) went from 17,194 violations after its first
-  pass to 15 after its 33rd, then rose and fell between 15 and 93 up to its 43rd (71, about 2 h 35
-  min); the rest are M6 shorts and end-of-line
-  keep-outs between the slew-repair buffers' nets into the output-buffer SRAMs `u_obuf2` and
-  `u_obuf3` (and `u_obuf14` and `u_obuf15`), whose pins, all on their left edges, face the
-  neighbouring SRAM across a narrow gap; T8 met the same spot and needed 47 passes. The gap
-  or the SRAMs' orientation is the next change. `make signoff` from a clean checkout has not
-  been run to its end.
+- The top's sign-off misses on T12 (signoff/pending): hold at FF on 395 scan SI pins (-50.4
+  ps) and in shift, 432 slew pins at SS, 85 register clock pins over 60 ps at TT, one setup
+  endpoint (-43.7 ps, chain 3's lockup latch into the cfg_clk divider's SI pin, which the
+  ECO's setup repair could not mend), cfg_rst_n removal in shift (-36.3 ps) and the scan_out[18]
+  port buffer. `make eco-top` moves the displaced clock leaves and repairs slew, setup and
+  hold on the routed parasitics ([runs/top_eco.rst](runs/top_eco.rst)), but its detailed
+  routing reroutes most of the die from the new global routes (14,568 violations in its
+  first pass on T12), so it has no routed database yet.
+- The flat timing misses of F3: setup -146.1 ps at SS from the register file's parameter
+  outputs into u_ch3, the command window after ck_out (17.9 to 23.1 ps short) and its
+  bit-to-clock skew (up to 3.0 ps over) at SS on all four channels, and block skew 0.8 ps
+  over 100 ps.
+- IR drop at the top: 1.71% and 1.69% against 1.5% at the command-queue SRAM u_cmdq0 (T12),
+  down from 3.46% in T8 with the straps over the SRAMs.
 - The partition's slew misses (C13 and C14: 91 pins, 0.346 ns against 0.32 ns at SS, in
   g_group[2]'s staging store). `make eco-channel ECO_SCOPE=slew` upsizes the six drivers and
-  reroutes only their 12 nets, but its detailed routing found 2,298 violations across the
-  partition in its first pass and was stopped twice; the cause is not found.
-- cfg_clk insertion: with the divider and its inverter in SLVT (`flow/bgs_top/clock.tcl`) the
-  latest cfg_clk register arrives at 412.6 ps at SS on T11's tree stage (placement
-  parasitics) against 420 ps, from 457.5 ps before the change; it has not been measured on a
-  routed top.
-- The top's sign-off misses on T8 (signoff/pending). The shift-mode delays, the scan_clk
-  leg of the cfg_clk mux and scan_mode's buffer groups now run in the build
-  (`flow/bgs_top/clock_post.tcl`, `flow/bgs_top/route.tcl`), and rows under the partitions
-  hold the lane and command-lane port buffers. These ran in T9's and T11's tree and global
-  routing (no south port buffer more than 10 um from its port); their effect on sign-off is
-  not measured, since neither is routed. `make eco-top`
-  keeps the routed repair and the clock-leaf moves ([runs/top_eco.rst](runs/top_eco.rst)).
-- IR drop at the top: each command-queue SRAM (6.08 um wide) is crossed by one M5 strap
-  pair, so its current leaves through 14 vias. The SRAM grid in `flow/bgs_top/pdn.tcl` puts
-  straps over the SRAMs at 1.08 um pitch, six pairs and 84 vias there. T11 carries it to
-  global routing; its drop has not been analysed.
-- The clock targets (run F2). On C12's tree stage the partition's registers arrive 239.1 to
-  318.4 ps after its pin at SS, 79.3 ps apart against 80 ps. On T11's tree stage, on the
-  views of the routed partition, the block's core_clk insertion is 479.2 ps against 595 ps and
-  its skew 92.2 ps against 100 ps (placement parasitics, `flow/bgs_top/report.tcl`); flat
-  timing of the routed levels has not been run on them. C14 passes sign-off's clock checks.
+  reroutes their 12 nets, but its detailed routing reroutes most of the partition (2,298
+  violations in its first pass; 1,369 in run slew2 with the swaps after the routing) and met
+  DRT-1231 at two scan pins in both attempts, so the default stays the flavours scope.
+- Mutant survivor 16 (`next_bank` reloaded every cycle in group 2) has an argument for
+  equivalence at the ports in [runs/bench_mutants.rst](runs/bench_mutants.rst) but no proof,
+  so it stays listed as a survivor.
 - The idle power ratio (24.94%, run P2). The partition's boundary registers are now gated;
   the top's register-file parameters, the drain's offer registers and the unit-level gating
-  of the partitions' free registers are not, and no power run has been made on the change.
-- The command window after ck_out missed by 34.6 ps at SS on ca0 and ca3 in F2, while the
-  window before it had 20.5 ps to spare. The falling-edge ck_out flop now takes the tree
-  tap closest to 50 ps ahead of the command leaf (46.4 ps with the stock tree), and the
-  window has not been measured on it.
+  of the partitions' free registers are not.
+- `make signoff` from a clean checkout has not been run to its end. Each stage of it has been
+  run here on its own (C14, T12, the sign-off runs, flat timing F3 and the block figures).
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
   `STAGE_ELEMS` stays at 48 because at 40 the R = 4 run falls to 270 cycles a row
   ([runs/stage_elems.rst](runs/stage_elems.rst)).
