@@ -270,6 +270,13 @@ The worst setup path is again the register file's parameter outputs into u_ch3, 
 neither level's own sign-off sees::
 
     setup    -146.1  u_regs/par_trc[25]$_DFF_P_/QN -> u_ch3/par_trc_q[4]$_DFF_P_/D
+      70.3  649.8 ^ u_regs/_1165_/Y (INVx5_ASAP7_75t_R)
+     848.0 1497.8 ^ u_ch3/input548/Y (BUFx2_ASAP7_75t_R)
+     115.4 1613.2 ^ u_ch3/hold9244/Y (HB4xp67_ASAP7_75t_R)
+
+The partition's timing view gives ``par_trc[4]`` a scalar setup constraint and no slew limit,
+so the top's repair leaves the net from the register file's inverter unbuffered and the
+top's sign-off reads no miss there.
 
 The scheduler takes new parameters only while its channel is quiet, but the partition's
 input registers sample them every cycle. The path is therefore timed in one cycle, with no
