@@ -393,3 +393,23 @@ core.
      - 17,188 after pass 1, 0 after pass 37 (1 h 40 min, ten threads)
      - 4,603 um2 of the top's own cells
      - Both levels rebuilt from the repository: C14, T10 to T12
+   * - F3
+     - bgs_top with bgs_channel
+     - flat timing of the routed T12 and C14, with sign-off's parasitics of both (``scripts/flat_timing.py``)
+     - -146.1 ps
+     - -0.67 ns
+     - -29.2 ps (SS), -50.4 ps (FF)
+     -
+     -
+     -
+     - Flat timing of the top on the routed partition
+   * - P3
+     - bgs_top with bgs_channel
+     - idle to full-load power, SLVT share, utilization and channels (``scripts/block_figures.py``) on the routed C14 and T12
+     -
+     -
+     -
+     -
+     -
+     - 13.14 of 73.83 mW, 17.80%
+     - Idle to full-load power on the routed levels

@@ -55,3 +55,54 @@ level glue, which holds the boundary registers that load every cycle, keeps 42%.
 on their valid signals, and the partitions' register leaves (``clk_regs``) need gating by
 unit. That is an RTL change, with this run as its reason, and a rebuild of both levels. It
 has not been made.
+
+Run P3: T12 and C14
+===================
+
+``scripts/block_figures.py`` on the routed top of T12 and the partition of C14 after its
+ECO, with the boundary registers of the partition gated on their valid bits (commit
+``0e4ac54``). The power figure took about 57 minutes, most of it in building and running the
+netlist simulation of the workload::
+
+    python3 scripts/block_figures.py slvt --threads 1
+    python3 scripts/block_figures.py utilization --threads 1
+    python3 scripts/block_figures.py channels --threads 1
+    python3 scripts/block_figures.py power --threads 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P2 (C10, T8)
+     - P3 (C14, T12)
+     - Limit
+   * - idle over full load
+     - 24.94% (20.18 of 80.94 mW)
+     - 17.80% (13.14 of 73.83 mW)
+     - 15%
+   * - SLVT share, partition, top, block
+     - 21.25%, 21.16%, 21.23%
+     - 19.90%, 20.57%, 19.99%
+     - 32%
+   * - partition utilization at synthesis
+     - 58.06%
+     - 58.34%
+     - 58% within 2 points
+   * - channels between partitions
+     - 11.664, 11.880, 11.664 um
+     - 11.664, 11.880, 11.664 um
+     - 12 um
+
+Where the idle power goes, in mW, full load against idle, with the four partitions summed::
+
+    top       clock tree     dynamic   4.7473 /   4.2056
+    top       registers      dynamic   3.1356 /   2.2003
+    partition clock tree     dynamic  16.5897 /   2.8766
+    partition registers      dynamic  18.5745 /   1.6040
+    partition (level glue)                               7.4308 /   1.1191
+    partition u_sched                                    1.8988 /   1.4500
+
+Gating the partition's boundary registers took the partitions' idle power from 15.7 mW to
+6.1 mW. The top now draws 7.0 of the 13.1 mW idle, and its clock tree keeps 89% of its
+full-load power. The top's register-file parameters and the drain's offer registers are the
+next candidates for gating, with this run as the reason; that RTL change has not been made.

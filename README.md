@@ -82,7 +82,7 @@ named in its commit.
 | Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 449.8 and 356.9 ps, after ck_out misses by 17.9 to 23.1 ps on all four channels; skew 61.8 to 63.0 ps without the duty error, misses | F3 |
 | Partition IR drop | 1.0% of the 2.5% budget | 0.27% (VSS), 0.25% (VDD) | C14 |
 | Partition power, full-load window | | 15.81 mW (TT) | C14 |
-| Idle to full-load standard-cell power | at most 15% | 24.94% (20.18 of 80.94 mW); misses | P2 |
+| Idle to full-load standard-cell power | at most 15% | 17.80% (13.14 of 73.83 mW); misses | P3 (C14, T12) |
 | DRC, LVS, routing of the partition | clean | clean; slew limit missed on 91 pins (0.346 ns at SS) | C14 |
 
 Closed: the specification, interface and review table; the Murphi models (`make model`); the
@@ -122,9 +122,9 @@ Open, in the order of the next work:
 - Mutant survivor 16 (`next_bank` reloaded every cycle in group 2) has an argument for
   equivalence at the ports in [runs/bench_mutants.rst](runs/bench_mutants.rst) but no proof,
   so it stays listed as a survivor.
-- The idle power ratio (24.94%, run P2). The partition's boundary registers are now gated;
-  the top's register-file parameters, the drain's offer registers and the unit-level gating
-  of the partitions' free registers are not.
+- The idle power ratio: 17.80% against 15% (run P3, from 24.94% in P2 once the partition's
+  boundary registers were gated). The top draws 7.0 of the 13.1 mW idle, 4.2 mW of it in
+  its clock tree; its register-file parameters and the drain's offer registers are not gated.
 - `make signoff` from a clean checkout has not been run to its end. Each stage of it has been
   run here on its own (C14, T12, the sign-off runs, flat timing F3 and the block figures).
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
