@@ -81,3 +81,21 @@ run, and every figure in this record comes from the ECO's own sessions on T8's
 extracted parasitics. T8's databases were not kept, so the ECO can only be run again on
 a rebuilt top. The next top is built with the symmetric trunk and the straps over the SRAMs,
 which changes the clock leaves and the hold endpoints that the ECO was written against.
+
+On T12
+------
+
+``make eco-top`` ran on the routed top of T12, first on five threads and then again on ten.
+The setup session moved 45 clock leaves, mended 221 slew violations with 235 buffers and 51
+resized cells, and could not repair the one setup endpoint (-43.66 ps, chain 3's lockup latch
+into the cfg_clk divider's SI pin). The hold session at FF found 605 endpoints and put in
+1,066 hold buffers, then legalized 1,441 cells and destroyed the wires of 1,240 nets and of
+344 scan nets beside them.
+
+The detailed router does not keep the untouched routing: its first pass found 14,568
+violations, against 17,188 in T12's own first pass, so the ECO costs about as much as a
+whole detailed route. On five threads the first pass took 25 minutes, and that run was
+stopped. On ten threads the first attempt reached 1,801 violations after its second pass
+and then stopped on DRT-1231 at ``u_obuf14/slot_size[3][1]`` SE, a scan pin beside a moved
+cell. The retry destroyed that net's wires and started again from the first pass (16,258,
+then 3,473).
