@@ -153,7 +153,8 @@ $(TOP)/1_synth.v: $(call inputs,top_synth,$(RTL) $(SYNTH) constraints/bgs_top.fu
 
 floorplan-top: $(TOP)/2_floorplan.odb
 
-$(TOP)/2_floorplan.odb: $(call inputs,top_floorplan,$(TOP)/1_synth.v $(TOP_VIEW_DIR)/bgs_channel.lef $(FLOORPLAN) \
+$(TOP)/2_floorplan.odb: $(call inputs,top_floorplan,$(TOP)/1_synth.v $(TOP_VIEW_DIR)/bgs_channel.lef \
+		$(TOP_VIEW_DIR)/bgs_channel_slow.lib $(TOP_VIEW_DIR)/bgs_channel_fast.lib $(FLOORPLAN) \
 		flow/bgs_top/config.mk $(addprefix flow/bgs_top/,setup.tcl floorplan.tcl pdn.tcl))
 	$(call orfs,bgs_top,$(top_views) do-1_synth do-floorplan)
 
@@ -224,7 +225,7 @@ eco-channel: flow/bgs_channel/eco.tcl flow/lib/eco_lib.tcl flow/bgs_channel/view
 
 # The partition after its ECO, which the top's views and GDS come from
 $(CHANNEL_ECO)/abstract/bgs_channel.lef: $(call inputs,channel_eco,$(CHANNEL)/abstract/bgs_channel.lef \
-		flow/bgs_channel/eco.tcl flow/lib/eco_lib.tcl)
+		flow/bgs_channel/eco.tcl flow/lib/eco_lib.tcl flow/bgs_channel/views.tcl)
 	$(MAKE) eco-channel
 
 # Top ECO on the routed top, in a folder of its own, then its final report, timing reports

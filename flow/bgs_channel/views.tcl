@@ -37,6 +37,19 @@ if {$::env(VIEW_SOURCE) eq "6_final"} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name bgs_channel_$corner $views/bgs_channel_$corner.lib
 
+# Limit the slew at every input pin
+# The model gives each input a scalar constraint, so a slow edge on a long top net costs the
+# top nothing, while the pin's input buffer inside takes up to 850 ps on it (flat timing F3).
+# The limit is the cells' own 320 ps, so that the top's repair buffers such nets.
+set file [open $views/bgs_channel_$corner.lib]
+set model [read $file]
+close $file
+set limited [regsub -all {(\n\s*)direction : input;} $model "\\0\\1max_transition : 320;" model]
+set file [open $views/bgs_channel_$corner.lib w]
+puts -nonewline $file $model
+close $file
+puts "Views: $limited inputs limited to 320 ps of slew"
+
 # Write the abstract once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/bgs_channel.lef
