@@ -362,7 +362,7 @@ core.
      - 0
      - 0
      - 7,568 um2, 71.4% of the core
-     - Both levels rebuilt from the repository: C14, T10 to T12
+     - Both levels rebuilt from the repository: C14, T10 to T13
    * - T10
      - bgs_top
      - placed, clocked and globally routed on C14's tree-stage views (``TOP_VIEWS=cts``), T9's figures again; detailed routing on five threads stopped in its third pass
@@ -372,7 +372,7 @@ core.
      - 0
      - 16,575 after pass 1, 4,023 after pass 2
      - 
-     - Both levels rebuilt from the repository: C14, T10 to T12
+     - Both levels rebuilt from the repository: C14, T10 to T13
    * - T11
      - bgs_top
      - from synthesis on the views of C14's ECO, cfg_clk divider in SLVT; tree, global routing with no overflow; detailed routing on ten threads unfinished (see record)
@@ -382,7 +382,7 @@ core.
      - 0
      - 17,194 after pass 1, 3,480 after pass 2, 15 after pass 33, then 15 to 93 up to pass 43 (71); stopped at the end of the round
      - 
-     - Both levels rebuilt from the repository: C14, T10 to T12
+     - Both levels rebuilt from the repository: C14, T10 to T13
    * - T12
      - bgs_top
      - T11 with 10 um gaps beside the outer output-buffer SRAMs; routed clean, GDS, whole sign-off run (OPEN: ir, slack, clocks, electrical, levels)
@@ -392,7 +392,7 @@ core.
      - 0
      - 17,188 after pass 1, 0 after pass 37 (1 h 40 min, ten threads)
      - 4,603 um2 of the top's own cells
-     - Both levels rebuilt from the repository: C14, T10 to T12
+     - Both levels rebuilt from the repository: C14, T10 to T13
    * - F3
      - bgs_top with bgs_channel
      - flat timing of the routed T12 and C14, with sign-off's parasitics of both (``scripts/flat_timing.py``)
@@ -413,3 +413,13 @@ core.
      -
      - 13.14 of 73.83 mW, 17.80%
      - Idle to full-load power on the routed levels
+   * - T13
+     - bgs_top
+     - T12's flow on partition views with a 320 ps slew limit at every input; placed, clocked and globally routed, no overflow; detailed routing not run
+     - 0 (tree stage, placement parasitics, SS)
+     - 0
+     - 0 (tree stage, FF)
+     - 0
+     -
+     -
+     - Both levels rebuilt from the repository: C14, T10 to T13

@@ -1,5 +1,5 @@
-Both levels rebuilt from the repository: C14, T10 to T12
-=======================================================
+Both levels rebuilt from the repository: C14, T10 to T13
+========================================================
 
 The machine that held C13's and T9's databases was replaced, so both levels were built again
 from the committed files into an empty ``build/``. C14 is the partition rebuilt, T10 the top
@@ -259,3 +259,42 @@ beside them. The detailed router's first pass then found 14,568 violations, near
 as T12's own first pass, since it reroutes most of the die from the new global routes. At
 five threads the routing would have run for hours, so it was stopped after that pass and the
 ECO has no routed database.
+
+T13: partition inputs with a slew limit
+---------------------------------------
+
+Flat timing F3 found the register file's parameter outputs reaching u_ch3 through an
+unbuffered top net, whose edge costs the partition's input buffer 848 ps, while neither
+level's sign-off saw it. The partition's timing view gives each input a scalar constraint
+and no slew limit. ``flow/bgs_channel/views.tcl`` now writes ``max_transition : 320`` (the
+cells' own limit) into every input pin of each corner's view, and the Makefile makes the
+ECO views follow ``views.tcl`` and the top's floorplan follow the view libraries.
+
+T13 took the top of T12 from its floorplan to global routing on such views (ten threads
+for the views and the partition's ECO, five for the top, in a separate worktree); its
+detailed routing was not run. At global routing the net into ``u_ch3/par_trc[4]`` has a
+``BUFx16f`` repeater, the slew at the pin is 165.7 ps at SS, and the path has +419.7 ps of
+setup slack on global-routing parasitics, where F3 read -146.1 ps. None of the three slew
+violators left after the repair is at a partition pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - T12
+     - T13
+   * - setup at the tree stage
+     - -4.9 ps, 1 endpoint
+     - 0
+   * - core_clk skew across the block at the tree stage
+     - 92.2 ps
+     - 92.2 ps
+   * - cfg_clk at the tree stage
+     - 336.7 to 416.8 ps
+     - 334.1 to 415.2 ps
+   * - global routing: slew violations, buffers put in, M6
+     - 490, 877, 34.3%
+     - 498, 954, 34.5%
+
+The top's routed database, sign-off run and flat timing still come from T12, which was
+built before this change.

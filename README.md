@@ -109,7 +109,9 @@ Open, in the order of the next work:
 - The flat timing misses of F3: setup -146.1 ps at SS from the register file's parameter
   outputs into u_ch3, where the partition's input buffer takes 848 ps behind an unbuffered
   top net (the partition's timing view gives its inputs scalar constraints and no slew
-  limit, so the top's repair and sign-off do not see it), the command window after ck_out (17.9 to 23.1 ps short) and its
+  limit, so the top's repair and sign-off do not see it; the views now carry the cells' 320
+  ps limit, and run T13 showed the net buffered and the path at +419.7 ps at global routing,
+  but no routed top has them yet), the command window after ck_out (17.9 to 23.1 ps short) and its
   bit-to-clock skew (up to 3.0 ps over) at SS on all four channels, and block skew 0.8 ps
   over 100 ps.
 - IR drop at the top: 1.71% and 1.69% against 1.5% at the command-queue SRAM u_cmdq0 (T12),
