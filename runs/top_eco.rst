@@ -97,5 +97,13 @@ violations, against 17,188 in T12's own first pass, so the ECO costs about as mu
 whole detailed route. On five threads the first pass took 25 minutes, and that run was
 stopped. On ten threads the first attempt reached 1,801 violations after its second pass
 and then stopped on DRT-1231 at ``u_obuf14/slot_size[3][1]`` SE, a scan pin beside a moved
-cell. The retry destroyed that net's wires and started again from the first pass (16,258,
-then 3,473).
+cell. The retry destroyed that net's wires and started again from the first pass::
+
+    16258 3473 3110 1791 1691 1686 1679 1678 1678 1678 1677 1677
+
+From its sixth pass on it held at about 1,677 violations, most of them M1 and M2 spacing
+(235 and 403), M2 shorts (139) and M2 end-of-line keep-outs (78), with each pass taking about
+a minute on one thread. It was stopped after the twelfth pass of the retry. M1 spacing is
+inside the cells' own pin shapes, which points at the legalized hold buffers and their
+neighbours rather than at routing space; that cause has not been confirmed. The ECO has no
+routed database, and T12 without it is the top that the sign-off figures describe.

@@ -105,7 +105,9 @@ Open, in the order of the next work:
   port buffer. `make eco-top` moves the displaced clock leaves and repairs slew, setup and
   hold on the routed parasitics ([runs/top_eco.rst](runs/top_eco.rst)), but its detailed
   routing reroutes most of the die from the new global routes (14,568 violations in its
-  first pass on T12), so it has no routed database yet.
+  first pass on T12), met DRT-1231 once, and on its retry held at about 1,677 violations
+  (mostly M1 and M2 spacing) from its sixth pass on, so it was stopped and has no routed
+  database.
 - The flat timing misses of F3: setup -146.1 ps at SS from the register file's parameter
   outputs into u_ch3, where the partition's input buffer takes 848 ps behind an unbuffered
   top net (the partition's timing view gives its inputs scalar constraints and no slew
