@@ -23,8 +23,10 @@ The partition figures below come from run C14, the current design's partition re
 this repository to GDS (flow at commit `a600979`,
 [runs/machine_rebuild.rst](runs/machine_rebuild.rst)). The top figures come from run T12, the
 top rebuilt on C14's views with wide gaps beside the outer output-buffer SRAMs (flow at
-commit `5d42148`, sign-off run on commit `2ef3404`), and the block figures from flat timing
-F3 and the block figures script on T12 and C14.
+commit `5d42148`, sign-off run on commit `2ef3404`), and the block-level figures from flat
+timing F3 and the block figures run P3 on T12 and C14. The flow has changed since T12 in one
+place: the partition's timing views now limit the slew at every input (commit `2936780`),
+which run T13 took to global routing only.
 
 - Partition: C14 is routed with no violation (seven passes, 1 h 3 min on ten threads),
   streamed to GDS and taken through the threshold-voltage ECO (`make eco-channel`, whose
@@ -33,7 +35,10 @@ F3 and the block figures script on T12 and C14.
   worst 0.346 ns against 0.32 ns at SS). Setup and hold pass at every corner in both modes.
   Among the passing checks are DRC, LVS, routing, gatesim (24 of 24), bench, coverage,
   mutants, rtl, equiv, crossings, clocks, power and IR drop. The scan shift simulation, the
-  scan-input check and the four-state reset check pass on it.
+  scan-input check and the four-state reset check pass on it. The bench gained checks after
+  C14's sign-off run; on the partition, `signoff run --only lock,design,bench,mutants` passes
+  with them ([runs/bench_mutants.rst](runs/bench_mutants.rst)), and T12's sign-off run used
+  them.
 - Top: T12 is routed with no violation (37 passes, 1 h 40 min on ten threads) and streamed
   to GDS with the partition of C14. A whole `signoff run --record` on it gives `SIGNOFF OPEN
   bgs_top: 25 passed; open: ir, slack, clocks, electrical, levels`. DRC, LVS, routing,
@@ -41,8 +46,9 @@ F3 and the block figures script on T12 and C14.
   The scan shift simulation (20 chains, 35,687 flops) and the scan-input check pass on the
   routed top.
 - Flat timing F3 ([runs/flat_timing.rst](runs/flat_timing.rst)) on T12 and C14 with
-  sign-off's parasitics of both levels, and the SLVT, utilization and channel figures of
-  `scripts/block_figures.py` on the same databases, give the block-level figures below.
+  sign-off's parasitics of both levels, and the power, SLVT, utilization and channel figures
+  of `scripts/block_figures.py` (run P3, [runs/power_ratio.rst](runs/power_ratio.rst)) on the
+  same databases, give the block-level figures below.
 
 Bench, mutant and coverage figures come from sign-off runs on the commits named in
 [runs/](runs/). The SRAMs have typical views only, so every figure that rests on them is an
