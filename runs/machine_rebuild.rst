@@ -256,9 +256,10 @@ mended 221 slew violations (235 buffers, 51 cells resized) and could not repair 
 setup endpoint (-43.66 ps). Its hold session found 605 endpoints at FF and put in 1,066
 hold buffers, legalized 1,441 cells and destroyed the wires of 1,240 nets and 344 scan nets
 beside them. The detailed router's first pass then found 14,568 violations, nearly as many
-as T12's own first pass, since it reroutes most of the die from the new global routes. At
-five threads the routing would have run for hours, so it was stopped after that pass and the
-ECO has no routed database.
+as T12's own first pass, since it reroutes most of the die from the new global routes. The
+run on ten threads that followed held at about 1,677 violations and was stopped too (run
+record Top level ECO on the routed database, section On T12), so the ECO has no routed
+database.
 
 T13: partition inputs with a slew limit
 ---------------------------------------
