@@ -207,6 +207,10 @@ proc delay_loads {port pattern masters name} {
 delay_loads rst_n u_clkrst/u_core_reset_sync/* {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} rst_n_shift_hold
 delay_loads cfg_rst_n u_clkrst/u_cfg_reset_core_sync/* {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} \
   cfg_rst_n_shift_hold
+# cfg_rst_n also reaches the cfg_clk domain's own synchronizer, whose removal then missed by
+# 36.3 ps at SS in shift mode (run T12)
+delay_loads cfg_rst_n u_clkrst/u_cfg_reset_sync/* {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} \
+  cfg_rst_n_cfg_shift_hold
 
 # Delay the chain end on scan_out[19]
 # Chain 19 ends at the cfg_clk divider, which the tree clocks from an early tap, so in shift

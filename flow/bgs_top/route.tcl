@@ -64,13 +64,42 @@ foreach port [$block getBTerms] {
   puts "Route: [$port getName] ([llength $iterms] loads) takes a port buffer"
 }
 
+source $::env(PROJECT_DIR)/flow/lib/eco_lib.tcl
+set ::db [ord::get_db]
+set ::block $block
+
+# Buffer the outputs that logic drives bare. Scan stitching after placement connects each
+# chain's last flop straight to its scan_out port, and sign-off found scan_out[18] without a
+# buffer (run T12). The buffer stands at the port and drives the port alone, so the flop's
+# other loads keep their timing.
+set output_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  if {[$master isBlock] || [regexp {^(BUF|HB|TIE)} [$master getName]]} {
+    continue
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yMin], [$core yMin] + $micron), [$core yMax] - $micron)}]
+  set branch [odb::dbNet_create $block "[string map {\[ _ \] {}} [$port getName]]_buffered"]
+  $port disconnect
+  $port connect $branch
+  new_cell BUFx4_ASAP7_75t_R output_buffer_[incr output_buffers] $net $branch $x $y
+  puts "Route: [$port getName], driven by [[$driver getInst] getName], takes a port buffer"
+}
+
 # Buffer scan_mode in four groups along the die
 # It runs from its port buffer to every clock mux and reset synchronizer of the top and to
 # the four partitions, about 600 um of wire, and it is constant in both modes, so the
 # repair steps leave it alone.
-source $::env(PROJECT_DIR)/flow/lib/eco_lib.tcl
-set ::db [ord::get_db]
-set ::block $block
 set port_pins [[[$block findBTerm scan_mode] getNet] getITerms]
 if {[llength $port_pins] != 1} {
   error "Route: scan_mode has no single port buffer"

@@ -33,9 +33,25 @@ $(TOP)/4_cts.odb: $(call inputs,top_cts,$(TOP)/3_place.odb flow/lib/report.tcl \
 # Global and detailed routing
 route-top: $(TOP)/5_route.odb
 
+# Repair on the global routes, one corner and mode a session (route_repair.tcl):
+# $(call route_repair,KIND,CORNER,MODE,INPUT,OUTPUT)
+route_repair = $(call orfs,bgs_top,$(top_stage) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/route_repair.tcl \
+	RUN_LOG_NAME_STEM=$(5) REPAIR_KIND=$(1) CORNERS=$(2) REPAIR_MODE=$(3) REPAIR_INPUT=$(4) REPAIR_OUTPUT=$(5))
+
+# Detailed routing takes 5_1_grt.odb, so the repaired database takes its name and the
+# global router's own is kept as 5_1_grt_unrepaired.odb
 $(TOP)/5_route.odb: $(call inputs,top_route,$(TOP)/4_cts.odb flow/bgs_top/route.tcl flow/bgs_top/layers.tcl \
-		flow/bgs_top/route_post.tcl)
-	$(call orfs,bgs_top,$(top_stage) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+		flow/bgs_top/route_post.tcl flow/bgs_top/route_repair.tcl constraints/bgs_top.func.sdc \
+		constraints/bgs_top.shift.sdc)
+	$(call orfs,bgs_top,$(top_stage) do-5_1_grt)
+	cp $(TOP)/5_1_grt.odb $(TOP)/5_1_grt_unrepaired.odb
+	$(call route_repair,setup,slow,func,5_1_grt_unrepaired,5_1_1_setup)
+	$(call route_repair,hold,fast,func,5_1_1_setup,5_1_2_hold_func)
+	$(call route_repair,hold,slow,shift,5_1_2_hold_func,5_1_3_hold_shift_slow)
+	$(call route_repair,hold,fast,shift,5_1_3_hold_shift_slow,5_1_4_hold_shift_fast)
+	$(call route_repair,hold,fast,func,5_1_4_hold_shift_fast,5_1_5_hold_func)
+	cp $(TOP)/5_1_5_hold_func.odb $(TOP)/5_1_grt.odb
+	$(call orfs,bgs_top,$(top_stage) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Fill, final database and GDS. The merge takes the partition's own GDS.
 final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
