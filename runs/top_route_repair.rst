@@ -1,0 +1,107 @@
+Top level repair on the global routes: T12R and T14
+===================================================
+
+T12's sign-off left hold at FF missing by 50.4 ps on 395 endpoints, scan inputs of the
+command queues and the drain fed from the activation store. The tree's repair had put
+that hold at 0 on parasitics estimated from the placement. This record follows the cause
+and the flow change that answers it.
+
+Cause
+-----
+
+The worst path, ``column_word[17]`` of the activation store into ``u_cmdq1/descriptor[18]``
+SI, was read three ways on T12's databases at FF in the functional mode (scripts in a
+scratch folder, not kept; one corner loaded):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - clock at ``clkbuf_leaf_2_clk/Y``
+     - clock at ``u_cmdq1/u_data_gate/CLK``
+     - worst hold, whole top
+     - total negative hold slack
+   * - placement estimate (tree stage, ``4_cts.odb``)
+     - 162.3 ps
+     - 186.6 ps
+     - +17.2 ps on this path
+     -
+   * - global routes read back from ``5_1_grt.odb``
+     - 204.8 ps
+     - 230.1 ps
+     - -44.4 ps
+     - -2,975 ps
+   * - extracted, routed (``6_final.spef``; sign-off)
+     - 230.7 ps
+     - 280.7 ps
+     - -50.4 ps
+     - -3,968 ps
+
+``clkbuf_leaf_2_clk`` is a BUFx8 whose net runs from x = 38 um to x = 214 um to three clock
+gates of gated branches and a delay buffer (47 fF extracted). Its delay doubled from the
+estimate to the routed net, and the gated branch behind ``u_cmdq1``'s gate came that much
+later than the estimate; the data paths into its scan inputs are a flop and a wire. The
+global routes see most of it, the placement estimate none.
+
+The same read at SS showed 438 slew violations on the global routes after the flow's own
+repair at global routing (the worst 486 ps against 320 ps at an INVx1 driving four column
+registers 100 um apart), which a repair in a session with the slow corner alone removed.
+
+T12R: a trial on T12's global routes
+------------------------------------
+
+``flow/bgs_top/route_repair.tcl`` was run on a copy of T12's ``5_1_grt.odb`` in a scratch
+folder (four threads), each session with one corner and one mode's constraints, as the tree
+is repaired:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - before
+     - cells added
+     - after
+   * - slew and setup, SS, functional
+     - setup -34.0 ps (the divider's scan input), 438 slew violations
+     - 484 buffers, 185 resized
+     - setup -27.8 ps, 1 slew violation (``u_core_mux/B2``, a clock net, which sign-off's
+       extraction of T12 passes)
+   * - hold, FF, functional, 20 ps margin
+     - -45.3 ps
+     - 3,884 buffers
+     - -19.2 ps
+   * - hold, SS, shift
+     - -39.9 ps
+     - 15 buffers
+     - +18.0 ps
+   * - hold, FF, shift
+     - -3.8 ps
+     - 115 buffers
+     - -3.8 ps
+
+Read back on the result, hold at FF in the functional mode was -18.7 ps and -217.6 ps in
+total, at SRAM write-data inputs and scan inputs, after the legalization of the new buffers.
+The flow therefore ends with a second functional round at FF, and takes the tree's hold
+margin of 15 ps in place of the trial's 20 ps. The setup miss at the divider is the lockup
+latch's; no repair reaches it.
+
+Flow changes (commit 3c2b3c9)
+----------------------------
+
+- ``flow/bgs_top/stages.mk``: after the global router, five repair sessions on its routes
+  (slew and setup at SS, hold at FF, hold at SS and FF in shift mode, hold at FF again); the
+  result takes the name ``5_1_grt.odb`` for detailed routing, and the router's own database
+  is kept as ``5_1_grt_unrepaired.odb``.
+- ``flow/bgs_top/place.tcl``: no lockup latch ahead of the cfg_clk divider, whose clock is the
+  earliest tap of core_clk, so that every flop feeding it is clocked later and has a whole
+  cycle (T12: setup -43.7 ps at SS through ``scan_lockup_3_1``).
+- ``flow/bgs_top/clock_post.tcl``: two HB4 cells in front of the cfg_clk domain's reset
+  synchronizer too (T12: removal -36.3 ps at SS in shift mode).
+- ``flow/bgs_top/route.tcl``: a buffer at every output port that logic drives bare (T12:
+  ``scan_out[18]``).
+
+T14
+---
+
+T14 takes the top from its floorplan with these changes, on the views of C14 with the
+input slew limit of T13 (eight threads).
