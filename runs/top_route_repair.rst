@@ -100,6 +100,17 @@ Flow changes (commit 3c2b3c9)
 - ``flow/bgs_top/route.tcl``: a buffer at every output port that logic drives bare (T12:
   ``scan_out[18]``).
 
+- ``flow/bgs_top/route.tcl``: an HB2xp67 delay cell, held from repair, ahead of each of the
+  48 command-bit port buffers (commit after b4de7c6). Flat timing F3 had the bits changing
+  18 to 23 ps too soon after ck_out rose at SS (valid after 356.9 to 362.1 ps against 380 ps,
+  valid before 449.8 to 452.2 ps) and the bit-to-clock skew 61.8 to 63.0 ps against 60 ps,
+  with the bits early. The cell gives about 45 ps at SS and 22 ps at FF by its Liberty table
+  at this load, which puts both sides near 405 ps at SS.
+- ``flow/bgs_top/clock_post.tcl``: leaves that legalization displaced more than 20 um from
+  their registers go back on a free site at the registers' centre, held while the rest is
+  legalized (commit b4de7c6). On T12's tree database it moved 44 of 45 such leaves; the
+  other cells moved 7.4 um at most.
+
 T14
 ---
 

@@ -96,6 +96,37 @@ foreach port [$block getBTerms] {
   puts "Route: [$port getName], driven by [[$driver getInst] getName], takes a port buffer"
 }
 
+# Delay each command bit by one HB2 cell ahead of its port buffer
+# In the partition the command flops leave on the rising edge through a NOR gate, while
+# ca_ck comes from the falling-edge toggle flop through an XNOR gate, and the bits changed
+# 18 to 23 ps too soon after ck_out rose at SS: valid after 356.9 to 362.1 ps against the
+# specification's 380 ps, valid before 449.8 to 452.2 ps, and a bit-to-clock skew of 61.8
+# to 63.0 ps against 60 ps with the bits early (flat timing F3). An HB2xp67 at this load
+# gives about 45 ps at SS and 22 ps at FF, which centres the window at SS. The cells are
+# held from repair.
+set command_delays 0
+foreach port [$block getBTerms] {
+  if {![regexp {^ca\d+_cmd\[\d+\]$} [$port getName]]} {
+    continue
+  }
+  set buffer [[[$port getNet] getFirstOutput] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    error "Route: [$port getName] is not driven by a port buffer"
+  }
+  set input [$buffer findITerm A]
+  set source [$input getNet]
+  set delayed [odb::dbNet_create $block "[string map {\[ _ \] {}} [$port getName]]_delayed"]
+  $input disconnect
+  $input connect $delayed
+  lassign [$buffer getLocation] x y
+  set cell [new_cell HB2xp67_ASAP7_75t_R command_delay_[incr command_delays] $source $delayed $x $y]
+  $cell setDoNotTouch 1
+}
+if {$command_delays != 48} {
+  error "Route: $command_delays command bits delayed, not 48"
+}
+puts "Route: $command_delays command bits delayed"
+
 # Buffer scan_mode in four groups along the die
 # It runs from its port buffer to every clock mux and reset synchronizer of the top and to
 # the four partitions, about 600 um of wire, and it is constant in both modes, so the
