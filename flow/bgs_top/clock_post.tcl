@@ -2,6 +2,7 @@
 
 source $::env(BLOCK_DIR)/clock_lib.tcl
 source $::env(PROJECT_DIR)/flow/lib/report.tcl
+source $::env(PROJECT_DIR)/flow/lib/eco_lib.tcl
 
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
@@ -38,6 +39,140 @@ foreach inst [$block getInsts] {
 set fast_partition [expr {[lindex [clock_spread $fast_arrivals] 0] + \
   [clock_view_latency $::env(CHANNEL_VIEWS)/bgs_channel_fast.lib core_clk min] + \
   $half_partition_skew * [clock_view_latency $::env(CHANNEL_VIEWS)/bgs_channel_fast.lib core_clk min] / $internal}]
+
+# Clock leaves that legalization left away from their registers
+# The flow legalizes the tree builder's cells before this script. On T8 some leaves of the
+# gated branches stood 22 to 66 um from their registers, and their wires broke the clock pin
+# slew limit; on T12, 45 leaves stood over 20 um away, those of u_obuf12's write registers
+# 56 to 64 um, since the registers fill the rows between the east edge and their SRAM. Each
+# such leaf is put back on a free site at its registers' centre, and held there until the
+# legalization at the end of this script, before the tree is balanced: moved after the
+# balance (T14's first tree), the leaves took the top's registers from 71.6 to 96.9 ps of
+# skew at SS. The single-fanout buffers in front of a leaf follow it unheld.
+proc displaced_leaves {limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set registers 0
+    foreach pin [$net getITerms] {
+      if {[[$pin getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|ICG|DLL|DHL)} [[[$pin getInst] getMaster] getName]]} {
+        lassign [pin_centre $pin] pin_x pin_y
+        set x [expr {$x + $pin_x}]
+        set y [expr {$y + $pin_y}]
+        incr registers
+      }
+    }
+    if {$registers < 3} {
+      continue
+    }
+    set x [expr {$x / $registers}]
+    set y [expr {$y / $registers}]
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / [clock_micron]}]
+    if {$distance > $limit} {
+      lappend leaves [list $inst $x $y $registers $distance]
+    }
+  }
+  return $leaves
+}
+
+# A free site in a row near (x, y), in database units, for a cell of the given width, or
+# nothing. Free means clear of every cell that is not PLACED, such as the taps, and of macros
+# with a margin for their halos.
+proc free_site {x y width} {
+  set block [ord::get_db_block]
+  set reach [expr {20 * [clock_micron]}]
+  set halo [expr {2 * [clock_micron]}]
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] < $x - 2 * $reach || [$box xMin] > $x + 2 * $reach ||
+        [$box yMax] < $y - 2 * $reach || [$box yMin] > $y + 2 * $reach} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    } elseif {[$inst getPlacementStatus] ne "PLACED"} {
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    if {[$box yMax] < $y - $reach || [$box yMin] > $y + $reach} {
+      continue
+    }
+    for {set step 0} {$step < 60} {incr step} {
+      foreach sign {1 -1} {
+        set site_x [expr {[$box xMin] + (round(($x - [$box xMin]) / double($site_width)) + $sign * $step) * $site_width}]
+        if {$site_x < [$box xMin] || $site_x + $width > [$box xMax]} {
+          continue
+        }
+        set cost [expr {abs($site_x - $x) + abs([$box yMin] - $y)}]
+        if {$best ne "" && $cost >= [lindex $best 2]} {
+          continue
+        }
+        set blocked 0
+        foreach obstacle $obstacles {
+          lassign $obstacle x0 y0 x1 y1
+          if {$x1 > $site_x && $x0 < $site_x + $width && $y1 > [$box yMin] && $y0 < [$box yMax]} {
+            set blocked 1
+            break
+          }
+        }
+        if {!$blocked} {
+          set best [list $site_x [$box yMin] $cost]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+set moved {}
+foreach leaf [displaced_leaves 20.0] {
+  lassign $leaf inst x y registers distance
+  set site [free_site $x $y [[$inst getMaster] getWidth]]
+  if {$site eq ""} {
+    puts [format "Clock: leaf %s, %.1f um from its %d registers, has no free site there" \
+      [$inst getName] $distance $registers]
+    continue
+  }
+  lassign $site site_x site_y
+  $inst setLocation $site_x $site_y
+  $inst setPlacementStatus LOCKED
+  lappend moved $inst
+  set feed $inst
+  while {1} {
+    set input [[$feed findITerm A] getNet]
+    set driver ""
+    foreach pin [$input getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || [$input getITermCount] != 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set feed $driver
+    $feed setLocation $site_x $site_y
+    $feed setPlacementStatus PLACED
+  }
+  puts [format "Clock: leaf %s moves %.1f um to its %d registers" [$inst getName] $distance $registers]
+}
+puts "Clock: [llength $moved] displaced leaves moved to their registers"
 
 # Delay the top's core clock tree at its root, measuring the delay buffer on the first four
 set root [[[$block findInst u_clkrst/u_core_mux] findITerm Y] getNet]
@@ -244,147 +379,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup
 
-# Legalize the delay and SRAM buffers
+# Legalize the delay and SRAM buffers around the held leaves, then release the leaves
 detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Clock leaves that legalization left away from their registers
-# On T8 some leaves of the gated branches stood 22 to 66 um from their registers, and their
-# wires broke the clock pin slew limit; on T12, 45 leaves stood over 20 um away, those of
-# u_obuf12's write registers 56 to 64 um, since the registers fill the rows between the
-# east edge and their SRAM. Each such leaf is put back on a free site at its registers'
-# centre and held there while the other cells are legalized around it; the single-fanout
-# buffers in front of it follow unheld.
-proc displaced_leaves {limit} {
-  set block [ord::get_db_block]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set x 0.0
-    set y 0.0
-    set registers 0
-    foreach pin [$net getITerms] {
-      if {[[$pin getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|ICG|DLL|DHL)} [[[$pin getInst] getMaster] getName]]} {
-        lassign [pin_centre $pin] pin_x pin_y
-        set x [expr {$x + $pin_x}]
-        set y [expr {$y + $pin_y}]
-        incr registers
-      }
-    }
-    if {$registers < 3} {
-      continue
-    }
-    set x [expr {$x / $registers}]
-    set y [expr {$y / $registers}]
-    lassign [$inst getLocation] inst_x inst_y
-    set distance [expr {(abs($inst_x - $x) + abs($inst_y - $y)) / [clock_micron]}]
-    if {$distance > $limit} {
-      lappend leaves [list $inst $x $y $registers $distance]
-    }
-  }
-  return $leaves
-}
 
-# A free site in a row near (x, y), in database units, for a cell of the given width, or
-# nothing. Free means clear of every cell that is not PLACED, such as the taps, and of macros
-# with a margin for their halos.
-proc free_site {x y width} {
-  set block [ord::get_db_block]
-  set reach [expr {20 * [clock_micron]}]
-  set halo [expr {2 * [clock_micron]}]
-  set obstacles {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$box xMax] < $x - 2 * $reach || [$box xMin] > $x + 2 * $reach ||
-        [$box yMax] < $y - 2 * $reach || [$box yMin] > $y + 2 * $reach} {
-      continue
-    }
-    if {[[$inst getMaster] isBlock]} {
-      lappend obstacles [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    } elseif {[$inst getPlacementStatus] ne "PLACED"} {
-      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set best ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set site_width [[$row getSite] getWidth]
-    if {[$box yMax] < $y - $reach || [$box yMin] > $y + $reach} {
-      continue
-    }
-    for {set step 0} {$step < 60} {incr step} {
-      foreach sign {1 -1} {
-        set site_x [expr {[$box xMin] + (round(($x - [$box xMin]) / double($site_width)) + $sign * $step) * $site_width}]
-        if {$site_x < [$box xMin] || $site_x + $width > [$box xMax]} {
-          continue
-        }
-        set cost [expr {abs($site_x - $x) + abs([$box yMin] - $y)}]
-        if {$best ne "" && $cost >= [lindex $best 2]} {
-          continue
-        }
-        set blocked 0
-        foreach obstacle $obstacles {
-          lassign $obstacle x0 y0 x1 y1
-          if {$x1 > $site_x && $x0 < $site_x + $width && $y1 > [$box yMin] && $y0 < [$box yMax]} {
-            set blocked 1
-            break
-          }
-        }
-        if {!$blocked} {
-          set best [list $site_x [$box yMin] $cost]
-        }
-      }
-    }
-  }
-  return $best
-}
-
-set moved {}
-foreach leaf [displaced_leaves 20.0] {
-  lassign $leaf inst x y registers distance
-  set site [free_site $x $y [[$inst getMaster] getWidth]]
-  if {$site eq ""} {
-    puts [format "Clock: leaf %s, %.1f um from its %d registers, has no free site there" \
-      [$inst getName] $distance $registers]
-    continue
-  }
-  lassign $site site_x site_y
-  $inst setLocation $site_x $site_y
-  $inst setPlacementStatus LOCKED
-  lappend moved $inst
-  set feed $inst
-  while {1} {
-    set input [[$feed findITerm A] getNet]
-    set driver ""
-    foreach pin [$input getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
-    if {$driver eq "" || [$input getITermCount] != 2 || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set feed $driver
-    $feed setLocation $site_x $site_y
-    $feed setPlacementStatus PLACED
-  }
-  puts [format "Clock: leaf %s moves %.1f um to its %d registers" [$inst getName] $distance $registers]
-}
-if {[llength $moved] > 0} {
-  detailed_placement
-  foreach inst $moved {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
 set displaced 0
 foreach leaf [displaced_leaves 20.0] {
   lassign $leaf inst x y registers distance
