@@ -115,4 +115,31 @@ T14
 ---
 
 T14 takes the top from its floorplan with these changes, on the views of C14 with the
-input slew limit of T13 (eight threads).
+input slew limit of T13 (eight threads). Its first tree moved the displaced leaves after the
+balance; since the flow legalizes the tree builder's cells before ``clock_post.tcl``, the
+balance had counted their long wires, and the move left the top's registers at 96.9 ps of
+skew at SS (estimate), against 71.6 ps in T12. That tree was discarded before detailed
+routing, and the move now comes before the balance, with the leaves held until the last
+legalization (commit be48aa1). The tree stage then reads, on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T12
+     - T14
+   * - top registers at SS, skew
+     - 347.3 to 476.9 ps, 71.6 ps
+     - 348.1 to 473.7 ps, 66.4 ps
+   * - top registers at FF, skew
+     - 217.0 to 297.0 ps, 47.8 ps
+     - 214.5 to 302.5 ps, 55.7 ps
+   * - core_clk skew across the block, SS and FF
+     - 92.2 and 86.2 ps
+     - 92.2 and 88.7 ps
+   * - leaves more than 20 um from their registers
+     - 45
+     - 2 (43 moved; no free site near the other two)
+   * - setup at SS, hold at FF
+     - -4.9 ps on 1 endpoint, 0
+     - 0, 0
