@@ -423,3 +423,53 @@ core.
      -
      -
      - Both levels rebuilt from the repository: C14, T10 to T13
+   * - T12R
+     - bgs_top
+     - repair sessions on a copy of T12's global routes, one corner and mode a session
+     - -27.8 ps (SS, global-routing parasitics)
+     -
+     - -3.8 ps (FF, shift), -18.7 ps (FF, func, read back)
+     - 0
+     -
+     -
+     - Top level repair on the global routes: T12R and T14
+   * - T14
+     - bgs_top
+     - T13's views, repair on the global routes, leaves moved to their registers, command-bit delay cells; detailed routing not converged when the session ended (1,260 violations after pass 18)
+     - -0.11 ps (SS, global-routing parasitics)
+     -
+     - +5.3 ps (FF, global-routing parasitics)
+     - 0
+     - 1,260 (pass 18)
+     -
+     - Top level repair on the global routes: T12R and T14
+   * - T14H
+     - bgs_top
+     - T14's repair sessions with the HB delay cells released for hold, on a copy of T14's global routes
+     - -0.11 ps (SS, global-routing parasitics)
+     -
+     - +11.2 ps (FF, global-routing parasitics)
+     - 0
+     -
+     -
+     - Top level repair on the global routes: T12R and T14
+   * - C15
+     - bgs_channel
+     - ``make signoff`` in a clean clone: partition to GDS, ECO and views, byte for byte C14's views (six threads)
+     - 0
+     - 0
+     -
+     - 0
+     - 0 (7 passes)
+     -
+     - make signoff from a clean checkout: C15 and T15
+   * - T15
+     - bgs_top
+     - ``make signoff`` in a clean clone, on C15: equal to T14 through the global-route repair; stopped in detailed routing
+     - -0.11 ps (SS, global-routing parasitics)
+     -
+     - +5.3 ps (FF, global-routing parasitics)
+     - 0
+     - 27,627 (pass 0)
+     -
+     - make signoff from a clean checkout: C15 and T15

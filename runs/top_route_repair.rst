@@ -143,3 +143,73 @@ legalization (commit be48aa1). The tree stage then reads, on placement parasitic
    * - setup at SS, hold at FF
      - -4.9 ps on 1 endpoint, 0
      - 0, 0
+
+After the tree, the global routes had no overflow (M6 at 34.4%), and the five repair sessions
+on them gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - cells added
+     - after
+   * - slew and setup, SS, functional
+     - 498
+     - setup -0.11 ps, hold at SS -49.4 ps (shift paths the functional mode also times)
+   * - hold, FF, functional
+     - 1,535
+     - -7.1 ps
+   * - hold, SS, shift
+     - 12
+     - +15.1 ps
+   * - hold, FF, shift
+     - 110
+     - +9.9 ps
+   * - hold, FF, functional again
+     - 420
+     - +5.3 ps
+
+Detailed routing (eight threads, from 09:21 UTC) did not converge like T12's. Its passes
+ended with 27,627, 9,418, 8,658, 3,701, 2,836, 2,598, 2,431, 2,356, 2,208, 2,028, 1,515,
+1,099, 980, 746, 538, 297, 229 and 1,260 violations (T12: 17,188, 3,647, 2,878, 438, 196, 117,
+... 0 in 37 passes). After the fifth pass 1,356 of 2,598 violations (shorts, end-of-line
+keep-out, metal spacing) lay in one 25 um square, x 225 to 250 um, y 100 to 125 um, over
+bank 2 of the activation store: 2,388 cells there against 1,946 in T12, 546 of them hold
+buffers against 286. The run was still routing when the session ended, so T14 has no routed
+database, sign-off run, flat timing or block figures; T12's stand.
+
+T14H: hold repair with the delay cells
+-------------------------------------
+
+The platform's ``*xp*`` pattern in ``DONT_USE_CELLS`` bars the HB delay cells, so hold repair
+strings BUFx2 cells. The same five sessions were run on a copy of T14's unrepaired global
+routes (four threads) with ``HB1xp67`` to ``HB4xp67`` released in the hold sessions only
+(a scratch copy of ``route_repair.tcl``, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T14
+     - T14H
+   * - hold cells added after the tree, all sessions
+     - 2,077
+     - 1,067
+   * - hold at FF, functional, at the end
+     - +5.3 ps
+     - +11.2 ps
+   * - cells in the hot square, hold cells among them
+     - 2,388, 546
+     - 2,198, 442
+
+This is judged at global routing only; T14H was not routed.
+
+C14R: the slew and setup session on the partition's global routes
+-----------------------------------------------------------------
+
+On a copy of C14's ``5_1_grt.odb`` (one thread, the session's constraints path taken from
+the design's name in a scratch copy), report_check_types showed no slew violation at SS on
+the global routes, while sign-off read 91 pins over the limit once routed (worst 0.346 ns).
+With the 20% slew margin, repair_design found 52 nets and added or resized 56 cells; the
+scheduler's three INVx1 drivers behind sign-off's violators became INVx2. The partition's
+flow does not run this session yet; it was not routed.

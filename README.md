@@ -24,9 +24,16 @@ this repository to GDS (flow at commit `a600979`,
 [runs/machine_rebuild.rst](runs/machine_rebuild.rst)). The top figures come from run T12, the
 top rebuilt on C14's views with wide gaps beside the outer output-buffer SRAMs (flow at
 commit `5d42148`, sign-off run on commit `2ef3404`), and the block-level figures from flat
-timing F3 and the block figures run P3 on T12 and C14. The flow has changed since T12 in one
-place: the partition's timing views now limit the slew at every input (commit `2936780`),
-which run T13 took to global routing only.
+timing F3 and the block figures run P3 on T12 and C14. The top's flow has changed since T12
+([runs/top_route_repair.rst](runs/top_route_repair.rst)): the partition's timing views limit
+the slew at every input (commit `2936780`); the top is repaired on its global routes, one
+corner and mode a session; displaced clock leaves go back to their registers before the
+balance; no lockup latch feeds the early cfg_clk divider tap; cfg_rst_n is delayed into the
+cfg_clk synchronizer for shift; scan_out[18] gets a port buffer; and each command bit gets an
+HB2 delay cell (commits `3c2b3c9` to `b98c12b`). Run T14 took that flow to detailed routing,
+which had not converged when the session ended (1,260 violations after its 18th pass, most
+of the earlier ones over bank 2 of the activation store, where its 2,077 hold buffers
+crowded), so no routed top has these changes yet.
 
 - Partition: C14 is routed with no violation (seven passes, 1 h 3 min on ten threads),
   streamed to GDS and taken through the threshold-voltage ECO (`make eco-channel`, whose
@@ -135,8 +142,16 @@ Open, in the order of the next work:
 - The idle power ratio: 17.80% against 15% (run P3, from 24.94% in P2 once the partition's
   boundary registers were gated). The top draws 7.0 of the 13.1 mW idle, 4.2 mW of it in
   its clock tree; its register-file parameters and the drain's offer registers are not gated.
-- `make signoff` from a clean checkout has not been run to its end. Each stage of it has been
-  run here on its own (C14, T12, the sign-off runs, flat timing F3 and the block figures).
+- `make signoff` from a clean checkout has not been run to its end. In a fresh clone it built
+  the partition to GDS with views byte for byte those of C14 (run C15) and the top equal to
+  T14 through the global-route repair (T15), and was stopped in the top's detailed routing
+  ([runs/clean_checkout.rst](runs/clean_checkout.rst)). Each stage has been run here on its
+  own (C14, T12, the sign-off runs, flat timing F3 and the block figures).
+- The top's detailed routing on the new flow (T14) converges slowly around bank 2 of the
+  activation store. Releasing the HB delay cells for the hold sessions halved the hold cells
+  (2,077 to 1,067) and left hold at FF at +11.2 ps on the global routes (T14H, not routed);
+  that change is not in the flow yet. The partition's slew row would likely close with the
+  same slew session on its global routes (C14R: 52 nets repaired, not routed).
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
   `STAGE_ELEMS` stays at 48 because at 40 the R = 4 run falls to 270 cycles a row
   ([runs/stage_elems.rst](runs/stage_elems.rst)).
