@@ -4,9 +4,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PROJECT   := $(CURDIR)
 BUILD     := $(PROJECT)/build
 # Threads, pinned for each level, since the placer's and the router's results repeat exactly
-# only at one thread count. Both levels take twelve in every stage, from runs C16 and T16 on.
-CHANNEL_THREADS := 12
-TOP_THREADS     := 12
+# only at one thread count. Both levels take twelve in every stage, from runs C16 and T16 on,
+# except the partition's ECO, which routes a few hundred nets on three (from run C17H on).
+CHANNEL_THREADS     := 12
+TOP_THREADS         := 12
+CHANNEL_ECO_THREADS := 3
 threads = $(if $(filter bgs_top,$(1)),$(TOP_THREADS),$(CHANNEL_THREADS))
 
 export TMPDIR := /tmp
@@ -217,18 +219,20 @@ include flow/bgs_top/stages.mk
 include flow/views.mk
 
 # Partition ECO on the routed partition, in a folder of its own, then its final report, GDS
-# and views. ECO_SCOPE=flavors swaps threshold voltages only; ECO_SCOPE=slew adds the
-# upsizing of slew drivers and routes their nets again; ECO_SCOPE=full steps delay cells too,
-# and routes again every touched net.
+# and views. ECO_SCOPE=flavors swaps threshold voltages only. ECO_SCOPE=hold adds delay cells
+# on the boundary inputs that the swaps leave under the hold margin, ECO_SCOPE=slew the
+# upsizing of slew drivers instead, and ECO_SCOPE=full steps delay cells too. Only the nets
+# of new and resized cells are routed again (flow/lib/eco_route.tcl).
 .PHONY: eco-channel
 eco-channel: ECO := $(BUILD)/bgs_channel_eco
 eco-channel: ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/bgs_channel/config.mk WORK_HOME=$(ECO) RESULTS_DIR=$(ECO) \
 	LOG_DIR=$(ECO)/logs REPORTS_DIR=$(ECO)/reports OBJECTS_DIR=$(ECO)/objects \
-	NUM_CORES=$(CHANNEL_THREADS) DONT_USE_CELLS='$(DONT_USE)'
-# The default is flavors: slew's detailed routing has not ended clean on the partition.
-eco-channel: ECO_SCOPE ?= flavors
-eco-channel: flow/bgs_channel/eco.tcl flow/lib/eco_lib.tcl flow/bgs_channel/views.tcl
+	NUM_CORES=$(CHANNEL_ECO_THREADS) DONT_USE_CELLS='$(DONT_USE)'
+# C17's flavour swaps left shift-mode hold 4.3 ps short at fetch_credit[3], so the default
+# is hold.
+eco-channel: ECO_SCOPE ?= hold
+eco-channel: flow/bgs_channel/eco.tcl flow/lib/eco_lib.tcl flow/lib/eco_route.tcl flow/bgs_channel/views.tcl
 	test -f $(CHANNEL)/6_final.odb && test -f $(CHANNEL)/6_final.spef
 	mkdir -p $(ECO)
 	cp $(CHANNEL)/6_final.sdc $(ECO)/6_1_fill.sdc
@@ -243,7 +247,7 @@ eco-channel: flow/bgs_channel/eco.tcl flow/lib/eco_lib.tcl flow/bgs_channel/view
 
 # The partition after its ECO, which the top's views and GDS come from
 $(CHANNEL_ECO)/abstract/bgs_channel.lef: $(call inputs,channel_eco,$(CHANNEL)/abstract/bgs_channel.lef \
-		flow/bgs_channel/eco.tcl flow/lib/eco_lib.tcl flow/bgs_channel/views.tcl)
+		flow/bgs_channel/eco.tcl flow/lib/eco_lib.tcl flow/lib/eco_route.tcl flow/bgs_channel/views.tcl)
 	$(MAKE) eco-channel
 
 # Top ECO on the routed top, in a folder of its own, then its final report, timing reports
@@ -259,7 +263,7 @@ eco-top: $(TOP_ECO)/6_final.gds
 
 # Setup and the edits at SS in one session, hold at FF and routing in the next
 $(TOP_ECO)/6_final.gds: $(call inputs,top_eco,$(TOP)/6_final.gds $(TOP)/6_final.spef flow/bgs_top/eco.tcl \
-		flow/bgs_top/eco_hold.tcl flow/lib/eco_lib.tcl flow/bgs_top/layers.tcl)
+		flow/bgs_top/eco_hold.tcl flow/lib/eco_lib.tcl flow/lib/eco_route.tcl flow/bgs_top/layers.tcl)
 	mkdir -p $(TOP_ECO)
 	cp $(TOP)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
 	cp $(TOP)/scan_chains.txt $(TOP_ECO)/scan_chains.txt

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/flow/lib/eco_lib.tcl
+source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
 
 read_db $::env(ECO_SOURCE)
 set db [ord::get_db]
@@ -17,13 +18,14 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/bgs_channel.func.sdc
 set_propagated_clock [all_clocks]
 
-# ECO_SCOPE=flavors swaps threshold voltages only, with no edit that needs routing. slew
-# adds the slew drivers' upsizing, and routes again only the nets of the upsized cells, since
-# a swapped flavour keeps its layout. full steps delay cells as well, which reroutes the nets
-# of every cell touched.
+# ECO_SCOPE=flavors swaps threshold voltages only, with no edit that needs routing. hold
+# adds a delay cell in front of each boundary input's endpoint whose hold the swaps leave
+# under the margin. slew adds the slew drivers' upsizing. full steps delay cells as well.
+# Only the nets of new and resized cells are routed again, since a swapped flavour keeps
+# its layout.
 set scope [expr {[info exists ::env(ECO_SCOPE)] ? $::env(ECO_SCOPE) : "full"}]
-if {$scope ni {flavors slew full}} {
-  error "ECO: ECO_SCOPE is flavors, slew or full, not $scope"
+if {$scope ni {flavors hold slew full}} {
+  error "ECO: ECO_SCOPE is flavors, hold, slew or full, not $scope"
 }
 set ::eco_flavors_only [expr {$scope ne "full"}]
 puts "ECO: scope $scope"
@@ -80,21 +82,75 @@ foreach port $boundary_inputs {
 }
 puts "ECO: $topped boundary inputs slowed for hold"
 
+# Put a delay cell in front of the worst endpoint of each boundary input still under the
+# hold margin, the least delay that meets it. C17's input buffers and hold cells on
+# fetch_credit were in the slowest flavour already, and shift mode missed hold by 4.3 ps.
+if {$scope eq "hold"} {
+  set delayed 0
+  set short {}
+  foreach port $boundary_inputs {
+    set name [get_full_name $port]
+    for {set count 0} {$count < 4 && [worst_slack min fast $name] < $hold_margin} {incr count} {
+      set path [lindex [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 1] 0]
+      set endpoint [get_full_name [$path pin]]
+      set load [sta::sta_to_db_pin [$path pin]]
+      set cell "eco_hold_$delayed"
+      insert_chain [$load getNet] [list $load] [list [lindex $::ladder 1]] $cell
+      set inst [$::block findInst ${cell}_0]
+      set sta_inst [sta::find_instance ${cell}_0]
+      set limited [expr {[worst_slack max slow $endpoint] < $setup_margin}]
+      foreach master [lrange $::ladder 2 end] {
+        if {$limited || [worst_slack min fast $endpoint] >= $hold_margin} {
+          break
+        }
+        replace_cell $sta_inst $master
+        if {[worst_slack max slow $endpoint] < $setup_margin} {
+          replace_cell $sta_inst [lindex $::ladder [expr {[rung $master] - 1}]]
+          set limited 1
+        }
+      }
+      incr delayed
+      puts [format "ECO: %s before %s, hold %.1f ps at FF, setup %.1f ps at SS" \
+        [[$inst getMaster] getName] $endpoint [expr {[worst_slack min fast $endpoint] * 1e12}] \
+        [expr {[worst_slack max slow $endpoint] * 1e12}]]
+      if {$limited} {
+        break
+      }
+    }
+    if {[worst_slack min fast $name] < $hold_margin} {
+      lappend short $name
+    }
+  }
+  puts "ECO: $delayed delay cells on boundary inputs, [llength $short] inputs still under the hold margin: $short"
+}
+
 if {$scope eq "flavors"} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   puts "ECO: [llength [lsort -unique $::eco_changed]] cells swapped, written to $::env(RESULTS_DIR)/6_1_fill.odb"
   exit
 }
-if {$scope eq "slew"} {
+if {$scope in {hold slew}} {
   # The swapped flavours keep their place and their wires
-  puts "ECO: [llength [lsort -unique $::eco_changed]] cells swapped in place"
+  set swapped 0
+  set delay_cells {}
+  foreach inst [lsort -unique $::eco_changed] {
+    if {[string match eco_hold_* [$inst getName]]} {
+      lappend delay_cells $inst
+    } else {
+      incr swapped
+    }
+  }
+  puts "ECO: $swapped cells swapped in place"
   set ::eco_changed {}
   set ::eco_nets {}
+  foreach inst $delay_cells {
+    mark_changed $inst
+  }
 }
 
 # Upsize the drivers of nets over the slew limit
 # The port nets are buffered below instead.
-foreach pass {1 2} {
+foreach pass [expr {$scope eq "hold" ? {} : {1 2}}] {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set report [sta::redirect_string_end]
@@ -133,5 +189,8 @@ if {[info exists ::env(ECO_STOP)]} {
   exit
 }
 
-reroute_changed
+# Route the touched nets only, every other net keeping its wires
+destroy_changed_wires
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+eco_route_changed
 write_eco

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/flow/lib/eco_lib.tcl
+source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
 
 read_db $::env(RESULTS_DIR)/6_1_eco_setup.odb
 set db [ord::get_db]
@@ -30,12 +31,12 @@ puts "ECO: [mark_changed_since $before] cells added or resized by hold repair"
 report_worst_slack -min
 report_tns -min
 
-# Legalize the changes, then route every net globally and the touched ones in detail
+# Legalize the changes, route every net globally, and route in detail only the touched nets,
+# every other net keeping its wires
 remove_fillers
 legalize_changed
 destroy_changed_wires
-destroy_neighbour_scan_wires
 source $::env(BLOCK_DIR)/layers.tcl
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-detailed_route_again
+eco_route_changed
 write_eco
