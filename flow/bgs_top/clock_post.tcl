@@ -267,6 +267,60 @@ for {set round 1} {$round <= 5} {incr round} {
   estimate_parasitics -placement
 }
 
+# Clock the SRAMs ahead of the registers
+# The SRAMs' inputs need 50 ps of hold and had 300 ps or more of setup slack at SS, and
+# their read paths start 218 ps after the clock. Clocked beside their nearest leaf, they came
+# up to 33 ps after the registers' mean at the fast corner, and 1,162 of their inputs were
+# under the 15 ps hold margin before repair, the worst at -65 ps (T17's tree). Each SRAM's
+# buffer now climbs its branch, one cell at a time, until the SRAM's clock comes 50 ps before
+# the registers' mean at the fast corner, or the next net up passes no pin within 100 um.
+# At 60 um, the SRAMs at the die's west and east ends stopped short of their target.
+set sram_lead 50.0
+set sram_reach 100.0
+set fast_mean [lindex [clock_spread [lmap pin $::clock_sinks {get_property [get_pins $pin] arrival_min_rise}]] 0]
+set sram_target [expr {$fast_mean - $sram_lead}]
+dict for {inst_name pin_names} $srams {
+  set buffer [$block findInst ${inst_name}_clock]
+  set input [$buffer findITerm A]
+  set pin [get_pins $inst_name/[lindex $pin_names 0]]
+  lassign [clock_centre $buffer] x y
+  set before [get_property $pin arrival_min_rise]
+  set arrival $before
+  set levels 0
+  set stop "on target"
+  while {$arrival > $sram_target} {
+    set driver [clock_driver [$input getNet]]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set stop "below [expr {$driver eq "" ? "no driver" : [[[$driver getInst] getMaster] getName]}]"
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[clock_driver $upper] eq ""} {
+      set stop "at an undriven net"
+      break
+    }
+    set nearest ""
+    foreach iterm [$upper getITerms] {
+      lassign [clock_centre [$iterm getInst]] upper_x upper_y
+      set distance [expr {abs($upper_x - $x) + abs($upper_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $sram_reach} {
+      set stop [format "%.1f um from %s" $nearest [$upper getName]]
+      break
+    }
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_min_rise]
+    incr levels
+  }
+  puts [format "Clock: %s at %.1f ps at the fast corner, %.1f ps before, %d levels up, target %.1f ps, stopped %s" \
+    $inst_name $arrival $before $levels $sram_target $stop]
+}
+
 # Forward cfg_clk from beside its registers' leaves, so that the port's edge comes with
 # theirs and not ahead of the tree
 set port_net [[$block findBTerm cfg_clk_out] getNet]
