@@ -16,8 +16,9 @@ command queues, the register file and the AXI4-Lite slave. What you see at the p
 registers is given in the interface document (Bulkhead-BGS interface). This specification
 explains how the block meets it and derives the main sizes and margins.
 
-Nothing has been run yet. The figures here are planned or derived, and figures that rest on
-the typical-only SRAM models are marked as estimates.
+Where a figure was both planned and measured, the planned figure is kept beside the measured
+one. The measurements come from the run records in ``runs/``, each named by its run, and
+figures that rest on the typical-only SRAM models are marked as estimates.
 
 Data flow
 ---------
@@ -58,63 +59,128 @@ Units
      - In block
      - Job
      - Planned cells each
+     - Synthesized cells each
    * - bgs_channel
      - ``bgs_lane_rx``
      - 16
      - DDR capture on the read strobe, 8-word asynchronous FIFO into core_clk
      - 700
+     - 986
    * - bgs_channel
      - ``bgs_group``
      - 16
      - descriptor FIFO, activation staging and fetches, four INT8 MACs, eight INT32
        accumulators, result register and result writes
      - 5,000
+     - 9,703 to 9,789
    * - bgs_channel
      - ``bgs_sched``
      - 4
      - 16 bank timers, activate window and tRRD, fair slot arbiter, read slots, reset
        recovery, command encoder and the command output cluster
      - 3,000
+     - 2,964
    * - bgs_channel
      - ``bgs_channel``
      - 4
      - boundary registers and their clock gates, reset synchronizer, clock mux
      - 1,200
+     - 1,494
    * - bgs_top
      - ``bgs_act_store``
      - 1
      - four activation banks, host writes, request arbiter per bank, broadcast pipeline
      - 5,000
+     - 5,799
    * - bgs_top
      - ``bgs_obuf``
      - 16
      - write side of one output buffer, 16 slots of four words with their set sizes
      - 300
+     - 461 to 467
    * - bgs_top
      - ``bgs_drain``
      - 1
      - round-robin drain of the output buffers to the result stream
      - 3,000
+     - 2,639
    * - bgs_top
      - ``bgs_cmdq``
      - 4
      - four 8-entry descriptor rings of one channel, sent on the partition's credits
      - 500
+     - 497 to 500
    * - bgs_top
      - ``bgs_regs``
      - 1
      - AXI4-Lite slave, register file, core-domain copies of the parameters
      - 2,500
+     - 1,372
    * - bgs_top
      - ``bgs_clkrst``
      - 1
      - cfg_clk divider and its core-domain phase, clock muxes, reset synchronizers
      - 100
+     - 74
 
-The units add up to about 27,000 cells per partition and 17,400 of the top's own, against the
-planned 26,000 and 16,000. The first synthesis settles both, mainly through the staging size
-(see Staging size). ``bgs_sched`` and ``bgs_lane_rx`` are the hardest units and are written
-first.
+The synthesized cells are the standard cells of each unit instance, tie cells included, in
+the netlists ``build/bgs_channel/1_synth.v`` for the partition and ``build/bgs_top/1_synth.v``
+for the top. They come from the synthesis of run C16 for the partition (C17 kept C16's
+netlist) and of run T17 for the top. A range is given where the copies of a unit differ. The
+``bgs_channel`` row counts the partition's cells outside the other units. The SRAM macros are
+not counted, and neither are the four partitions, which are black boxes in the top's
+synthesis. Fillers and tap cells are added only after synthesis. ``scripts/unit_cells.py``
+counts the cells of each instance path in a netlist, and these commands give the figures:
+
+.. code-block:: sh
+
+   python3 scripts/unit_cells.py build/bgs_channel/1_synth.v \
+       'bgs_lane_rx=g_group[{0..3}].u_lane' 'bgs_group_mac=g_group[{0..3}].u_group/u_mac' \
+       'bgs_group_staging=g_group[{0..3}].u_group/u_staging' \
+       'bgs_group=g_group[{0..3}].u_group' bgs_sched=u_sched
+   python3 scripts/unit_cells.py build/bgs_top/1_synth.v 'bgs_channel=u_ch{0..3}' \
+       bgs_act_store=u_act_store 'bgs_obuf=u_obuf{0..15}' bgs_drain=u_drain \
+       'bgs_cmdq=u_cmdq{0..3}' bgs_regs=u_regs bgs_clkrst=u_clkrst
+
+A cell counts towards the longest prefix that holds it, so the ``bgs_group`` row of the first
+command gives the group without its MAC block and staging store.
+
+A partition comes to 47,300 cells against the planned 26,000 (the units' planned figures add
+up to 27,000), and the top's own logic to 19,265 cells against the planned 16,000 (17,400 from
+the units). With its 24 SRAM macros and the four partitions, the top's netlist holds 19,293
+instances, the count that its synthesis report gives. About 18,900 of the partition's
+21,300 cells over its plan lie in the four ``bgs_group`` instances, and the group's size comes
+from its function. The staging size of 48 elements (see Staging size) and the four INT8 MACs
+with their eight INT32 accumulators make up nine tenths of the group, as the table below
+shows. In the top, the output buffers' write sides and the activation store are larger than
+planned, and the register file and the drain are smaller.
+
+.. list-table:: Cells of one ``bgs_group``
+   :header-rows: 1
+
+   * - Part
+     - Instance
+     - Holds
+     - Synthesized cells
+   * - ``bgs_group_mac``
+     - ``u_mac``
+     - four INT8 multipliers (radix-4 Booth) in two stages, eight INT32 accumulators with the
+       folds for R = 2 and R = 1, the 256-bit result register
+     - 4,675 to 4,732
+   * - ``bgs_group_staging``
+     - ``u_staging``
+     - 48 activation elements in six 64-bit words with their addresses, a capture register
+       for each bank's broadcast word
+     - 4,180 to 4,209
+   * - rest of ``bgs_group``
+     -
+     - root clock gate, descriptor FIFO and credits, output slot reservation, ACT and RD
+       requests, fetches, result writes
+     - 848
+   * - whole group
+     - ``g_group[g].u_group``
+     -
+     - 9,789 in group 0, 9,703 in groups 1 to 3
 
 SRAMs, clock gates, clock muxes and synchronizers are used only through the project's
 wrappers (``bgs_sram_sp_256x64``, ``bgs_sram_tp_64x64``, ``bgs_sram_tp_32x46``,
@@ -242,10 +308,10 @@ words in staging, plus room for any wait at a busy bank.
 R = 8 needs 24 elements with no bank wait. With 32 it has 22 spare cycles, which cover the
 longest round-robin wait at one bank (15 grants), and R = 8 runs at full rate from 32
 elements. R = 4 runs at full rate from 40 elements with 6 spare cycles. ``STAGE_ELEMS`` is
-planned at 48, which leaves R = 4 about 14 cycles for bank waits. The first synthesis then
-picks the value between 40 and 64 that brings the partition nearest 26,000 cells, and that
-value becomes the parameter's default, because the top instantiates the partition without
-overrides. R = 2 and R = 1 cannot run at full rate within 64 elements and run correctly at a
+48, which leaves R = 4 about 14 cycles for bank waits. At 40, the value nearest the planned
+size, the R = 4 run at RL 16 took 270 cycles a row with 16 units fetching (run record
+Staging size at the first synthesis), so 48 is the smallest default that keeps R = 4 at full rate. The top
+instantiates the partition without overrides. R = 2 and R = 1 cannot run at full rate within 64 elements and run correctly at a
 lower rate. A burst at R = 1 needs 32 elements (four words). With 32 or more staged elements
 no descriptor is refused for staging.
 
@@ -578,11 +644,19 @@ are timed together as synchronous clocks. ``bgs_clkrst`` also gives the divider 
 core domain as the enable ``cfg_phase``. Each cfg-to-core strobe is qualified by it and is
 taken once. Each core-to-cfg event is held until the next cfg_clk edge.
 
-Clock tree plan
-~~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
-core_clk enters at the middle of the north edge, and a balanced top trunk reaches the four
-partition clock pins.
+core_clk enters at the middle of the north edge. A root buffer (BUFx12f) under the port drives
+the top's clock roots in ``bgs_clkrst`` and a trunk to the four partition clock pins. The
+trunk has a centre buffer above the partitions' north edges and two side buffers (all
+BUFx16f), each halfway between the clock pins of a pair of partitions (``u_ch0`` and
+``u_ch1``, ``u_ch2`` and ``u_ch3``) and just clear of the SRAMs. Each side buffer drives the
+two pins of its pair. Every branch then has the same wires and cells, so the four pins stay
+in line at both corners whatever the routed wires' resistance, and the trunk nets are held
+from repair. On the placement of run T8 this trunk (trial K3) put the four pins at 211.8 to
+213.8 ps at SS on placement parasitics. scan_clk has a trunk of the same shape, and
+``bgs_clock_mux`` at each partition's root selects core_clk or scan_clk.
 
 .. list-table::
    :header-rows: 1
@@ -590,26 +664,124 @@ partition clock pins.
    * - Clock and sinks
      - Planned insertion
      - Limit
+     - Measured at SS (F3)
    * - core_clk to partition flops
      - about 550 ps (250 ps at the top, 300 ps inside)
      - 595 ps
+     - 435.4 to 516.0 ps
    * - core_clk to top flops
      - about 550 ps, by delaying each cluster at its root
      - the skew limits below
+     - 415.2 to 511.9 ps
    * - cfg_clk to cfg flops
      - about 400 ps, divider on a tap near the root
      - 420 ps
+     - 345.0 to 380.4 ps
    * - rdqs to the 32 capture flops of a lane
      - about 105 ps at SS (one buffer level after the mux)
      - 120 ps, spread 25 ps within the lane
+     - 101.8 to 104.9 ps, spread 12.6 ps at most
 
-Skew is limited to 80 ps within a partition and 100 ps across the block. Because the top's
-clusters arrive with the partitions, the boundary paths see little skew. The cfg-to-core
-paths launch about 150 ps before their capture clock, which hold repair covers, and the
-core-to-cfg paths lose the same amount of setup. Clock gates stand at the root of each unit,
-at the core side of each lane, at each bank's broadcast register and at each output buffer's
-write register. The wide broadcast and result-write registers on both sides of the partition
-boundary load only with their valid bit and have clock gates of their own.
+Skew is limited to 80 ps within a partition and 100 ps across the block. Flat timing F3 of the
+routed top of run T12 on the partition of run C14 measured 66.1 ps within a partition and 100.8
+ps across the block at SS, which misses the block's limit by 0.8 ps. The top's tree has changed
+since T12 as described below, and no run record yet holds the timing of a routed top with the
+current tree. The cfg-to-core paths launch ahead of their capture clock, which hold repair
+covers, and the core-to-cfg paths lose that lead in setup. Clock gates stand at the root of
+each unit, at the core side of each lane, at each bank's broadcast register and at each output
+buffer's write register. The wide broadcast and result-write registers on both sides of the
+partition boundary load only with their valid bit and have clock gates of their own.
+
+Both levels swap the clock gates and clock muxes of synthesis (``ICGx1_ASAP7_75t_R`` and
+``AO22x2_ASAP7_75t_R``) for the SLVT cells ``ICGx3_ASAP7_75t_SL`` and
+``AO22x2_ASAP7_75t_SL`` before the tree is built, since the weak gates add about 40 ps each.
+The tree builder then uses SLVT buffers only (BUFx4, BUFx8 and BUFx12f), so that the top's
+branches scale between the corners as the partition's tree does, and the tree's wires are
+estimated on M5, where the tree is routed. At the top the builder gets only the nets below
+the roots in ``bgs_clkrst``, so it leaves the trunk alone. It clusters the sinks and repairs
+the clock nets, and it groups the clock gates of the gated branches at most four at a time
+within 20 um, so that each gated branch is driven from beside it. With the builder's own
+cluster diameter, sized to the die (218.6 um in run T14), one leaf ran 176 um to three gates.
+Before the balance, each leaf that legalization left more than 20 um from its registers is
+moved back to them.
+
+The cfg_clk divider has its own early tap (``u_divider_mux``). Its register and the inverter
+after it stand beside the clock's root cell at their strongest SLVT drive, and the root cell
+and the divider's clock mux are SLVT as well.
+
+Balance of the top's registers
+""""""""""""""""""""""""""""""
+
+The top's registers (root ``u_clkrst/u_core_mux``) are aimed at the middle of the partitions'
+registers at SS. The target is the mean arrival at the partition clock pins, plus the
+earliest register in the partition's slow view, plus 37 ps, half of the skew within a
+partition that flat timing F1 measured (74.3 ps). Each early branch is delayed at its highest
+cell by whole BUFx2 (SLVT) buffers, in five rounds, until every register is within about one
+buffer's delay of the target. The top's tree scales more between the corners than the
+partition's (2.0 against 1.75 between SS and FF in run T6), so from the third round the target
+moves towards balance at FF with 10 ps of margin for hold. It moves by at most 15 ps, which
+keeps the top's registers inside the partitions' spread at SS. In run T16 the top's registers
+came at 435.3 to 466.1 ps at SS on the placement estimate.
+
+SRAM clocks
+"""""""""""
+
+The SRAMs are taken off the tree before the builder runs, since it would give them a macro
+tree of their own, clocked well before the registers. Each SRAM is then clocked from a buffer
+of its own (BUFx4, SLVT) beside its clock pins. Before the balance that buffer is fed from the
+net that drives the parent of the SRAM's nearest ungated leaf, or from the leaf's own input
+where that parent stands more than 40 um away.
+
+After the balance each SRAM is clocked ahead of the registers. Its buffer climbs the branch one
+cell at a time until the SRAM's clock comes 50 ps before the registers' mean arrival at FF, or
+until the next net up has no pin within 100 um. The SRAMs' inputs need 50 ps of hold, and
+their read paths start 218 ps after the clock (see Memories), so the SRAMs can run ahead.
+Tapped high in the tree after the balance, the SRAMs came 80 to 100 ps after their registers
+at FF, and hold repair put 9,232 buffers on their inputs (trial T16a). Clocked beside their
+nearest leaf before the balance, the worst SRAM write input missed hold at FF by 25.1 ps at
+the activation banks and by 58.3 ps at ``u_obuf0`` before repair (trial T16b). No run record
+yet holds a tree with the climbing SRAM clocks.
+
+Scan lockup latches
+"""""""""""""""""""
+
+The chains are stitched by location before the tree exists, falling-edge segments first. A
+lockup latch clocked by the launching root is put in wherever a chain moves to another root on
+the same edge. The kit's scan flop checks hold at its SI pin also with ``scan_en`` low, so the
+functional mode times every step of a chain. After the top's tree, a further latch
+(``DLLx1_ASAP7_75t_L``, or ``DHLx1_ASAP7_75t_L`` on falling-edge steps) is put on each step
+within one root whose capturing clock comes more than 5 ps after the launching one at FF. It
+is clocked from the launching flop's own leaf and is open while that clock is low, which holds
+the bit for half a cycle. Steps up to 5 ps later are left to hold repair, and so are steps whose
+buffers also serve other pins. The latch ahead of the cfg_clk divider is removed, since the
+divider is clocked from the earliest tap and such a latch costs half a cycle of setup (run
+T12 missed setup by 43.7 ps at SS through one). In run T16 the chains took 311 latches, with
+the latest capture 19.9 ps after its launch.
+
+Forwarded cfg_clk
+"""""""""""""""""
+
+``cfg_clk_out`` is taken from beside the ungated cfg_clk leaf nearest its port. The port's
+buffer is fed from the input net of that leaf, so the AXI ports' clock comes with the cfg_clk
+registers' and not ahead of the tree, where it came about 70 ps before them (run T6). In
+shift mode scan_clk reaches the cfg_clk registers through the cfg_clk mux without the
+divider's tap, so a chain of 16 BUFx2 (SLVT) on the mux's scan_clk input brings them back in
+line with the core registers. That chain stands only in the scan_clk leg, and functional
+timing is unchanged.
+
+Partition tree
+""""""""""""""
+
+Each lane's 32 capture flops hang on one BUFx12f at their centre, driven straight from the
+strobe mux, and the FIFO write side stays on its own branch of the tree. The command flops
+share the leaf of the rising toggle flop of ck_out. The falling toggle flop is clocked from the
+nearby tree buffer whose output comes closest to 50 ps ahead of that leaf at SS, on an
+ungated branch. In run C16 the nearest tap lay behind a scheduler clock gate, and ``ca_ck``
+stopped while that gate was closed in sign-off's gate-level workload run. Each group's root
+gate hangs on the top buffer of the root tree, and each unit gate on the top buffer under its
+root gate, or one level lower where its own tree is more than 12 ps faster than the slowest.
+The tree builder's delay chains are then trimmed, the most widely shared buffers first, while
+the registers behind each stay at least 15 ps later on average than those behind none.
 
 Read lane timing
 ~~~~~~~~~~~~~~~~
@@ -652,9 +824,15 @@ middle of the word.
    * - left for the duty-cycle error of core_clk at the cluster
      - 80.5
 
-The toggle flops and the command flops share one local clock branch, and the clock and each
-bit pass through matching XOR and gate cells placed as one cluster at the pins. The
-bit-to-clock skew then depends only on placement and routing within the cluster.
+The command flops and the rising toggle flop share one leaf of the partition's tree, and the
+falling toggle flop takes a tap about 50 ps earlier (see Clock tree). ck_out rises through the
+falling toggle flop, which has the longer clock-to-output, on the later falling edge and
+through the slower input of the XOR, and the earlier tap makes up for that. The lane's cells
+stand in the scheduler's column over the command pins and are held from repair. Synthesis
+removes the zero registers of the command bits and their XOR cells (run C6), so the bits do not
+pass a matching XOR cell, and the bit-to-clock skew comes from the output cells and from
+placement and routing within the cluster. Flat timing F3 measured 61.8 to 63.0 ps of it at SS,
+against the 60 ps above.
 
 Activation broadcast
 ~~~~~~~~~~~~~~~~~~~~
@@ -726,64 +904,111 @@ timed.
 Floorplan
 ---------
 
-The outline is a rectangle of about 3:1, first estimated at 410 by 139 um and fixed from the
-first synthesis at 58% partition utilization. The four partitions stand in a row along the
-south edge with channel 0 at the west, and the top band above them holds the macros and the
-top's logic.
+The block is a rectangle of 486.216 by 161.46 um (78,504 um², about 3:1), first estimated at
+410 by 139 um. The four partitions stand in a row along the south edge with channel 0 at the
+west, and the top band above them holds the macros and the top's logic. The origin of each
+level is the south-west corner of its die.
 
-.. list-table:: First estimate
+.. list-table:: Outline
    :header-rows: 1
 
    * - Item
-     - Size or position (um)
+     - First estimate (um)
+     - As built (um)
    * - outline
      - 410 x 139
+     - 486.216 x 161.46, rows from y 0.54 to 160.92
    * - partitions
      - 90 x 80, west edges at 7, 109, 211 and 313
+     - 109.296 x 98.28, west edges at 6.912, 127.872, 249.048 and 370.008, south edges at
+       4.32
    * - channels between partitions
      - 12
+     - 11.664, 11.880 and 11.664
    * - top band
      - 59 tall, above the partitions
+     - 58.86 tall, above the partitions
    * - activation banks
      - four of 16.72 x 42 at the north edge in the middle, about 87 wide with their pin
        columns
+     - four of 16.72 x 42 from y 118.8, x 191.646 to 294.55 (102.9 wide) with their pin
+       columns
    * - buffer and queue rows
      - 4 x 8.36 + 6.08 = 39.5 of macros, 28 tall, one row per channel
+     - the same macros from y 104.784, one row per channel, 47.5 long for channels 1 and 2
+       and 79.5 for channels 0 and 3
 
-A partition of 90 by 80 um at 58% holds 4,176 um² of cells, an average of 0.16 um² for each
-of its 26,000 cells (an ASAP7 flop is 0.29 um²). The first synthesis checks this figure.
+The partition's outline comes from its first synthesis at 58% utilization and an aspect of
+9:8, with a width of whole sites and whole M5 tracks (a multiple of 0.432 um). Its rows run
+from x 0.108 to 109.188 and y 0.54 to 97.74 um, which leaves two free rows at the north and
+south edges under the pins and two free sites at the west and east edges. The 6,185 um² of
+cells in the synthesis report of run C16 fill 58% of those rows, an average of 0.131 um² for
+each of the 47,300 cells. The first estimate had 0.16 um² for each of 26,000 cells (an ASAP7
+flop is 0.29 um²).
 
-Each partition's lanes sit on its own south edge in the PHY's pin order. The edge is cut into
-five slots of 18 um, with lanes 0 and 1, the command lane, and lanes 2 and 3 from west to
-east. A lane's 16 data pins stand around its strobe (``dq[7:0]``, ``rdqs``, ``dq[15:8]``),
-and the command lane has ``ca_ck`` in the middle of its 12 bits. The lane receivers sit just
-above their pins, which keeps each strobe tree local.
+The top's outline is the four partitions 4.32 um above the south edge and 6.912 um from the
+west and east edges, under the band. The offsets are whole sites and whole M5 tracks, which
+keeps the partitions' pins on the top's tracks. The rows between the partitions' 2 um halo
+and the south edge hold the port buffers of the lanes and command lanes. Because the
+partition is hardened once, ``u_ch2`` and ``u_ch3`` are placed mirrored (MY), which turns
+their pin fields towards the die's middle as well. They stand 0.216 um further east than the
+plain pitch, since mirroring moves a partition's tracks by half an M5 pitch, and their lanes
+read from east to west.
 
-The 42 um banks and the 28 um buffer rows cannot stand above one another in the 59 um band.
-Each channel's four output buffers and its queue therefore stand side by side just above its
-partition, at the end of its north edge away from the die's middle, and no macro stands under
-the banks. Channels 0 and 1 have their rows at their west ends (x from 7 and from 109), and
-channels 2 and 3 at their east ends (up to x 301 and 403). Because the partition is hardened
-once, ``u_ch2`` and ``u_ch3`` are placed mirrored (MY), which turns their pin fields towards
-the middle as well. Their lanes then read from east to west.
+Each partition's lanes sit on its own south edge. A lane's 17 pins stand 0.576 um apart
+around its strobe (``dq[7:0]``, ``rdqs``, ``dq[15:8]``), and lanes 0 to 3 are centred at one,
+three, five and seven eighths of the width (13.66, 40.99, 68.31 and 95.63 um). The command
+lane's 13 pins stand at the same pitch in the middle (54.65 um), with ``ca_ck`` in the middle
+of its 12 bits. This replaces the five slots of 18 um of the first estimate. The top places
+each lane and command-lane port straight under its partition pin.
 
-Each macro has its signal pins on one long edge, and abutting macros would cover them. The
-four banks stand as two mirrored pairs. Each pair faces a pin column of about 10 um between
-its two banks, which holds their arbiters and broadcast registers, and the two pairs stand
-back to back, about 87 um in all. In a buffer row the four buffers also stand in two mirrored
-pairs, with the two buffers of a pair facing one pin channel between them. The queue stands
-at the row's outer end with its pins facing out. The pin channels are a few um wide and are
-set from the first floorplan run. Before them, the banks have about 13 um to spare on each
-side between the rows of channels 1 and 2 (x 148.5 to 261.5), and each partition keeps about
-50 um of its north edge for its pin field. The macros block M1 to M4 only, and the top routes
-over them on M5 to M7.
+For global placement the partition's rows are divided into columns in proportion to the
+units' cell areas, from west to east group 0, group 1, the scheduler, group 2 and group 3.
+The scheduler's column stands over the command lane, each lane receiver is confined to a box
+just above its pins, and each group to the column above its lane, which keeps each strobe
+tree local. The boundary registers and port buffers belong to no unit and take the rows left
+free, a band along the north edge under the pin field and the gaps between the lanes. In run
+C16 the lane boxes reached y 15.1 um, the scheduler's column was 8.1 um wide and each group's
+25.3 um, and the band under the pin field was 12.1 um tall. The regions are released once
+global placement has followed them.
 
-The pin field holds the partition's 761 north-edge signal pins. At the 48 nm M5 pitch they
-would take 73% of the tracks of 50 um, and more once the pin channels are taken out. The pin
-placer gets the whole field and uses M3 where M5 runs short. At the top, the activation
-stream pins sit at the north edge above the banks, around core_clk, with the result stream to
-the east and AXI, resets and test pins to the west. The drain sits at the north edge east of
-the banks, and the register file and AXI slave sit to the west.
+The 42 um banks and the 28 um buffer rows cannot stand above one another in the 58.86 um
+band. Each channel's four output buffers and its queue therefore stand in a row just above
+its partition, from the end of its north edge away from the die's middle, and no macro stands
+under the banks. The rows of channels 0 and 1 run east from x 6.912 and 127.872 um, those of
+channels 2 and 3 run west to x 358.334 and 479.294 um, and the queue stands at the inner end
+of each row. Every macro has a halo of 2 um, which keeps rows and cells away from it.
+
+Each SRAM has all its signal pins on one long edge, which an abutting macro would cover.
+Every macro is turned with its pins towards the die's middle (MY west of the middle and R0
+east of it), so that each row's pins face a gap before the next macro. The four banks stand
+two either side of a central column of 20 um, which holds their arbiters and broadcast
+registers. The inner banks face the column, and each outer bank faces its inner neighbour
+across an 8 um channel. The rows of channels 1 and 2 end at x 175.37 and 310.824 um, about
+16 um from the banks.
+
+In the rows of channels 1 and 2 the gaps are 2 um, the width of the halos. The rows of
+channels 0 and 3 stand furthest from the drain and the result pins, and their nets carry
+repair buffers. Their gaps are 10 um, and each of the four gaps between the macros of such a
+row holds a soft placement blockage (x 15.272 to 25.272, 33.632 to 43.632, 51.992 to 61.992
+and 70.352 to 80.352 um in channel 0). The blockage keeps global placement out, so that the
+gap's routing tracks serve the pins, and repair buffers may still be legalized there. With
+gaps of 2 um, detailed routing took 47 passes in run T8 and had not finished after 43 in run
+T11, on shorts between the nets of neighbouring output buffers. With 10 um gaps run T12
+routed clean. The SRAMs block M1 to M4 only, and the top routes over them on M5 to M7.
+
+The partition's 761 north-edge signal pins stand in a field 50 um wide at the end of its
+north edge towards the die's middle, 0.5 um from the corner. They are all on M5, about
+0.066 um apart, and take 73% of the field's M5 tracks. From the outer end of the field they
+hold the result writes, the descriptors, status and parameters, the test ports, reset and
+clock, the fetches and the broadcast, which puts the result writes towards the top's output
+buffers and the broadcast towards the activation banks.
+
+The top's pins are on M5 as well. On the north edge, AXI and the top's own scan chains stand
+to the west (x 18.156 to 83.1 um), the activation stream above banks 0 and 1 (188.124 to
+239.1 um), the clocks, resets and test ports in the middle (240.108 to 246.108 um) and the
+result stream to the east (303.132 to 383.1 um). Each partition's chain ports stand above
+its scan pins.
 
 Power
 -----
@@ -791,12 +1016,63 @@ Power
 Grid and IR drop
 ~~~~~~~~~~~~~~~~
 
-Partitions route on M1 to M6 and bring their supply up to M6 straps. The top routes on M1 to
-M7 and crosses the partitions with M7 straps. The drops of the two levels add, and the 2.5%
-static IR limit is split into 1.0% inside a partition and 1.5% in the top grid. IR analysis
-uses the macro powers given under Memories, 54 mW in all. A channel's buffer row draws 9.5 mW
-in 39.5 by 28 um and the banks 16 mW, which makes these two groups the densest loads of the
-top grid.
+Partitions route signals on M2 to M6 and the top on M2 to M7. Each level has supply rails on
+M1 and M2 along every row and M5 and M6 straps over its own rows. The partition's M6 straps
+are its supply pins. The top's M7 straps are the block's supply pins and cross the whole die,
+partitions included, through M6-to-M7 vias at a cut pitch of 0.078 um. They stand at 5.4 um,
+so that a strap pair crosses every SRAM, the 6.08 um wide queues included. At 10.8 um no pair
+crossed ``u_cmdq0``, and run T12's static drop of 1.71% against the top's share of 1.5% was
+worst there. Over each SRAM and its halo the top adds M5 straps at 1.08 um, joined to the
+SRAM's M4 supply pins and to the M6 straps, which gives the narrowest SRAM six pairs.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Width, spacing (um)
+     - Pitch, offset (um)
+     - Extent
+   * - both
+     - M1, M2
+     - 0.018
+     - 0.54, 0
+     - rails on every row
+   * - partition
+     - M5
+     - 0.12, 0.072
+     - 5.4, 0.3
+     - the partition's rows
+   * - partition
+     - M6
+     - 0.288, 0.096
+     - 5.4, 0.513
+     - the partition's rows, as its supply pins
+   * - top
+     - M5
+     - 0.12, 0.072
+     - 5.4, 2.0
+     - the top's rows
+   * - top
+     - M5
+     - 0.12, 0.072
+     - 1.08, 0.3
+     - each SRAM and its 2 um halo
+   * - top
+     - M6
+     - 0.288, 0.096
+     - 5.4, 0.513
+     - the top's rows
+   * - top
+     - M7
+     - 0.544, 0.128
+     - 5.4, 2.0
+     - the whole die, as the block's supply pins
+
+The drops of the two levels add, and the 2.5% static IR limit is split into 1.0% inside a
+partition and 1.5% in the top grid. IR analysis uses the macro powers given under Memories,
+54 mW in all. A channel's buffer row draws 9.5 mW from 39.5 um of macros 28 um tall, and the
+banks 16 mW, which makes these two groups the densest loads of the top grid.
 
 Idle power
 ~~~~~~~~~~
@@ -805,7 +1081,7 @@ When channels are enabled but have no descriptors, standard-cell power must stay
 15% of full load. In a design this rich in registers the clock network and the flops' clock
 pins are expected to take about half of full-load power. With a few percent of leakage and
 the clock trunk above the gates still running, that leaves room for only about a tenth of the
-flops to stay clocked while idle. The gates listed under Clock tree plan stop all the wide
+flops to stay clocked while idle. The gates listed under Clock tree stop all the wide
 registers. The schedulers' timers, the command output clusters, the register file and the
 small control state of the queues and the drain keep running. These figures are estimates
 until the power of the workload's windows has been analysed.
