@@ -167,3 +167,78 @@ where the new M7 pair crosses the SRAM at x 82.7 to 83.9 um and the write-data n
 ``u_obuf2`` and ``u_obuf3`` cross it on M6 (one short is against VSS). The strap that the IR
 row asked for is in the routes' way there. The run was still routing at the end of the
 session, so T16 has no routed database, sign-off run, flat timing or block figures.
+
+Where the hold cells of the tree stage go (T17)
+-----------------------------------------------
+
+T17 is T16's flow on C17's views (flow at commit ``6a76490``, twelve threads). Its tree
+stage gave 329 lockup latches on 5,613 chain steps, and hold repair after the tree inserted
+4,110 buffers for 3,793 endpoints. A read of its tree database before hold repair, at FF in
+the functional mode with placement parasitics, sorted the 2,054 endpoints under the repair's
+15 ps margin by their start and end (two threads, in a copy of the database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Endpoints
+   * - register
+     - SRAM write inputs (``wdata_in``, ``waddr_in``, ``wen_in``, ``wd_in``)
+     - 1,162
+   * - register
+     - scan flop SI pin (a chain step)
+     - 602
+   * - input port (``act_data``, ``axi_*``, ``act_addr``)
+     - register D pin
+     - 195
+   * - register
+     - register D pin
+     - 92
+
+The SRAM inputs missed by up to 65 ps before repair, and their misses followed the SRAM's
+clock: ``u_obuf12``, clocked at 278.9 ps at FF, missed by 65.4 ps, and ``u_obuf9``, at
+234.0 ps, by 4.1 ps. The registers' mean at FF was 246.1 ps. Every SRAM input had 303 to
+807 ps of setup slack at SS. The repair's margin is not the cause: the same hold session with
+``HOLD_SLACK_MARGIN`` at 10 and 6 ps instead of 15 inserted 3,308 and 2,974 buffers.
+
+SRAM clocks ahead of the registers (trial T18a)
+-----------------------------------------------
+
+The SRAMs' read paths start 218 ps after their clock at every corner, so an SRAM can be
+clocked well ahead of the registers that write it. ``flow/bgs_top/clock_post.tcl`` now moves
+each SRAM's clock buffer up its branch, one net at a time, after the balance, until the SRAM
+is clocked 50 ps before the registers' mean at FF, or until the next net up passes no pin
+within the reach. Trial T18a ran T17's tree stage on T17's placement with that step (two
+threads, three sessions as in the flow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Hold buffers after the tree
+     - Worst setup at SS after the setup session
+   * - T17 (SRAMs beside their nearest leaf)
+     - 4,110
+     - 
+   * - climbing, 60 um reach
+     - 3,539
+     - +59.9 ps
+   * - climbing, 100 um reach (committed)
+     - 3,100
+     - +60.2 ps
+
+With the 100 um reach, 15 of the 24 SRAMs reached the target (184.6 to 202.4 ps at FF,
+against 196.2 ps). ``u_obuf0``, ``u_obuf1``, ``u_obuf12`` to ``u_obuf15``, ``u_cmdq3`` and two
+banks stopped short, the next net up 100.9 to 143.6 um away. They stand at the die's west and
+east ends, far from the tree's upper nets.
+
+The climb has a cost that the balance does not see, since it comes after it. Each SRAM
+buffer loads a net high in a branch, and the registers below that net come later. The
+register-to-register endpoints under the margin rose from 92 to 331, most of them inside the
+output buffers' write units (-10 to -30 ps), and the register file's paths from its cfg_clk
+registers into its core_clk parameter copies went from -50 to -70 ps in T17 to -90 ps
+(``u_regs/trp[2]`` into ``u_regs/par_trp[20]``: the cfg_clk register is clocked at 190 ps at
+FF, the core_clk copy at about 300 ps). The next tree should move the SRAMs before the
+balance and check them again after it, and bring the cfg_clk registers to the core_clk
+registers' arrival.

@@ -274,7 +274,10 @@ for {set round 1} {$round <= 5} {incr round} {
 # under the 15 ps hold margin before repair, the worst at -65 ps (T17's tree). Each SRAM's
 # buffer now climbs its branch, one cell at a time, until the SRAM's clock comes 50 ps before
 # the registers' mean at the fast corner, or the next net up passes no pin within 100 um.
-# At 60 um, the SRAMs at the die's west and east ends stopped short of their target.
+# At 60 um, the SRAMs at the die's west and east ends stopped short of their target. A climb
+# that makes the SRAM later is undone. Moved to the tap, the buffer drove the wire to the
+# SRAM itself, and the far SRAMs came 70 to 110 ps later than beside their leaf (trial
+# T18b).
 set sram_lead 50.0
 set sram_reach 100.0
 set fast_mean [lindex [clock_spread [lmap pin $::clock_sinks {get_property [get_pins $pin] arrival_min_rise}]] 0]
@@ -311,10 +314,19 @@ dict for {inst_name pin_names} $srams {
       set stop [format "%.1f um from %s" $nearest [$upper getName]]
       break
     }
+    set net [$input getNet]
     $input disconnect
     $input connect $upper
     estimate_parasitics -placement
-    set arrival [get_property $pin arrival_min_rise]
+    set higher [get_property $pin arrival_min_rise]
+    if {$higher >= $arrival} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set stop [format "where %s came %.1f ps later" [$upper getName] [expr {$higher - $arrival}]]
+      break
+    }
+    set arrival $higher
     incr levels
   }
   puts [format "Clock: %s at %.1f ps at the fast corner, %.1f ps before, %d levels up, target %.1f ps, stopped %s" \
