@@ -71,6 +71,23 @@ foreach name $banks offset $offsets orient {MY MY R0 R0} {
   place_block $name [snap [expr {$middle + $offset}] $site] $y $orient
 }
 
+# The least move of a macro's west edge, east (direction 1) or west (-1), that puts a whole
+# M7 strap pair over it. The queue SRAMs are 6.08 um wide and the pairs 10.8 um apart, so a
+# queue can stand between two pairs: u_cmdq0 did in T12, and its static drop was 1.71%
+# against the top's 1.5%.
+proc under_strap {left width direction} {
+  lassign $::strap_pairs first pair pitch
+  for {set step 0} {$step <= 1080} {incr step} {
+    set edge [expr {$left + $direction * $step * 0.01}]
+    set index [expr {ceil(($edge + $::strap_margin - $first) / $pitch)}]
+    set strap [expr {$first + $index * $pitch}]
+    if {$strap + $pair + $::strap_margin <= $edge + $width} {
+      return $edge
+    }
+  }
+  error "Floorplan: no strap pair within reach of a macro at $left"
+}
+
 # Stand each channel's output buffers and its descriptor queue side by side above the
 # partition, at the end of its north edge away from the die's middle, pins facing the
 # partition's pin field
@@ -86,6 +103,9 @@ foreach channel $::channels {
   set x [expr {$west ? $partition_x($channel) : $partition_x($channel) + $partition_width}]
   foreach name $macros {
     lassign [master_size [[[$block findInst $name] getMaster] getName]] width height
+    if {[string match u_cmdq* $name]} {
+      set x [expr {$west ? [under_strap $x $width 1] : [under_strap [expr {$x - $width}] $width -1] + $width}]
+    }
     if {$west} {
       set left [snap $x $site]
       place_block $name $left $y MY

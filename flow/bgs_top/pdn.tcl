@@ -9,16 +9,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # whole die, partitions included. The M5 offset puts a strap pair in each 4.9 um strip
 # between the outer partitions' halos and the die edge, whose rows have no other feed. The
 # M6 to M7 vias need a wider cut pitch than the default to keep their spacing.
-# The M7 pitch of 5.4 um puts a strap pair over every SRAM, the 6.08 um wide command-queue
-# SRAMs included. At 10.8 um none crossed u_cmdq0, whose supply then came 2.4 um sideways
-# on M6 from the pairs either side, and its drop was 1.71% against the top's 1.5% share
-# (run T12). M7 carried 7.8% of the signal routes at that pitch (run T14).
+# The M7 pitch is 10.8 um, and the floorplan moves each command-queue SRAM under a pair.
+# At 10.8 um no pair crossed u_cmdq0, whose supply then came 2.4 um sideways on M6, and its
+# drop was 1.71% against the top's 1.5% share (run T12). At 5.4 um detailed routing did not
+# converge in T16 or T17 (780 violations after nine passes in T17), almost all on M6 and V5
+# over the output-buffer and queue SRAMs at the die's ends, where every net that crosses an
+# SRAM runs on M6. T12 routed clean at 10.8 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

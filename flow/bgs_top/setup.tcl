@@ -22,6 +22,11 @@ set ::macro_halo 2.0
 # nets carry repair buffers: T8 and T11 routed in detail for over 40 passes on shorts in
 # those gaps at 2 um. The inner rows end at the activation banks and keep 2 um.
 set ::obuf_gaps {10.0 2.0 2.0 10.0}
+# M7 strap pairs of the grid (pdn.tcl): the first pair's west edge, its width and the pitch,
+# read from T12's routed grid. Each command-queue SRAM is moved, away from its row, until a
+# whole pair with this margin crosses it.
+set ::strap_pairs {1.728 1.216 10.8}
+set ::strap_margin 0.3
 set ::bank_channel 8.0
 set ::bank_column 20.0
 
