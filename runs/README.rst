@@ -523,3 +523,33 @@ core.
      - 21,310 (pass 0) to 30 (pass 21), the last over u_cmdq0
      -
      - Top level hold: the tree, the SRAM clocks and the chains
+   * - C17H
+     - bgs_channel
+     - C17 through the ECO's new hold scope: 110 delay cells on boundary inputs, 230 nets routed again with every other net's wires held (three threads); whole sign-off run, then ``--release``: SIGNOFF PASS
+     - 0
+     - 0
+     - +4.1 ps (FF, both modes)
+     - 0
+     - 0 (ECO routing, 6 passes)
+     - 7,580 um2
+     - Partition shift-mode hold by ECO (C17H)
+   * - T17
+     - bgs_top
+     - T16's flow on C17's views (twelve threads); global routing with no overflow, 4,999 hold cells; detailed routing stopped after nine passes
+     - +69.6 ps (SS, global-routing parasitics)
+     -
+     - +15.0 ps (FF, global-routing parasitics)
+     - 0
+     - 20,231 (pass 0) to 780 (pass 8), on M6 over the SRAMs of channel 3
+     -
+     - Top level hold: the tree, the SRAM clocks and the chains
+   * - T18a
+     - bgs_top
+     - T17's placement through the tree stage with the SRAM clocks climbing their branches (two threads)
+     - +60.2 ps (SS, after the setup session)
+     -
+     - 3,100 hold buffers after the tree (T17: 4,110)
+     -
+     -
+     -
+     - Top level hold: the tree, the SRAM clocks and the chains

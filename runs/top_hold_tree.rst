@@ -242,3 +242,26 @@ registers into its core_clk parameter copies went from -50 to -70 ps in T17 to -
 FF, the core_clk copy at about 300 ps). The next tree should move the SRAMs before the
 balance and check them again after it, and bring the cfg_clk registers to the core_clk
 registers' arrival.
+
+T17 and the M7 straps
+---------------------
+
+T17 ran T16's flow on C17's views, with the partition's ECO of C17H swapped in before its
+detailed routing (twelve threads, flow at commit ``6a76490``). Hold repair added 4,110 cells
+after the tree and 644, 4, 157 and 74 on the global routes, with 10 buffers for setup, so
+4,999 cells against T16's 5,205. The global routes had no overflow (21.9% of the resources
+used), and the last session left hold at FF at +15.0 ps and setup at SS at +69.6 ps on the
+global-routing parasitics.
+
+Detailed routing stalled: 20,231, 5,154, 4,468, 1,260, 1,008, 877, 817, 785 and 780
+violations after nine passes, about eight minutes a pass. After the fifth pass, 466 of the
+877 were on M6 and 85 on V5, 491 of them over the SRAMs of channel 3 (x 400 to 420 um and
+460 to 480 um, y 110 to 120 um), where ``u_cmdq3`` and ``u_obuf12`` to ``u_obuf15`` stand and
+every net that crosses an SRAM runs on M6. T16's last violations lay over the mirror image of
+that place, ``u_cmdq0``. T12, with M7 straps at 10.8 um, routed clean in 37 passes. Both stalls
+lay over the SRAM band, where only M5 to M7 carry signals and the 5.4 um pitch took the most
+room. T17 was stopped
+after the ninth pass. The grid went back to 10.8 um, and the floorplan now moves each
+command-queue SRAM under a whole strap pair (``flow/bgs_top/floorplan.tcl``), which is what
+the IR row asked of the 5.4 um pitch: ``u_cmdq0`` by 3.24 um east and ``u_cmdq1`` by 0.70 um
+east, while ``u_cmdq2`` and ``u_cmdq3`` stood under one already.
