@@ -21,16 +21,16 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 The design is not signed off, and release 1.0 has not been made (see Release below). Every
 miss stands with its figure in [signoff/pending](signoff/pending).
 
-- Partition: run C17 (flow at commit `8b91160`, twelve threads,
-  [runs/channel_c16_c17.rst](runs/channel_c16_c17.rst)) is routed clean in seven passes,
-  streamed to GDS and taken through the threshold-voltage ECO and its views. A whole `signoff
-  run --record` on it passed 25 groups, among them DRC, LVS, routing, equivalence, crossings,
-  IR drop, bench (20 of 20), gatesim (24 of 24), coverage, mutants and the outline goal. The
-  slew row of C14 is closed: the slew margins from placement and the slew session on the
-  global routes left no pin over the limit. The one timing miss is hold at FF in shift mode,
-  -4.3 ps on 22 input endpoints. The run's verdict line reads FAIL only because the stale slew
-  row was still pending when it started; that row has since been removed. The scan shift
-  simulation and the scan-input check pass on C17.
+- Partition: signed off. Run C17H (C17's routed partition through the ECO's hold scope, flow
+  at commit `a7d1a37`, [runs/channel_hold_eco.rst](runs/channel_hold_eco.rst)) gives
+  `SIGNOFF PASS bgs_channel: 28 passed` under `signoff run --release`, with DRC, LVS,
+  routing, equivalence, crossings, IR drop, bench (20 of 20), gatesim (24 of 24), coverage,
+  mutants and the outline goal among them. C17 (flow at commit `8b91160`,
+  [runs/channel_c16_c17.rst](runs/channel_c16_c17.rst)) routed clean in seven passes with no
+  pin over the slew limit. Its one miss, hold at FF in shift mode (-4.3 ps on 22 input
+  endpoints), was closed by 110 delay cells on boundary inputs, whose nets alone were routed
+  again while every other net kept its wires (230 nets, 0 violations, 12 minutes). The
+  partition has no row left in [signoff/pending](signoff/pending).
 - Top: T12 (flow at commit `5d42148`, sign-off on commit `2ef3404`) remains the routed top,
   and the top figures below are its own. Its hold miss was traced to three causes
   ([runs/top_hold_tree.rst](runs/top_hold_tree.rst)): clock gates on leaves of up to 176 um,
@@ -73,8 +73,8 @@ named in its commit.
 | Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | P3 (T12) |
 | Outline | about 3:1 | die 486.216 x 161.46 um (78,504 um2, 3.01:1), routed; partition 109.296 x 98.28 um (10,742 um2) | T12, C14 |
 | SLVT share | at most 32% | 19.90% partition, 20.57% top, 19.99% block | P3 (C14, T12) |
-| Partition setup, routed (SS) | no violation | none (worst slack 0, a latch) | C17 |
-| Partition hold, routed | no violation | functional mode met at every corner; shift mode -4.3 ps at FF on 22 input endpoints, misses | C17 |
+| Partition setup, routed (SS) | no violation | none (worst slack 0, a latch) | C17H |
+| Partition hold, routed | no violation | +4.1 ps at FF in both modes | C17H |
 | Top setup and hold, routed | no violation | setup -43.7 ps on 1 endpoint (SS); hold -29.2 ps (SS), -50.4 ps on 395 endpoints (FF), scan SI pins | T12 |
 | Top IR drop | 1.5% of the 2.5% budget | 1.71% (VSS), 1.69% (VDD), at the u_cmdq0 SRAM | T12 |
 | DRC, LVS, routing of the top | clean | routing, LVS and DRC clean | T12 |
@@ -84,10 +84,11 @@ named in its commit.
 | cfg_clk insertion (SS) | 420 ps | 345.0 to 380.4 ps | F3 |
 | Lane data-to-strobe slack, 16 lanes ([runs/lane_table.rst](runs/lane_table.rst)) | no violation at 150 ps | setup +117.2 ps, hold +55.8 ps worst (SS); +118.5 and +93.4 ps (FF) | F3 |
 | Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 449.8 and 356.9 ps, after ck_out misses by 17.9 to 23.1 ps on all four channels; skew 61.8 to 63.0 ps without the duty error, misses | F3 |
-| Partition IR drop | 1.0% of the 2.5% budget | 0.28% (VSS), 0.24% (VDD) | C17 |
-| Partition power, full-load window | | 15.74 mW (TT) | C17 |
+| Partition IR drop | 1.0% of the 2.5% budget | 0.28% (VSS), 0.24% (VDD) | C17H |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 28 groups | C17H |
+| Partition power, full-load window | | 15.75 mW (TT) | C17H |
 | Idle to full-load standard-cell power | at most 15% | 17.80% (13.14 of 73.83 mW); misses | P3 (C14, T12) |
-| DRC, LVS, routing of the partition | clean | clean, and no pin over the slew limit | C17 |
+| DRC, LVS, routing of the partition | clean | clean, and no pin over the slew limit | C17H |
 
 Closed: the specification, interface and review table; the Murphi models (`make model`); the
 reference model and bench cases; the RTL at full size, frozen; the testbench with its twelve
@@ -121,14 +122,12 @@ Open, in the order of the next work:
   17.9 to 23.1 ps short, bit-to-clock skew up to 3.0 ps over, block skew 0.8 ps over).
 - IR drop at the top: 1.71% and 1.69% against 1.5% at u_cmdq0 (T12). The M7 straps at 5.4 um
   cross every SRAM (T16), but no routed top has been measured.
-- The partition's shift-mode hold at FF: -4.3 ps on 22 input endpoints (C17).
 - The partition's command flops and its ck_out toggle flop sit on different clock branches,
   unlike the specification's plan of one local branch, and the top adds a delay cell on each
   command bit.
-- The ECO stages reroute most of the die. `eco_route_changed` (`flow/lib/eco_route.tcl`,
-  [runs/eco_incremental.rst](runs/eco_incremental.rst)) routed a 30-net test ECO on C14 with
-  32 nets rerouted and every other net's wires kept, but the ECO scripts do not call it yet,
-  and it has not been run at the top's scale.
+- The top's ECO stage now routes only the touched nets with `eco_route_changed`
+  ([runs/eco_incremental.rst](runs/eco_incremental.rst)), as the partition's does, but it has
+  not been run on a routed top.
 - Mutant survivor 16 (`next_bank` reloaded every cycle in group 2): a k-induction proof shows
   the mutant equal at every output of the scheduler under a hold rule on group 2's `act_bank`
   that is assumed, not proven ([runs/survivor16.rst](runs/survivor16.rst)). It stays a
