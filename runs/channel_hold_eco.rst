@@ -85,3 +85,15 @@ Among the 28 groups are DRC, LVS, routing, equivalence, crossings, IR drop, benc
 gatesim (24 of 24), coverage, mutants, the outline goal and the release's comparison with
 the recorded figures. Mutant survivor 16 stays listed. The partition has no row left in
 ``signoff/pending``.
+
+Views
+-----
+
+``make views-bgs_channel VIEWS_THREADS=3 VIEWS_RUN=C17H`` wrote the partition's 16 view files
+and their manifest from C17H, and ``tests/views/readback.sh bgs_channel`` passed 14 of 14
+checks. The worst slack of each mode and corner read back from the netlist, SPEF and SDC
+equals sign-off's to the picosecond::
+
+    readback: pass: hold shift FF: read back 0.004071 ns, sign-off 0.004071 ns
+    readback: pass: hold func FF: read back 0.004136 ns, sign-off 0.004136 ns
+    readback: pass: bgs_channel_ff.lib: 842 pins equal to the abstract's

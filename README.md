@@ -134,9 +134,9 @@ Open, in the order of the next work:
   survivor.
 - The idle power ratio: 17.80% against 15% (P3). The top's register groups are not yet gated
   by unit.
-- Hand-off views: `make views` and `tests/views/readback.sh` were run on C14 and T12 (16 of 16
-  slack figures equal to sign-off's), but not on C17 or a routed T16, and the top's Liberty
-  carries no arcs for the AXI ports or cfg_clk_out.
+- Hand-off views: the partition's views and their read-back pass on C17H (14 of 14, slack
+  equal to sign-off's at every mode and corner). The top's were last made on T12, and the
+  top's Liberty carries no arcs for the AXI ports or cfg_clk_out.
 - `make signoff` from a clean checkout has not been run to its end.
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
   `STAGE_ELEMS` stays at 48 because at 40 the R = 4 run falls to 270 cycles a row
