@@ -22,6 +22,8 @@ PIN_FIELD = 50.0
 PIN_FIELD_CORNER = 0.5
 MACRO_HALO = 2.0
 CHANNEL_LIMIT = 12.0
+# The partitions stand 4.32 um above the die's south edge, over rows for the lane port buffers
+PARTITION_SOUTH_LIMIT = 5.0
 SCAN_CHAINS = {"bgs_channel": range(0, 4), "bgs_top": range(16, 20)}
 TOP_LAYER = {"bgs_channel": "M6", "bgs_top": "M7"}
 
@@ -185,7 +187,7 @@ def check_top_floorplan(checks, block):
         bounds = box(block, inst.getBBox())
         lefts.append(bounds)
         orient = inst.getOrient()
-        checks.expect(orient == ("MY" if channel >= 2 else "R0") and bounds[1] < 3.0,
+        checks.expect(orient == ("MY" if channel >= 2 else "R0") and bounds[1] < PARTITION_SOUTH_LIMIT,
                       f"{inst.getName()} at the south edge in {orient}")
     for west, east in zip(lefts, lefts[1:]):
         checks.expect(0 < east[0] - west[2] <= CHANNEL_LIMIT, f"channel of {east[0] - west[2]:.3f} um")
