@@ -11,10 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M6 to M7 vias need a wider cut pitch than the default to keep their spacing.
 # The M7 pitch is 10.8 um, and the floorplan moves each command-queue SRAM under a pair.
 # At 10.8 um no pair crossed u_cmdq0, whose supply then came 2.4 um sideways on M6, and its
-# drop was 1.71% against the top's 1.5% share (run T12). At 5.4 um detailed routing did not
-# converge in T16 or T17 (780 violations after nine passes in T17), almost all on M6 and V5
-# over the output-buffer and queue SRAMs at the die's ends, where every net that crosses an
-# SRAM runs on M6. T12 routed clean at 10.8 um.
+# drop was 1.71% against the top's 1.5% share (run T12). At 5.4 um, T16 and T17 stalled in
+# detailed routing on M6 over the SRAMs at the die's ends, but T18 stalled there at 10.8 um
+# too, so the pitch was not the cause. 10.8 um leaves M7 twice the signal room.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
