@@ -265,3 +265,38 @@ after the ninth pass. The grid went back to 10.8 um, and the floorplan now moves
 command-queue SRAM under a whole strap pair (``flow/bgs_top/floorplan.tcl``), which is what
 the IR row asked of the 5.4 um pitch: ``u_cmdq0`` by 3.24 um east and ``u_cmdq1`` by 0.70 um
 east, while ``u_cmdq2`` and ``u_cmdq3`` stood under one already.
+
+T18: the SRAM clocks and the stall over the outer SRAMs
+-------------------------------------------------------
+
+T18 took the top from its floorplan on C17H's views with the SRAM clocks climbing their
+branches (100 um reach), the M7 straps back at 10.8 um and the command-queue SRAMs under a
+strap pair (twelve threads, flow at commit ``c092561``). The chains took 538 lockup latches,
+against 329 in T17, since the SRAM taps moved some registers. Hold repair after the tree
+inserted 2,868 buffers (T17: 4,110), and the sessions on the global routes 1,587, 1, 29 and
+58, with 0 for setup: 4,543 cells in all, against T17's 4,999. On the global routes the
+functional hold session started at -56.3 ps at FF, against -28.4 ps in T17, and the shift
+sessions left -12.0 ps at SS and -36.8 ps at FF unrepaired. The global routes had no
+overflow (21.5% used, M6 33.7%, M7 8.9%).
+
+Detailed routing stalled as T17's had: 20,548, 5,257, 4,260, 1,214, 888, 800 and 786
+violations after seven passes. After the fifth, 528 of the 800 were on M6 and 75 on V5, and
+they lay in the same places: over ``u_obuf0`` and the rows behind it (x 0 to 20 um, 172), east
+of ``u_cmdq0`` (x 80 to 100 um, 173), over ``u_obuf12`` (x 460 to 480 um, 164) and west of
+``u_cmdq3`` (x 400 to 420 um, 135), all at y 110 to 120 um. The nets named most were those of
+``u_obuf0`` (189), ``u_drain`` (158), ``u_obuf12`` (152) and ``u_obuf15`` (127). The M7 pitch
+was not the cause, since T18 had T12's pitch.
+
+The global routes cross the SRAM rows on M6 a little more than T12's did (158 nets across
+x = 20 um against 135, 296 across x = 475 um against 281). The rows behind the first SRAM of
+each outer row, between the die's edge and ``u_obuf0`` (x 0 to 6.9 um) and ``u_obuf12``
+(479.3 to 486.2 um), held 327 and 352 cells, 147 and 143 of them HB delay cells. The HB cells
+behind ``u_obuf0`` drive 22 of its write pins, 32 further HB cells and 82 of the write unit's
+inverters and registers, so the write registers of ``u_obuf0`` and their hold chains stand
+behind the SRAM, across it from its pins, and every such net crosses the SRAM on M6. T12 had
+518 and 440 cells there, but no HB cells, and its hold repair had left the SRAM inputs short
+instead. These two SRAMs are among the eight whose clocks could not climb (the next net up
+more than 100 um away), so their inputs still take several delay cells each.
+
+T18 was stopped after the seventh pass. ``flow/bgs_top/floorplan.tcl`` now blocks those rows
+for every cell (T19).
