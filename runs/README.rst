@@ -553,3 +553,13 @@ core.
      -
      -
      - Top level hold: the tree, the SRAM clocks and the chains
+   * - T18
+     - bgs_top
+     - from the floorplan on C17H's views: SRAM clocks climbing their branches, M7 back at 10.8 um, queues under a strap pair (twelve threads); 4,543 hold cells; detailed routing stopped after seven passes
+     - +18.6 ps (SS, global-routing parasitics, after the setup session)
+     -
+     - +13.3 ps (FF, func, global-routing parasitics); shift -36.8 ps (FF) unrepaired
+     - 0
+     - 20,548 (pass 0) to 786 (pass 6), on M6 over the outer SRAM rows
+     -
+     - Top level hold: the tree, the SRAM clocks and the chains

@@ -32,19 +32,18 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   again while every other net kept its wires (230 nets, 0 violations, 12 minutes). The
   partition has no row left in [signoff/pending](signoff/pending).
 - Top: T12 (flow at commit `5d42148`, sign-off on commit `2ef3404`) remains the routed top,
-  and the top figures below are its own. Its hold miss was traced to three causes
-  ([runs/top_hold_tree.rst](runs/top_hold_tree.rst)): clock gates on leaves of up to 176 um,
-  SRAM clock buffers tapped from the tree's first levels, which clocked the SRAMs 80 to 100 ps
-  after their registers at FF, and scan steps into later branches. The flow now clusters the
-  gates within 20 um, clocks each SRAM beside its nearest leaf before the balance, puts a
-  lockup latch on each scan step more than 5 ps later, and uses the HB delay cells in hold
-  repair. On T16 (the top on C16's views, flow at commit `a6ddc56`) the hold cells fell from
-  T14's 9,841 to 5,205 (4,139 after the tree, 1,066 on the global routes), with 311 lockup
-  latches, no global-routing overflow and hold at FF of +5.2 ps on the global routes. Its
-  detailed routing converged slowly: 21,310 violations in the first pass, 618 after the
-  fifth, 175 after the 11th and 30 after the 21st, the last of them all over the command-queue
-  SRAM u_cmdq0, where the new M7 strap pair crosses it. It was still routing at the end of the
-  session, so T16 has no routed database or sign-off run.
+  and the top figures below are its own. Its hold miss was traced to clock gates on long
+  leaves, SRAMs clocked after their registers and scan steps into later branches
+  ([runs/top_hold_tree.rst](runs/top_hold_tree.rst)). The flow now clusters the gates within
+  20 um, clocks each SRAM from its own buffer, which climbs its branch until the SRAM is
+  clocked 50 ps before the registers at FF, puts lockup latches on late scan steps and uses
+  the HB delay cells in hold repair. Hold cells fell from T14's 9,841 to 4,543 on T18 (2,868
+  after the tree). Detailed routing of T16, T17 and T18 stalled at hundreds of violations,
+  all on M6 over the output-buffer and queue SRAMs at the die's ends. T18 had T12's M7 pitch,
+  so the pitch was not the cause. Its global routes put the write registers of `u_obuf0` and
+  `u_obuf12` and about 145 HB delay cells each behind those SRAMs, across them from their
+  pins, and the floorplan now keeps every cell out of those rows. T19 is the run on that
+  floorplan.
 - Block figures: flat timing F3 and the block figures run P3, both on T12 and C14, give the
   block-level figures below.
 
@@ -104,24 +103,24 @@ hand-off views target and their read-back.
 
 Open, in the order of the next work:
 
-- The top's detailed routing on the new tree (T16): after 21 passes its last 30 violations lay
-  over u_cmdq0, where the M7 strap pair that the IR row asked for crosses the SRAM and the
-  output buffers' write-data nets cross it on M6; earlier passes had hundreds over the whole
-  SRAM band, where M7 now carries twice T12's straps. A grid that adds M7 only where an SRAM
-  has no strap, and leaves room for the nets over u_cmdq0, judged at global routing against
-  T12's congestion, comes next, then sign-off, flat timing and the block figures on the
+- The top's detailed routing: T16 to T18 stalled over the SRAMs at the die's ends (T18: 786
+  violations after seven passes). The rows behind the outer SRAMs are now blocked (T19); the
+  eight SRAMs at the die's ends, whose clocks do not climb within 100 um, still take several
+  delay cells on each write input. Then sign-off, flat timing and the block figures on the
   routed top.
 - The top's sign-off misses on T12 ([signoff/pending](signoff/pending)): hold at FF on 395
   scan inputs (-50.4 ps) and in shift, 432 slew pins at SS, 85 register clock pins over 60 ps
   at TT, the lockup-latch setup path into the divider, cfg_rst_n removal in shift and the
   scan_out[18] port buffer. The flow changes since T12 address each of them, but no routed top
   shows them closed.
-- The hold cells of the top are in the thousands, not the hundreds: 5,205 on T16, most of
-  them for the SRAMs' 50 ps input hold and single scan steps between neighbouring flops.
+- The hold cells of the top are in the thousands, not the hundreds: 4,543 on T18. Before
+  hold repair, T17's tree had 1,162 SRAM inputs, 602 scan steps, 195 port inputs and 92
+  register inputs under the margin; the register file's cfg_clk registers are clocked about
+  110 ps before its core_clk parameter copies at FF.
 - The flat timing misses of F3 (setup -146.1 ps into u_ch3, the command window after ck_out
   17.9 to 23.1 ps short, bit-to-clock skew up to 3.0 ps over, block skew 0.8 ps over).
-- IR drop at the top: 1.71% and 1.69% against 1.5% at u_cmdq0 (T12). The M7 straps at 5.4 um
-  cross every SRAM (T16), but no routed top has been measured.
+- IR drop at the top: 1.71% and 1.69% against 1.5% at u_cmdq0 (T12). Each queue SRAM now
+  stands under a whole M7 strap pair, but no routed top has been measured.
 - The partition's command flops and its ck_out toggle flop sit on different clock branches,
   unlike the specification's plan of one local branch, and the top adds a delay cell on each
   command bit.
