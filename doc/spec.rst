@@ -739,8 +739,10 @@ their read paths start 218 ps after the clock (see Memories), so the SRAMs can r
 Tapped high in the tree after the balance, the SRAMs came 80 to 100 ps after their registers
 at FF, and hold repair put 9,232 buffers on their inputs (trial T16a). Clocked beside their
 nearest leaf before the balance, the worst SRAM write input missed hold at FF by 25.1 ps at
-the activation banks and by 58.3 ps at ``u_obuf0`` before repair (trial T16b). No run record
-yet holds a tree with the climbing SRAM clocks.
+the activation banks and by 58.3 ps at ``u_obuf0`` before repair (trial T16b). With the
+climbing SRAM clocks, hold repair after the tree put in 2,868 buffers in run T18, against
+4,110 in run T17. Eight SRAMs at the die's west and east ends stop short of the target,
+since no net higher in their branch passes within 100 um.
 
 Scan lockup latches
 """""""""""""""""""
