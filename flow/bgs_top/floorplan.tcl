@@ -117,17 +117,20 @@ foreach channel $::channels {
       set x [expr {$x - $width - $gap}]
       set gap_box [list [expr {$left - $gap}] $left]
     }
-    # Keep every cell out of the rows behind the outer rows' first SRAM, at the die's edge.
-    # Its write registers and their hold cells stood there in T18 (147 HB cells behind
+    # Keep global placement out of the rows behind the outer rows' first SRAM, at the die's
+    # edge. Its write registers and their hold cells stood there in T18 (147 HB cells behind
     # u_obuf0), and each of their nets crossed the SRAM on M6 to its pins: detailed routing
-    # stalled on M6 over these SRAMs in T17 and T18.
+    # stalled on M6 over these SRAMs in T17 and T18. A hard blockage failed the row check on
+    # the end caps inside it, and shortened rows stopped the grid's channel repair (PDN-0179),
+    # both in attempts at run T19.
     if {$gap > 2 * $::macro_halo && $name eq [lindex $macros 0]} {
       set edge [expr {$west ? [$core xMin] : [$core xMax]}]
       set side [expr {round(($west ? $left : $left + $width) * $micron)}]
       set blockage [odb::dbBlockage_create $block [expr {min($edge, $side)}] \
         [expr {round(($y - $::macro_halo) * $micron)}] [expr {max($edge, $side)}] \
         [expr {round(($y + $height + $::macro_halo) * $micron)}]]
-      puts [format "Floorplan: placement blockage behind %s" $name]
+      $blockage setSoft
+      puts [format "Floorplan: soft blockage behind %s" $name]
     }
 
     # Keep global placement out of a wide gap on the pin side, so that its routing tracks
