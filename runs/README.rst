@@ -563,3 +563,13 @@ core.
      - 20,548 (pass 0) to 786 (pass 6), on M6 over the outer SRAM rows
      -
      - Top level hold: the tree, the SRAM clocks and the chains
+   * - T19
+     - bgs_top
+     - T18's flow with a soft blockage behind ``u_obuf0`` and ``u_obuf12`` (twelve threads); 4,696 hold cells; detailed routing still running at the end of the session
+     - +13.6 ps (SS, global-routing parasitics, after the setup session)
+     -
+     - +8.2 ps (FF, func, global-routing parasitics); shift -20.8 ps (FF) unrepaired
+     - 0
+     - 20,754 (pass 0) to 631 (pass 3), against T18's 1,214
+     -
+     - Top level hold: the tree, the SRAM clocks and the chains

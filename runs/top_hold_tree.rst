@@ -300,3 +300,42 @@ more than 100 um away), so their inputs still take several delay cells each.
 
 T18 was stopped after the seventh pass. ``flow/bgs_top/floorplan.tcl`` now blocks those rows
 for every cell (T19).
+
+T19: the rows behind the outer SRAMs
+------------------------------------
+
+T19 is T18's flow with a soft blockage over the rows between the die's edge and ``u_obuf0``
+and ``u_obuf12`` (twelve threads, flow at commit ``9ce5ad4``).
+Two attempts before it failed: a hard blockage failed the detailed placer's row check on the
+end caps inside it (DPL-0033), and shortened rows stopped the grid's channel repair
+(PDN-0179).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T18
+     - T19
+   * - Cells behind ``u_obuf0``, placed
+     - 176
+     - 16
+   * - Cells behind ``u_obuf0`` and ``u_obuf12`` on the global routes (HB cells)
+     - 327 (147), 352 (143)
+     - 67 (50), 64 (43)
+   * - Nets across ``u_obuf12`` on M6 (x = 475 um)
+     - 296
+     - 195
+   * - Nets across the queue rows on M6 (x = 85 and 405 um)
+     - 303, 317
+     - 319, 337
+   * - Hold cells after the tree, on the global routes
+     - 2,868, 1,675
+     - 3,874, 822
+   * - Detailed routing, violations after passes 0 to 3
+     - 20,548, 5,257, 4,260, 1,214
+     - 20,754, 5,182, 4,223, 631
+
+The blockage keeps global placement out, and repair still legalized some HB cells there.
+After the fourth pass (pass 3) T19 has about half of T18's violations, but the session ended with it still
+routing, so whether it converges is not known. The queue rows (``u_cmdq0``, ``u_cmdq3``) now
+carry more M6 crossings than before.
