@@ -570,6 +570,6 @@ core.
      -
      - +8.2 ps (FF, func, global-routing parasitics); shift -20.8 ps (FF) unrepaired
      - 0
-     - 20,754 (pass 0) to 631 (pass 3), against T18's 1,214
+     - 20,754 (pass 0) to 361 (pass 5), against T18's 800
      -
      - Top level hold: the tree, the SRAM clocks and the chains

@@ -331,11 +331,11 @@ end caps inside it (DPL-0033), and shortened rows stopped the grid's channel rep
    * - Hold cells after the tree, on the global routes
      - 2,868, 1,675
      - 3,874, 822
-   * - Detailed routing, violations after passes 0 to 3
-     - 20,548, 5,257, 4,260, 1,214
-     - 20,754, 5,182, 4,223, 631
+   * - Detailed routing, violations after passes 0 to 5
+     - 20,548, 5,257, 4,260, 1,214, 888, 800
+     - 20,754, 5,182, 4,223, 631, 407, 361
 
 The blockage keeps global placement out, and repair still legalized some HB cells there.
-After the fourth pass (pass 3) T19 has about half of T18's violations, but the session ended with it still
+After six passes T19 has less than half of T18's violations, but the session ended with it still
 routing, so whether it converges is not known. The queue rows (``u_cmdq0``, ``u_cmdq3``) now
 carry more M6 crossings than before.

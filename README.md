@@ -43,7 +43,7 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   so the pitch was not the cause. Its global routes put the write registers of `u_obuf0` and
   `u_obuf12` and about 145 HB delay cells each behind those SRAMs, across them from their
   pins. The floorplan now keeps global placement out of those rows, and on that floorplan T19
-  had 631 violations after four passes, about half of T18's. It was still routing at the end
+  had 361 violations after six passes, against T18's 800. It was still routing at the end
   of the session.
 - Block figures: flat timing F3 and the block figures run P3, both on T12 and C14, give the
   block-level figures below.
@@ -105,8 +105,8 @@ hand-off views target and their read-back.
 Open, in the order of the next work:
 
 - The top's detailed routing: T16 to T18 stalled over the SRAMs at the die's ends (T18: 786
-  violations after seven passes). With the rows behind the outer SRAMs kept free, T19 halved
-  the count after four passes, but its end is not known, and the queue rows carry more M6
+  violations after seven passes). With the rows behind the outer SRAMs kept free, T19 had
+  361 after six passes against 800, but its end is not known, and the queue rows carry more M6
   crossings than before. The
   eight SRAMs at the die's ends, whose clocks do not climb within 100 um, still take several
   delay cells on each write input. Then sign-off, flat timing and the block figures on the
