@@ -282,6 +282,99 @@ set sram_lead 50.0
 set sram_reach 100.0
 set fast_mean [lindex [clock_spread [lmap pin $::clock_sinks {get_property [get_pins $pin] arrival_min_rise}]] 0]
 set sram_target [expr {$fast_mean - $sram_lead}]
+
+# Record the balanced arrivals at every load of the tree's nets
+# A climb adds the SRAM buffer's wire to a net high in the tree. On T19 several SRAMs hung
+# on one delay buffer or trunk net, and the registers below came up to 115 ps later at SS
+# than the balance had left them (skew 146.9 ps). A climb is now undone where any other
+# load of the net would come more than sram_harm later than here, at either corner.
+set sram_harm 3.0
+set ::sram_buffers [lmap inst_name [dict keys $srams] {string cat $inst_name _clock}]
+proc tree_loads {net skipped} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $skipped} {
+      continue
+    }
+    set pin [sta::find_pin [clock_pin_name $iterm]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    lappend loads [list [clock_pin_name $iterm] [get_property $pin arrival_max_rise] \
+      [get_property $pin arrival_min_rise]]
+  }
+  return $loads
+}
+set balanced [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach load [tree_loads $net $::sram_buffers] {
+    lassign $load name slow fast
+    dict set balanced $name [list $slow $fast]
+  }
+}
+proc tree_harm {net skipped balanced} {
+  set harm 0.0
+  foreach load [tree_loads $net $skipped] {
+    lassign $load name slow fast
+    if {![dict exists $balanced $name] || $slow eq "" || $fast eq ""} {
+      continue
+    }
+    lassign [dict get $balanced $name] slow_before fast_before
+    set harm [expr {max($harm, $slow - $slow_before, $fast - $fast_before)}]
+  }
+  return $harm
+}
+proc upper_net {net} {
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  if {[clock_driver $upper] eq ""} {
+    return ""
+  }
+  return $upper
+}
+proc nearest_pin {net x y} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [clock_centre [$iterm getInst]] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $pin_x $pin_y]
+    }
+  }
+  return $nearest
+}
+
+# Repeaters from a net's nearest pin toward an SRAM buffer at x y, one each 100 um; returns
+# the cells and, last, the net that the SRAM buffer takes
+set sram_chain_reach 300.0
+proc repeater_chain {name net nearest x y} {
+  lassign $nearest distance pin_x pin_y
+  set count [expr {max(1, int(ceil($distance / 100.0)))}]
+  set chain {}
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set cell_x [expr {$pin_x + ($x - $pin_x) * $fraction}]
+    set cell_y [expr {$pin_y + ($y - $pin_y) * $fraction}]
+    set net [clock_buffer ${name}_repeater_$index BUFx4_ASAP7_75t_SL $cell_x $cell_y $net]
+    lappend chain [[ord::get_db_block] findInst ${name}_repeater_$index]
+    lappend ::sram_buffers ${name}_repeater_$index
+  }
+  lappend chain $net
+  return $chain
+}
+proc remove_chain {chain} {
+  foreach inst [lrange $chain 0 end-1] {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
 dict for {inst_name pin_names} $srams {
   set buffer [$block findInst ${inst_name}_clock]
   set input [$buffer findITerm A]
@@ -292,24 +385,12 @@ dict for {inst_name pin_names} $srams {
   set levels 0
   set stop "on target"
   while {$arrival > $sram_target} {
-    set driver [clock_driver [$input getNet]]
-    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      set stop "below [expr {$driver eq "" ? "no driver" : [[[$driver getInst] getMaster] getName]}]"
+    set upper [upper_net [$input getNet]]
+    if {$upper eq ""} {
+      set stop "below the tree's root"
       break
     }
-    set upper [[[$driver getInst] findITerm A] getNet]
-    if {[clock_driver $upper] eq ""} {
-      set stop "at an undriven net"
-      break
-    }
-    set nearest ""
-    foreach iterm [$upper getITerms] {
-      lassign [clock_centre [$iterm getInst]] upper_x upper_y
-      set distance [expr {abs($upper_x - $x) + abs($upper_y - $y)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-      }
-    }
+    lassign [nearest_pin $upper $x $y] nearest
     if {$nearest > $sram_reach} {
       set stop [format "%.1f um from %s" $nearest [$upper getName]]
       break
@@ -319,18 +400,71 @@ dict for {inst_name pin_names} $srams {
     $input connect $upper
     estimate_parasitics -placement
     set higher [get_property $pin arrival_min_rise]
-    if {$higher >= $arrival} {
+    set harm [tree_harm $upper $::sram_buffers $balanced]
+    if {$higher >= $arrival || $harm > $sram_harm} {
       $input disconnect
       $input connect $net
       estimate_parasitics -placement
-      set stop [format "where %s came %.1f ps later" [$upper getName] [expr {$higher - $arrival}]]
+      if {$higher >= $arrival} {
+        set stop [format "where %s came %.1f ps later" [$upper getName] [expr {$higher - $arrival}]]
+      } else {
+        set stop [format "where %s would delay its loads by %.1f ps" [$upper getName] $harm]
+      }
       break
     }
     set arrival $higher
     incr levels
   }
+
+  # Go on up through repeaters from each net's nearest pin
+  # Where the buffer's own wire would load a net high in the tree, BUFx4 repeaters from the
+  # net's nearest pin, one each 100 um, drive it instead. They cost about a buffer each, so each
+  # net up the branch is tried, and the repeaters stay on the one that clocks the SRAM earliest.
+  if {$arrival > $sram_target} {
+    set start [$input getNet]
+    set best [list $arrival "" 0]
+    set upper $start
+    set tried 0
+    while {1} {
+      set upper [upper_net $upper]
+      if {$upper eq ""} {
+        break
+      }
+      set nearest [nearest_pin $upper $x $y]
+      if {[lindex $nearest 0] > $sram_chain_reach} {
+        break
+      }
+      set chain [repeater_chain $inst_name $upper $nearest $x $y]
+      $input disconnect
+      $input connect [lindex $chain end]
+      estimate_parasitics -placement
+      incr tried
+      set higher [get_property $pin arrival_min_rise]
+      set harm [tree_harm $upper $::sram_buffers $balanced]
+      $input disconnect
+      $input connect $start
+      remove_chain $chain
+      if {$higher < [lindex $best 0] && $harm <= $sram_harm} {
+        set best [list $higher $upper $tried $nearest]
+        if {$higher <= $sram_target} {
+          break
+        }
+      }
+    }
+    if {[lindex $best 1] eq ""} {
+      append stop ", and no repeater up to $tried nets above clocked it earlier"
+    } else {
+      lassign $best - upper repeater_levels nearest
+      set chain [repeater_chain $inst_name $upper $nearest $x $y]
+      $input disconnect
+      $input connect [lindex $chain end]
+      incr levels $repeater_levels
+      set stop [format "through %d repeaters from %s" [expr {[llength $chain] - 1}] [$upper getName]]
+    }
+    estimate_parasitics -placement
+  }
   puts [format "Clock: %s at %.1f ps at the fast corner, %.1f ps before, %d levels up, target %.1f ps, stopped %s" \
-    $inst_name $arrival $before $levels $sram_target $stop]
+    $inst_name [get_property $pin arrival_min_rise] $before $levels $sram_target $stop]
 }
 
 # Forward cfg_clk from beside its registers' leaves, so that the port's edge comes with
@@ -338,7 +472,21 @@ dict for {inst_name pin_names} $srams {
 set port_net [[$block findBTerm cfg_clk_out] getNet]
 set port_buffer [[clock_driver $port_net] getInst]
 set cfg_root [[[$block findInst u_clkrst/u_cfg_mux] findITerm Y] getNet]
+
+# Delay the early cfg_clk branches toward the core registers
+# The tree builder left cfg_clk's registers at 326 to 403 ps at SS, against 452 ps for the
+# core registers (T19), and their parameter registers' copies into core_clk missed hold by
+# up to 100 ps at FF before repair. The target stays under the specification's 420 ps
+# cfg_clk insertion.
+set cfg_target 405.0
 survey $cfg_root
+set cfg_before [lindex [clock_spread [lmap pin $::clock_sinks {clock_arrival $pin}]] 0]
+clock_pad $cfg_root $cfg_target [expr {1.25 * $step}] $master
+estimate_parasitics -placement
+survey $cfg_root
+lassign [clock_spread [lmap pin $::clock_sinks {clock_arrival $pin}]] cfg_mean cfg_least cfg_latest
+puts [format "Clock: cfg_clk at %d registers %.1f to %.1f ps, mean %.1f ps, %.1f ps before, %d delay buffers" \
+  [llength $::clock_sinks] $cfg_least $cfg_latest $cfg_mean $cfg_before $::clock_delay_buffers]
 lassign [clock_centre [lindex [[$block findBTerm cfg_clk_out] getBPins] 0]] port_x port_y
 set best ""
 foreach leaf $::clock_leaves {
@@ -373,8 +521,11 @@ set scan_leg [[$block findInst u_clkrst/u_cfg_mux] findITerm A1]
 if {[[$scan_leg getNet] getName] ne "scan_clk_trunk_root_net"} {
   error "Clock: the cfg_clk mux's A1 is not on scan_clk"
 }
-insert_chain [$scan_leg getNet] [list $scan_leg] [lrepeat 16 BUFx2_ASAP7_75t_SL] cfg_scan_delay
-foreach index [lsearch -all [lrepeat 16 x] x] {
+# The cfg_clk pads above stand behind the mux, so the chain is shortened by as many buffers
+set scan_leg_count [expr {max(0, 16 - int(round(($cfg_mean - $cfg_before) / $step)))}]
+puts "Clock: $scan_leg_count delay buffers on the cfg_clk mux's scan_clk leg"
+insert_chain [$scan_leg getNet] [list $scan_leg] [lrepeat $scan_leg_count BUFx2_ASAP7_75t_SL] cfg_scan_delay
+foreach index [lsearch -all [lrepeat $scan_leg_count x] x] {
   [$block findNet "cfg_scan_delay_net_$index"] setSigType CLOCK
   lappend ::held_cells [$block findInst "cfg_scan_delay_$index"]
 }
@@ -430,12 +581,12 @@ foreach index {0 1 2 3 4 5} {
   set input $output
 }
 
-# Lockup latches where a chain steps to a later branch (scan_lockup.tcl). The threshold
-# leaves steps whose capture comes up to 5 ps later to hold repair: on T14's tree 621 of
-# 5,613 steps came more than 5 ps later at the fast corner, 351 more than 10 ps.
+# Lockup latches where a chain steps to a later branch (scan_lockup.tcl), or where the SI
+# pin already misses hold. On T14's tree 621 of 5,613 steps came more than 5 ps later at the
+# fast corner, 351 more than 10 ps.
 source $::env(BLOCK_DIR)/scan_lockup.tcl
 estimate_parasitics -placement
-branch_lockups $::env(RESULTS_DIR)/scan_chains_place.txt $::env(RESULTS_DIR)/scan_chains.txt 5.0
+branch_lockups $::env(RESULTS_DIR)/scan_chains_place.txt $::env(RESULTS_DIR)/scan_chains.txt 5.0 0.0
 
 # Connect the new cells' supplies, then hold them from repair
 global_connect

@@ -11,17 +11,33 @@
 # is low, holds the bit for half a cycle instead: one cell a step, clocked from the
 # launching flop's own leaf.
 #
-# branch_lockups SOURCE OUTPUT THRESHOLD: after the tree, with propagated clocks and parasitics
-# estimated, put a latch on each step between two flops of one root and edge whose
+# branch_lockups SOURCE OUTPUT THRESHOLD MARGIN: after the tree, with propagated clocks and
+# parasitics estimated, put a latch on each step between two flops of one root and edge whose
 # capturing clock pin comes more than THRESHOLD ps after the launching one at the fast
-# corner (the earliest arrival of the loaded corners), and write the chain file of SOURCE
-# to OUTPUT with each latch ahead of its capturing flop. Returns the number of latches.
-proc branch_lockups {chain_file output threshold} {
+# corner (the earliest arrival of the loaded corners), or whose SI pin has less than MARGIN
+# ps of hold slack, and write the chain file of SOURCE to OUTPUT with each latch ahead of its
+# capturing flop. Returns the number of latches.
+#
+# The arrivals alone missed steps that OCV makes late: on T19's tree with the SRAM climbs
+# guarded, 485 SI pins missed hold at FF before repair, the worst by 15.4 ps, on steps whose
+# capture came under 5 ps later by the earliest arrivals and 43 ps later with the derates.
+proc branch_lockups {chain_file output threshold margin} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set handle [open $chain_file]
   set lines [split [string trimright [read $handle] "\n"] "\n"]
   close $handle
+
+  # Read every SI pin's hold slack ahead of the edits, since timing queries between them
+  # crashed the timer (signal 11 in its arrival search)
+  set si_slacks [dict create]
+  foreach line [lrange $lines 1 end] {
+    set element [lindex [regexp -all -inline {\S+} $line] 1]
+    set si [sta::find_pin "$element/SI"]
+    if {$si ne "" && $si ne "NULL"} {
+      dict set si_slacks $element [get_property $si slack_min]
+    }
+  }
 
   set result [list [lindex $lines 0]]
   set count 0
@@ -29,6 +45,7 @@ proc branch_lockups {chain_file output threshold} {
   set shared 0
   set previous ""
   set worst -1e9
+  set short 0
   for {set index 1} {$index < [llength $lines]} {incr index} {
     set line [lindex $lines $index]
     # Split on white space: the names keep the backslashes of the database
@@ -70,10 +87,15 @@ proc branch_lockups {chain_file output threshold} {
         set worst [expr {max($worst, $later)}]
         lappend ::scan_lockup_steps $later
         incr steps
-        if {$later > $threshold && !$exclusive} {
+        set slack [expr {[dict exists $si_slacks $element] ? [dict get $si_slacks $element] : ""}]
+        set tight [expr {$slack ne "" && abs($slack) < 1e6 && $slack < $margin}]
+        if {($later > $threshold || $tight) && !$exclusive} {
           puts "Scan lockups: the step into $element shares its buffers, no latch"
           incr shared
-        } elseif {$later > $threshold} {
+        } elseif {$later > $threshold || $tight} {
+          if {$later <= $threshold} {
+            incr short
+          }
           set latch_master [$db findMaster [expr {$edge eq "fall" ? "DHLx1_ASAP7_75t_L" : "DLLx1_ASAP7_75t_L"}]]
           set name "scan_lockup_branch_$count"
           set latch [odb::dbInst_create $block $latch_master $name]
@@ -96,7 +118,7 @@ proc branch_lockups {chain_file output threshold} {
   set handle [open $output w]
   puts $handle [join $result "\n"]
   close $handle
-  puts [format "Scan lockups: %d latches on %d steps within one root (%d left without, their buffers shared), the latest capture %.1f ps after its launch at the fast corner" \
-    $count $steps $shared $worst]
+  puts [format "Scan lockups: %d latches on %d steps within one root, %d of them for SI hold slack alone (%d left without, their buffers shared), the latest capture %.1f ps after its launch at the fast corner" \
+    $count $steps $short $shared $worst]
   return $count
 }
