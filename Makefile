@@ -18,13 +18,15 @@ export TMPDIR := /tmp
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # ORFS for one block: $(call orfs,BLOCK,TARGETS)
+# The top's folder follows TOP, which may be moved on the command line
+block_dir = $(if $(filter bgs_top,$(1)),$(TOP),$(BUILD)/$(1))
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/$(1)/config.mk \
-	WORK_HOME=$(BUILD)/$(1) \
-	RESULTS_DIR=$(BUILD)/$(1) \
-	LOG_DIR=$(BUILD)/$(1)/logs \
-	REPORTS_DIR=$(BUILD)/$(1)/reports \
-	OBJECTS_DIR=$(BUILD)/$(1)/objects \
+	WORK_HOME=$(call block_dir,$(1)) \
+	RESULTS_DIR=$(call block_dir,$(1)) \
+	LOG_DIR=$(call block_dir,$(1))/logs \
+	REPORTS_DIR=$(call block_dir,$(1))/reports \
+	OBJECTS_DIR=$(call block_dir,$(1))/objects \
 	NUM_CORES=$(call threads,$(1)) \
 	DONT_USE_CELLS='$(DONT_USE)' \
 	$(2)
@@ -32,9 +34,9 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # Stage checks of a database in each mode: $(call check,BLOCK,STAGE)
 check = $(foreach mode,func shift,\
 	$(call orfs,$(1),$(if $(filter bgs_top,$(1)),$(top_views)) run RUN_SCRIPT=$(PROJECT)/flow/lib/check_stage.tcl RUN_LOG_NAME_STEM=$(2)_check_$(mode) \
-		CHECK_ODB=$(BUILD)/$(1)/$(2).odb CHECK_MODE=$(mode) \
+		CHECK_ODB=$(call block_dir,$(1))/$(2).odb CHECK_MODE=$(mode) \
 		CHECK_SDC=$(PROJECT)/constraints/$(1).$(mode).sdc) && \
-	flow/lib/check_log.sh $(BUILD)/$(1)/logs/$(2)_check_$(mode).log &&) true
+	flow/lib/check_log.sh $(call block_dir,$(1))/logs/$(2)_check_$(mode).log &&) true
 
 CHANNEL := $(BUILD)/bgs_channel
 CHANNEL_ECO := $(BUILD)/bgs_channel_eco

@@ -272,12 +272,11 @@ for {set round 1} {$round <= 5} {incr round} {
 # their read paths start 218 ps after the clock. Clocked beside their nearest leaf, they came
 # up to 33 ps after the registers' mean at the fast corner, and 1,162 of their inputs were
 # under the 15 ps hold margin before repair, the worst at -65 ps (T17's tree). Each SRAM's
-# buffer now climbs its branch, one cell at a time, until the SRAM's clock comes 50 ps before
-# the registers' mean at the fast corner, or the next net up passes no pin within 100 um.
-# At 60 um, the SRAMs at the die's west and east ends stopped short of their target. A climb
-# that makes the SRAM later is undone. Moved to the tap, the buffer drove the wire to the
-# SRAM itself, and the far SRAMs came 70 to 110 ps later than beside their leaf (trial
-# T18b).
+# buffer climbs its branch, one cell at a time, until the SRAM's clock comes 50 ps before the
+# registers' mean at the fast corner. A climb that makes the SRAM later, or that loads the
+# net above so that its other loads come later (below), is undone, and repeaters then take
+# the buffer further up. Moved to the tap itself, the buffer drove the wire to the SRAM, and
+# the far SRAMs came 70 to 110 ps later than beside their leaf (trial T18b).
 set sram_lead 50.0
 set sram_reach 100.0
 set fast_mean [lindex [clock_spread [lmap pin $::clock_sinks {get_property [get_pins $pin] arrival_min_rise}]] 0]
