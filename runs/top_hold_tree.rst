@@ -339,3 +339,67 @@ The blockage keeps global placement out, and repair still legalized some HB cell
 After six passes T19 has less than half of T18's violations, but the session ended with it still
 routing, so whether it converges is not known. The queue rows (``u_cmdq0``, ``u_cmdq3``) now
 carry more M6 crossings than before.
+
+T19's tree: SRAM climbs that loaded the tree
+--------------------------------------------
+
+T19's tree stage reported its registers at 373.4 to 582.7 ps at SS (skew 146.9 ps), although
+the balance had left them at 430.1 to 468.5 ps. Before hold repair, 762 register inputs
+missed hold at FF (T17: 92), most of them inside the output buffers, such as
+``u_obuf11/write_size[0]`` (gated write branch, 242 ps at FF) into ``u_obuf11/slot_size[8][0]``
+(register tree, 346 ps), -47.4 ps. The SRAM buffers had climbed onto nets high in the tree:
+four hung on ``clknet_0_clk_regs`` (a 216 um by 40 um net), six on ``clknet_1_0_0_clk_regs``,
+and three on the BUFx2 delay buffer ``clock_delay_467``, whose registers came about 100 ps
+late. The climb judged only the SRAM's own arrival.
+
+The climb now records every tree load's arrival after the balance, and undoes a step that
+would bring any other load of the net above more than 3 ps later at either corner. Where
+that stops it, BUFx4 repeaters (one each 100 um) from the nearest pin of each net further up
+drive the SRAM buffer, and the net that clocks the SRAM earliest is kept. Steps whose SI pin
+misses hold before repair now also take a lockup latch: the nominal arrivals had missed
+steps that the derates make late (capture 5 ps later by arrival, 43 ps with the derates).
+
+Probes on T19's placement, three threads, flow of commit ``1330bae`` except where noted.
+The negative-slack counts are endpoints at FF on the estimated parasitics before hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T19
+     - Guarded climb only
+     - Guarded climb, repeaters, lockups on SI slack
+   * - Top registers at SS (late arrival, 1st to 99th percentile)
+     - 386.4 to 570.2 ps
+     - 390.0 to 473.6 ps
+     - not measured
+   * - SRAMs within 50 ps before the registers' fast mean, or earlier
+     - 14 of 24 (T18: 16)
+     - 2 of 24
+     - 23 of 24 (``u_cmdq0`` at 238 ps against 196 ps)
+   * - Register inputs (D) with negative hold slack
+     - 762
+     - 61
+     - 79
+   * - SRAM inputs with negative hold slack
+     - 775
+     - 1,084
+     - 299
+   * - SI pins with negative hold slack
+     - 235
+     - 485
+     - 28
+   * - Lockup latches
+     - 539
+     - 539
+     - 858
+   * - Hold buffers of the tree stage
+     - 3,874
+     - 3,805
+     - 2,350
+
+The repeater search tried each net up to the tree's root within 300 um. The SRAMs at the
+die's ends took two or three repeaters from the delay chain at the root, and ``u_obuf11``
+came 75 ps ahead of its target. The port inputs (``act_data``, ``axi_*``, about 190) are not
+changed by the tree. The cfg_clk pad moved its registers' late mean from 389.4 to 393.4 ps
+only, since they were already within a buffer of the 405 ps target.

@@ -282,72 +282,36 @@ set sram_reach 100.0
 set fast_mean [lindex [clock_spread [lmap pin $::clock_sinks {get_property [get_pins $pin] arrival_min_rise}]] 0]
 set sram_target [expr {$fast_mean - $sram_lead}]
 
-# Record the balanced arrivals at every load of the tree's nets
+# Record the balanced arrivals at one register of every leaf and at the partitions' pins
 # A climb adds the SRAM buffer's wire to a net high in the tree. On T19 several SRAMs hung
 # on one delay buffer or trunk net, and the registers below came up to 115 ps later at SS
-# than the balance had left them (skew 146.9 ps). A climb is now undone where any other
-# load of the net would come more than sram_harm later than here, at either corner.
+# than the balance had left them (skew 146.9 ps). Judged at the net's own loads only, the
+# slower edges still passed down the tree, and the registers' mean at SS moved from 450 to
+# 485 ps (probe on T19's placement). A climb is now undone where any leaf's register or
+# partition pin would come more than sram_harm later than here, at either corner.
 set sram_harm 3.0
-set ::sram_buffers [lmap inst_name [dict keys $srams] {string cat $inst_name _clock}]
-proc tree_loads {net skipped} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $skipped} {
-      continue
-    }
-    set pin [sta::find_pin [clock_pin_name $iterm]]
-    if {$pin eq "NULL" || $pin eq ""} {
-      continue
-    }
-    lappend loads [list [clock_pin_name $iterm] [get_property $pin arrival_max_rise] \
-      [get_property $pin arrival_min_rise]]
-  }
-  return $loads
+survey $root
+set watched {}
+foreach leaf $::clock_leaves {
+  lassign [clock_loads [lindex $leaf 0]] - sinks
+  lappend watched [lindex $sinks 0]
 }
-set balanced [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach load [tree_loads $net $::sram_buffers] {
-    lassign $load name slow fast
-    dict set balanced $name [list $slow $fast]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "bgs_channel"} {
+    lappend watched [$inst getName]/core_clk
   }
 }
-proc tree_harm {net skipped balanced} {
+set balanced [lmap name $watched {list $name [clock_arrival $name] [get_property [get_pins $name] arrival_min_rise]}]
+proc tree_harm {balanced} {
   set harm 0.0
-  foreach load [tree_loads $net $skipped] {
-    lassign $load name slow fast
-    if {![dict exists $balanced $name] || $slow eq "" || $fast eq ""} {
-      continue
-    }
-    lassign [dict get $balanced $name] slow_before fast_before
-    set harm [expr {max($harm, $slow - $slow_before, $fast - $fast_before)}]
+  foreach entry $balanced {
+    lassign $entry name slow fast
+    set pin [get_pins $name]
+    set harm [expr {max($harm, [clock_arrival $name] - $slow, [get_property $pin arrival_min_rise] - $fast)}]
   }
   return $harm
 }
-proc upper_net {net} {
-  set driver [clock_driver $net]
-  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  set upper [[[$driver getInst] findITerm A] getNet]
-  if {[clock_driver $upper] eq ""} {
-    return ""
-  }
-  return $upper
-}
-proc nearest_pin {net x y} {
-  set nearest ""
-  foreach iterm [$net getITerms] {
-    lassign [clock_centre [$iterm getInst]] pin_x pin_y
-    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $pin_x $pin_y]
-    }
-  }
-  return $nearest
-}
+puts "Clock: [llength $balanced] leaf registers and partition pins watched during the SRAM climbs"
 
 # Repeaters from a net's nearest pin toward an SRAM buffer at x y, one each 100 um; returns
 # the cells and, last, the net that the SRAM buffer takes
@@ -362,7 +326,6 @@ proc repeater_chain {name net nearest x y} {
     set cell_y [expr {$pin_y + ($y - $pin_y) * $fraction}]
     set net [clock_buffer ${name}_repeater_$index BUFx4_ASAP7_75t_SL $cell_x $cell_y $net]
     lappend chain [[ord::get_db_block] findInst ${name}_repeater_$index]
-    lappend ::sram_buffers ${name}_repeater_$index
   }
   lappend chain $net
   return $chain
@@ -399,7 +362,7 @@ dict for {inst_name pin_names} $srams {
     $input connect $upper
     estimate_parasitics -placement
     set higher [get_property $pin arrival_min_rise]
-    set harm [tree_harm $upper $::sram_buffers $balanced]
+    set harm [tree_harm $balanced]
     if {$higher >= $arrival || $harm > $sram_harm} {
       $input disconnect
       $input connect $net
@@ -407,7 +370,7 @@ dict for {inst_name pin_names} $srams {
       if {$higher >= $arrival} {
         set stop [format "where %s came %.1f ps later" [$upper getName] [expr {$higher - $arrival}]]
       } else {
-        set stop [format "where %s would delay its loads by %.1f ps" [$upper getName] $harm]
+        set stop [format "where %s would delay the tree by %.1f ps" [$upper getName] $harm]
       }
       break
     }
@@ -416,7 +379,7 @@ dict for {inst_name pin_names} $srams {
   }
 
   # Go on up through repeaters from each net's nearest pin
-  # Where the buffer's own wire would load a net high in the tree, BUFx4 repeaters from the
+  # Where the buffer's own wire would slow the tree, BUFx4 repeaters from the
   # net's nearest pin, one each 100 um, drive it instead. They cost about a buffer each, so each
   # net up the branch is tried, and the repeaters stay on the one that clocks the SRAM earliest.
   if {$arrival > $sram_target} {
@@ -439,7 +402,7 @@ dict for {inst_name pin_names} $srams {
       estimate_parasitics -placement
       incr tried
       set higher [get_property $pin arrival_min_rise]
-      set harm [tree_harm $upper $::sram_buffers $balanced]
+      set harm [tree_harm $balanced]
       $input disconnect
       $input connect $start
       remove_chain $chain
