@@ -359,7 +359,7 @@ drive the SRAM buffer, and the net that clocks the SRAM earliest is kept. Steps 
 misses hold before repair now also take a lockup latch: the nominal arrivals had missed
 steps that the derates make late (capture 5 ps later by arrival, 43 ps with the derates).
 
-Probes on T19's placement, three threads, flow of commit ``1330bae`` except where noted.
+Probes on T19's placement, three threads; the third column is the flow of commit ``1330bae``.
 The negative-slack counts are endpoints at FF on the estimated parasitics before hold repair.
 
 .. list-table::
@@ -369,14 +369,14 @@ The negative-slack counts are endpoints at FF on the estimated parasitics before
      - T19
      - Guarded climb only
      - Guarded climb, repeaters, lockups on SI slack
-   * - Top registers at SS (late arrival, 1st to 99th percentile)
+   * - Top registers at SS (late arrival, 1st to 99th percentile, mean)
      - 386.4 to 570.2 ps
      - 390.0 to 473.6 ps
-     - not measured
-   * - SRAMs within 50 ps before the registers' fast mean, or earlier
-     - 14 of 24 (T18: 16)
-     - 2 of 24
-     - 23 of 24 (``u_cmdq0`` at 238 ps against 196 ps)
+     - 390.0 to 511.5 ps, 485.3 ps
+   * - SRAMs clocked at least 50 ps before the registers' fast mean
+     - 11 of 24
+     - 0 of 24
+     - 17 of 24
    * - Register inputs (D) with negative hold slack
      - 762
      - 61
@@ -400,6 +400,10 @@ The negative-slack counts are endpoints at FF on the estimated parasitics before
 
 The repeater search tried each net up to the tree's root within 300 um. The SRAMs at the
 die's ends took two or three repeaters from the delay chain at the root, and ``u_obuf11``
-came 75 ps ahead of its target. The port inputs (``act_data``, ``axi_*``, about 190) are not
+came 75 ps ahead of its target. But the guard read only the loads of the net that it
+climbed onto, and the slower edges passed on down: the registers' mean at SS moved from
+about 450 to 485 ps, and the SRAMs climbed last (the queues and the activation banks) met a
+tree 30 to 50 ps later than balanced and did not climb. The guard now reads the arrival at
+one register of every leaf and at the four partition pins (commit ``5a77c58``, run T20). The port inputs (``act_data``, ``axi_*``, about 190) are not
 changed by the tree. The cfg_clk pad moved its registers' late mean from 389.4 to 393.4 ps
 only, since they were already within a buffer of the 405 ps target.

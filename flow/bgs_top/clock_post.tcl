@@ -313,6 +313,29 @@ proc tree_harm {balanced} {
 }
 puts "Clock: [llength $balanced] leaf registers and partition pins watched during the SRAM climbs"
 
+proc upper_net {net} {
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  if {[clock_driver $upper] eq ""} {
+    return ""
+  }
+  return $upper
+}
+proc nearest_pin {net x y} {
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [clock_centre [$iterm getInst]] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $pin_x $pin_y]
+    }
+  }
+  return $nearest
+}
+
 # Repeaters from a net's nearest pin toward an SRAM buffer at x y, one each 100 um; returns
 # the cells and, last, the net that the SRAM buffer takes
 set sram_chain_reach 300.0
