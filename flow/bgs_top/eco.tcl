@@ -109,6 +109,51 @@ puts "ECO: $leaf_moves clock leaves moved"
 # extraction (EST-0027).
 set before [cell_snapshot]
 repair_design
+
+# Take the delay cells off the paths that miss setup at SS
+# The hold sessions on the global routes time FF alone, so they do not see setup at SS. On
+# T19 two HB4 cells on res_ready (216 ps at SS) left 35 host-input endpoints up to 151 ps
+# short after routing. The hold session below times both corners and puts back what hold
+# needs where setup allows.
+set path_pins {}
+foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [get_property $end points] {
+    lappend path_pins [get_full_name [get_property $point pin]]
+  }
+}
+set delay_cells {}
+foreach name [lsort -unique [lmap pin $path_pins {file dirname $pin}]] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [regexp {^HB} [[$inst getMaster] getName]]} {
+    lappend delay_cells $inst
+  }
+}
+set neighbours {}
+foreach inst $delay_cells {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lappend neighbours [[$other getInst] getName]
+      }
+    }
+  }
+}
+set count [llength [$block getInsts]]
+if {[llength $delay_cells]} {
+  remove_buffers {*}[lmap inst $delay_cells {$inst getName}]
+}
+foreach name [lsort -unique $neighbours] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    mark_changed $inst
+  }
+}
+puts "ECO: [expr {$count - [llength [$block getInsts]]}] of [llength $delay_cells] delay cells on paths short of setup removed"
+
 repair_timing -setup -setup_margin 10 -repair_tns 100
 puts "ECO: [mark_changed_since $before] cells added or resized by repair"
 report_worst_slack -max

@@ -12,9 +12,13 @@ set micron [$block getDbUnitsPerMicron]
 set ::eco_flavors_only 0
 puts "ECO: [load_changed $::env(RESULTS_DIR)/eco_changed.txt] cells changed by the setup session"
 
-# Time the top at FF on the routed parasitics. Nets that the setup session made or split
-# have none until extraction.
-read_spef $::env(ECO_SPEF)
+# Time the top at FF, and at SS too, so that no delay cell costs setup there, on the routed
+# parasitics. Nets that the setup session made or split have none until extraction. With
+# both corners loaded, the divided cfg_clk takes the slow corner's latency at FF too, so the
+# session may repair cfg_clk hold misses that sign-off, one corner at a time, does not see.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -22,7 +26,7 @@ read_sdc $::env(MODE_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Repair hold at FF with 10 ps to spare
+# Repair hold with 10 ps to spare
 set before [cell_snapshot]
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
   puts "ECO: hold repair stopped: $message"
