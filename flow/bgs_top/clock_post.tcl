@@ -287,9 +287,13 @@ set sram_target [expr {$fast_mean - $sram_lead}]
 # on one delay buffer or trunk net, and the registers below came up to 115 ps later at SS
 # than the balance had left them (skew 146.9 ps). Judged at the net's own loads only, the
 # slower edges still passed down the tree, and the registers' mean at SS moved from 450 to
-# 485 ps (probe on T19's placement). A climb is now undone where any leaf's register or
-# partition pin would come more than sram_harm later than here, at either corner.
-set sram_harm 3.0
+# 485 ps (probe on T19's placement). Held to 3 ps at every leaf against the balance, the
+# first five SRAMs' climbs near the root used up the margin, and the rest stayed beside
+# their leaves (T20's first tree stage). A climb is now undone where it would spread the
+# watched arrivals, a register of every leaf and the partition pins, by more than sram_harm
+# at either corner against the balance, or move their mean by more than sram_shift.
+set ::sram_harm 3.0
+set ::sram_shift 10.0
 survey $root
 set watched {}
 foreach leaf $::clock_leaves {
@@ -302,14 +306,24 @@ foreach inst [$block getInsts] {
   }
 }
 set balanced [lmap name $watched {list $name [clock_arrival $name] [get_property [get_pins $name] arrival_min_rise]}]
+
+# The spread of the watched arrivals' shifts since the balance at either corner, and the
+# largest shift of their mean
 proc tree_harm {balanced} {
-  set harm 0.0
+  set slow_shifts {}
+  set fast_shifts {}
   foreach entry $balanced {
     lassign $entry name slow fast
-    set pin [get_pins $name]
-    set harm [expr {max($harm, [clock_arrival $name] - $slow, [get_property $pin arrival_min_rise] - $fast)}]
+    lappend slow_shifts [expr {[clock_arrival $name] - $slow}]
+    lappend fast_shifts [expr {[get_property [get_pins $name] arrival_min_rise] - $fast}]
   }
-  return $harm
+  lassign [clock_spread $slow_shifts] slow_mean slow_least slow_latest
+  lassign [clock_spread $fast_shifts] fast_mean fast_least fast_latest
+  return [list [expr {max($slow_latest - $slow_least, $fast_latest - $fast_least)}] \
+    [expr {max(abs($slow_mean), abs($fast_mean))}]]
+}
+proc harmful {harm} {
+  return [expr {[lindex $harm 0] > $::sram_harm || [lindex $harm 1] > $::sram_shift}]
 }
 puts "Clock: [llength $balanced] leaf registers and partition pins watched during the SRAM climbs"
 
@@ -386,14 +400,14 @@ dict for {inst_name pin_names} $srams {
     estimate_parasitics -placement
     set higher [get_property $pin arrival_min_rise]
     set harm [tree_harm $balanced]
-    if {$higher >= $arrival || $harm > $sram_harm} {
+    if {$higher >= $arrival || [harmful $harm]} {
       $input disconnect
       $input connect $net
       estimate_parasitics -placement
       if {$higher >= $arrival} {
         set stop [format "where %s came %.1f ps later" [$upper getName] [expr {$higher - $arrival}]]
       } else {
-        set stop [format "where %s would delay the tree by %.1f ps" [$upper getName] $harm]
+        set stop [format "where %s would spread the tree by %.1f ps and move it by %.1f ps" [$upper getName] {*}$harm]
       }
       break
     }
@@ -429,7 +443,7 @@ dict for {inst_name pin_names} $srams {
       $input disconnect
       $input connect $start
       remove_chain $chain
-      if {$higher < [lindex $best 0] && $harm <= $sram_harm} {
+      if {$higher < [lindex $best 0] && ![harmful $harm]} {
         set best [list $higher $upper $tried $nearest]
         if {$higher <= $sram_target} {
           break
