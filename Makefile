@@ -263,7 +263,7 @@ TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Make
 .PHONY: eco-top
 eco-top: $(TOP_ECO)/6_final.gds
 
-# Setup and the edits at SS in one session, hold at both corners and routing in the next
+# Setup and the edits at SS in one session, hold at FF and routing in the next
 $(TOP_ECO)/6_final.gds: $(call inputs,top_eco,$(TOP)/6_final.gds $(TOP)/6_final.spef flow/bgs_top/eco.tcl \
 		flow/bgs_top/eco_hold.tcl flow/lib/eco_lib.tcl flow/lib/eco_route.tcl flow/bgs_top/layers.tcl)
 	mkdir -p $(TOP_ECO)
@@ -271,7 +271,7 @@ $(TOP_ECO)/6_final.gds: $(call inputs,top_eco,$(TOP)/6_final.gds $(TOP)/6_final.
 	cp $(TOP)/scan_chains.txt $(TOP_ECO)/scan_chains.txt
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco.tcl RUN_LOG_NAME_STEM=eco_setup CORNERS=slow \
 		ECO_SOURCE=$(TOP)/6_final.odb ECO_SPEF=$(TOP)/6_final.spef
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold CORNERS='slow fast' \
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold CORNERS=fast \
 		ECO_SPEF=$(TOP)/6_final.spef
 	$(TOP_ECO_ORFS) do-6_report do-gds
 	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc

@@ -113,8 +113,10 @@ repair_design
 # Take the delay cells off the paths that miss setup at SS
 # The hold sessions on the global routes time FF alone, so they do not see setup at SS. On
 # T19 two HB4 cells on res_ready (216 ps at SS) left 35 host-input endpoints up to 151 ps
-# short after routing. The hold session below times both corners and puts back what hold
-# needs where setup allows.
+# short after routing. The nets that held them are kept from the hold session, which times
+# FF alone too. With both corners in one session, the forwarded and divided clocks took the
+# slow corner's latency at FF, and hold repair put 1,123 cells on the command lanes and
+# cfg_clk paths for misses of up to 196 ps that sign-off does not see (T19's ECO).
 set path_pins {}
 foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   foreach point [get_property $end points] {
@@ -142,10 +144,25 @@ foreach inst $delay_cells {
     }
   }
 }
+set held_nets {}
+foreach inst $delay_cells {
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+      lappend held_nets [[$pin getNet] getName]
+    }
+  }
+}
 set count [llength [$block getInsts]]
 if {[llength $delay_cells]} {
   remove_buffers {*}[lmap inst $delay_cells {$inst getName}]
 }
+set handle [open $::env(RESULTS_DIR)/eco_setup_nets.txt w]
+foreach name [lsort -unique $held_nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $handle $name
+  }
+}
+close $handle
 foreach name [lsort -unique $neighbours] {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {

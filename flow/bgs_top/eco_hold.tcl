@@ -12,13 +12,9 @@ set micron [$block getDbUnitsPerMicron]
 set ::eco_flavors_only 0
 puts "ECO: [load_changed $::env(RESULTS_DIR)/eco_changed.txt] cells changed by the setup session"
 
-# Time the top at FF, and at SS too, so that no delay cell costs setup there, on the routed
-# parasitics. Nets that the setup session made or split have none until extraction. With
-# both corners loaded, the divided cfg_clk takes the slow corner's latency at FF too, so the
-# session may repair cfg_clk hold misses that sign-off, one corner at a time, does not see.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+# Time the top at FF on the routed parasitics. Nets that the setup session made or split
+# have none until extraction.
+read_spef $::env(ECO_SPEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
@@ -26,7 +22,26 @@ read_sdc $::env(MODE_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Repair hold with 10 ps to spare
+# Keep hold repair off the nets whose delay cells the setup session removed
+set held 0
+set held_nets {}
+set handle [open $::env(RESULTS_DIR)/eco_setup_nets.txt]
+foreach name [split [string trim [read $handle]] \n] {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "ECO: net $name of the setup session is not in the database"
+  }
+  $net setDoNotTouch 1
+  lappend held_nets $net
+  incr held
+}
+close $handle
+puts "ECO: $held nets kept from hold repair"
+
+# Repair hold at FF with 10 ps to spare
 set before [cell_snapshot]
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
   puts "ECO: hold repair stopped: $message"
@@ -34,6 +49,9 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]
 puts "ECO: [mark_changed_since $before] cells added or resized by hold repair"
 report_worst_slack -min
 report_tns -min
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # Legalize the changes, route every net globally, and route in detail only the touched nets,
 # every other net keeping its wires
