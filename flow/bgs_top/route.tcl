@@ -162,4 +162,8 @@ dict for {group pins} $groups {
 swap_cell $mode_buffer BUFx12f_ASAP7_75t_R
 detailed_placement
 
+# Connect the supplies of the cells added here
+# T19's sign-off found the 48 command delay cells with their VDD and VSS on no net.
+global_connect
+
 source $::env(BLOCK_DIR)/layers.tcl
