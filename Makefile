@@ -41,6 +41,8 @@ check = $(foreach mode,func shift,\
 CHANNEL := $(BUILD)/bgs_channel
 CHANNEL_ECO := $(BUILD)/bgs_channel_eco
 TOP     := $(BUILD)/bgs_top
+# The top after its ECO, which sign-off and the views take
+TOP_ECO := $(BUILD)/bgs_top_eco
 RTL     := $(wildcard rtl/*.sv)
 SYNTH   := flow/lib/synth.tcl flow/lib/wrappers.v
 FLOORPLAN := flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/regions.tcl
@@ -184,7 +186,7 @@ $(TOP)/3_place.odb: $(call inputs,top_place,$(TOP)/2_floorplan.odb $(PLACE) flow
 
 # Both levels to GDS, the partition's views, then the sign-off command and the own checks
 .PHONY: signoff
-signoff: $(CHANNEL_ECO)/abstract/bgs_channel.lef $(TOP)/6_final.gds
+signoff: $(CHANNEL_ECO)/abstract/bgs_channel.lef $(TOP_ECO)/6_final.gds
 	tests/signoff.sh
 
 clean-channel:
@@ -254,7 +256,6 @@ $(CHANNEL_ECO)/abstract/bgs_channel.lef: $(call inputs,channel_eco,$(CHANNEL)/ab
 
 # Top ECO on the routed top, in a folder of its own, then its final report, timing reports
 # and GDS
-TOP_ECO := $(BUILD)/bgs_top_eco
 TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/bgs_top/config.mk WORK_HOME=$(TOP_ECO) RESULTS_DIR=$(TOP_ECO) \
 	LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects \

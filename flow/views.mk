@@ -77,4 +77,4 @@ views-$(1)-constraints:
 endef
 
 $(eval $(call level_views,bgs_channel,$(CHANNEL_ECO)))
-$(eval $(call level_views,bgs_top,$(TOP)))
+$(eval $(call level_views,bgs_top,$(TOP_ECO)))

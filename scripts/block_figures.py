@@ -849,7 +849,7 @@ def main():
     parser = argparse.ArgumentParser(description="Block figures that sign-off does not judge")
     parser.add_argument("figure", choices=["power", "slvt", "utilization", "channels", "all"])
     parser.add_argument("--channel-odb", default="build/bgs_channel_eco/6_final.odb")
-    parser.add_argument("--top-odb", default="build/bgs_top/6_final.odb")
+    parser.add_argument("--top-odb", default="build/bgs_top_eco/6_final.odb")
     parser.add_argument("--synth-odb", default="build/bgs_channel/1_synth.odb")
     parser.add_argument("--channel-edit", help="Tcl run on the channel database before it is surveyed")
     parser.add_argument("--top-edit", help="Tcl run on the top database before it is surveyed")

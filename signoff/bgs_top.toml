@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/bgs_top/1_synth.v"
-odb = "build/bgs_top/6_final.odb"
-gds = "build/bgs_top/6_final.gds"
+odb = "build/bgs_top_eco/6_final.odb"
+gds = "build/bgs_top_eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -42,9 +42,9 @@ check signoff_top verdict "$out/signoff_top.txt" signoff run signoff/bgs_top.tom
 # Own checks on the routed databases
 check xcheck tests/xcheck/run.sh
 check scan_channel tests/scan/run.sh bgs_channel --odb build/bgs_channel_eco/6_final.odb
-check scan_top tests/scan/run.sh bgs_top --odb build/bgs_top/6_final.odb --channel-odb build/bgs_channel_eco/6_final.odb
+check scan_top tests/scan/run.sh bgs_top --odb build/bgs_top_eco/6_final.odb --channel-odb build/bgs_channel_eco/6_final.odb
 check scan_inputs_channel tests/scan/inputs.sh build/bgs_channel_eco/6_final.odb
-check scan_inputs_top tests/scan/inputs.sh build/bgs_top/6_final.odb
+check scan_inputs_top tests/scan/inputs.sh build/bgs_top_eco/6_final.odb
 check flat_timing python3 scripts/flat_timing.py --top-signoff build/signoff/bgs_top \
     --channel-signoff build/signoff/bgs_channel --out build/flat/final
 # Hand-off views from the routed levels and their read-back against the sign-off runs

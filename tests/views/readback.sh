@@ -16,7 +16,7 @@ design=$1
 shift
 case $design in
     bgs_channel) final=build/bgs_channel_eco ;;
-    bgs_top) final=build/bgs_top ;;
+    bgs_top) final=build/bgs_top_eco ;;
     *) usage ;;
 esac
 views=build/views/$design
