@@ -336,9 +336,72 @@ end caps inside it (DPL-0033), and shortened rows stopped the grid's channel rep
      - 20,754, 5,182, 4,223, 631, 407, 361
 
 The blockage keeps global placement out, and repair still legalized some HB cells there.
-After six passes T19 has less than half of T18's violations, but the session ended with it still
-routing, so whether it converges is not known. The queue rows (``u_cmdq0``, ``u_cmdq3``) now
-carry more M6 crossings than before.
+The queue rows (``u_cmdq0``, ``u_cmdq3``) carry more M6 crossings than before. Detailed routing
+was run again from T19's repaired global routes in the next session, on the same flow and
+twelve threads, and reached 0 violations after 33 passes in 2 h 6 min: 20,754, 5,182, 4,223,
+631, 407, 361, 307, 277, 266, 244, 238, 181, 80, 44, then 23 by pass 16, 6 by pass 21, 1 by
+pass 29 and 0 at pass 32. After pass 5 the violations lay on M6 (150 of 358) and M3 and M4,
+around ``u_cmdq0`` (x 80 to 120 um), ``u_act_store``'s bank 1 beside ``u_ch1`` and ``u_cmdq3``
+(x 400 um).
+
+T19 routed and its ECO
+----------------------
+
+The final report of the routed T19 (extracted parasitics, one corner a session) gave setup
+-151.4 ps at SS on 44 endpoints and hold -0.3 ps at FF on one, where the global routes had
+given +13.6 ps and +8.2 ps. 35 of the setup misses run from ``res_ready`` into
+``u_drain``'s result registers and their clock gate. The hold sessions on the global routes
+time FF alone, and had put two HB4 cells on ``res_ready`` behind its port buffer. These take
+216 ps at SS, and the input's fan-out of 128 loads runs through a chain of six slew buffers
+(166 ps)::
+
+    -> hold17215/Y (HB4xp67_ASAP7_75t_R)     102.8  1051.6
+    -> port_buffer_19815796/Y (BUFx4)         49.0  1100.6
+    -> hold17216/Y (HB4xp67_ASAP7_75t_R)     112.9  1213.5
+    ...
+    -> u_drain/_4114_/ENA (ICGx3)                   1515.9
+       slack (VIOLATED)                             -151.4
+
+The top's ECO (``make eco-top``) now takes the HB cells off every path that misses setup at
+SS before its setup repair, and keeps its hold session, at FF alone, off the nets that held
+them. A first try that timed both corners in the hold session found misses of up to 196 ps
+on the command lanes and cfg_clk paths that sign-off, one corner at a time, does not see,
+and put 1,123 cells on them. That try was stopped before routing and is not in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (final report, extracted)
+     - T19
+     - T19 after the ECO
+   * - Setup at SS
+     - -151.4 ps, 44 endpoints
+     - -16.8 ps, 1 endpoint
+   * - Hold at FF
+     - -0.3 ps, 1 endpoint
+     - -12.2 ps, 5 endpoints
+   * - core_clk at the top's registers at SS
+     - 372.8 to 588.5 ps, mean 451.1 ps
+     - 364.6 to 590.9 ps, mean 452.0 ps
+   * - core_clk skew across the block at SS
+     - 157.8 ps
+     - 169.8 ps
+   * - ECO cells
+     -
+     - 23 HB cells removed, 25 added or resized by the setup repair, 113 hold cells
+   * - Detailed routing of the touched nets
+     -
+     - 446 nets, 972 violations after the first pass, 0 after seven
+
+T19's sign-off (before the ECO, ``signoff run signoff/bgs_top.toml --record``) ended
+``SIGNOFF FAIL``: 24 groups passed, and rtl, grid, ir, clocks and electrical failed with slack
+open. Among the misses: the 48 command delay cells that the route stage adds had their
+supplies on no net (the stage now ends with ``global_connect``, and the ECO's own
+``global_connect`` ties them), so the IR analysis could not count them; 18 registers of the
+activation store (``head_word[1]`` and ``tail_word[1]``) and the 32 SRAM address inputs behind
+them were reported as differing from the RTL, while equivalence with the synthesized netlist
+passed; shift-mode hold at FF missed on 422 endpoints (-49.8 ps); and the top's register
+clocks spread by 157.8 ps at SS. The spread comes from the SRAM climbs of T18's flow, above.
 
 T19's tree: SRAM climbs that loaded the tree
 --------------------------------------------

@@ -102,9 +102,9 @@ foreach port [$block getBTerms] {
 # 18 to 23 ps too soon after ck_out rose at SS: valid after 356.9 to 362.1 ps against the
 # specification's 380 ps, valid before 449.8 to 452.2 ps, and a bit-to-clock skew of 61.8
 # to 63.0 ps against 60 ps with the bits early (flat timing F3). An HB2xp67 at this load
-# gives about 45 ps at SS and 22 ps at FF, which centres the window at SS. The cells are
-# held from repair.
+# gives about 45 ps at SS and 22 ps at FF, which centres the window at SS.
 set command_delays 0
+set command_cells {}
 foreach port [$block getBTerms] {
   if {![regexp {^ca\d+_cmd\[\d+\]$} [$port getName]]} {
     continue
@@ -119,8 +119,7 @@ foreach port [$block getBTerms] {
   $input disconnect
   $input connect $delayed
   lassign [$buffer getLocation] x y
-  set cell [new_cell HB2xp67_ASAP7_75t_R command_delay_[incr command_delays] $source $delayed $x $y]
-  $cell setDoNotTouch 1
+  lappend command_cells [new_cell HB2xp67_ASAP7_75t_R command_delay_[incr command_delays] $source $delayed $x $y]
 }
 if {$command_delays != 48} {
   error "Route: $command_delays command bits delayed, not 48"
@@ -162,8 +161,12 @@ dict for {group pins} $groups {
 swap_cell $mode_buffer BUFx12f_ASAP7_75t_R
 detailed_placement
 
-# Connect the supplies of the cells added here
-# T19's sign-off found the 48 command delay cells with their VDD and VSS on no net.
+# Connect the supplies of the cells added here, then hold the command delays from repair
+# global_connect passes over cells that are held, and T19's sign-off found the 48 command
+# delay cells with their VDD and VSS on no net.
 global_connect
+foreach cell $command_cells {
+  $cell setDoNotTouch 1
+}
 
 source $::env(BLOCK_DIR)/layers.tcl

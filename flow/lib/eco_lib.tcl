@@ -331,7 +331,19 @@ proc destroy_changed_wires {} {
 # Fill, connect the supplies and write the database for the final report
 proc write_eco {} {
   filler_placement $::env(FILL_CELLS)
+
+  # Release the held cells for global_connect, which passes over them
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
   global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
   check_placement -verbose
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   puts "ECO: [llength [lsort -unique $::eco_changed]] cells changed, written to $::env(RESULTS_DIR)/6_1_fill.odb"
