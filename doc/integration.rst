@@ -163,9 +163,9 @@ edge (x 482.45 and 483.15 um) runs from y 0.91 to 104.18 um, which gives 46 pins
 The database also holds the ends of the M1 and M2 rails and of 30 M6 straps of each net as
 small pin shapes on the west and east edges.
 
-The flow now puts the M7 straps at a pitch of 5.4 um, so that a pair crosses every SRAM, and
-the next routed top will have twice as many M7 supply pins at x = 2.0 + 5.4k um. T12's pins
-above are the ones that a routed database holds today.
+The M7 straps keep the 10.8 um pitch. The floorplan moves each command-queue SRAM so that a
+whole VDD and VSS pair crosses it, which T12's ``u_cmdq0`` lacked. T19 holds the same M7
+pitch and offset as T12.
 
 The specification splits the block's static IR budget of 2.5% between the two levels (section
 Grid and IR drop). The two shares use the whole budget, and none is left for your grid.

@@ -5,12 +5,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PROJECT_DIR)/flow/lib/eco_lib.tcl
 source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
 
-read_db $::env(RESULTS_DIR)/6_1_eco_setup.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set ::eco_flavors_only 0
-puts "ECO: [load_changed $::env(RESULTS_DIR)/eco_changed.txt] cells changed by the setup session"
+puts "ECO: [load_changed $::env(RESULTS_DIR)/eco_changed.txt] cells changed by the earlier sessions"
 
 # Time the top at FF on the routed parasitics. Nets that the setup session made or split
 # have none until extraction.
@@ -23,23 +23,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Keep hold repair off the nets whose delay cells the setup session removed
-set held 0
-set held_nets {}
-set handle [open $::env(RESULTS_DIR)/eco_setup_nets.txt]
-foreach name [split [string trim [read $handle]] \n] {
-  if {$name eq ""} {
-    continue
-  }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "ECO: net $name of the setup session is not in the database"
-  }
-  $net setDoNotTouch 1
-  lappend held_nets $net
-  incr held
-}
-close $handle
-puts "ECO: $held nets kept from hold repair"
+set held_nets [hold_setup_nets $::env(RESULTS_DIR)/eco_setup_nets.txt]
 
 # Repair hold at FF with 10 ps to spare
 set before [cell_snapshot]
@@ -49,9 +33,7 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]
 puts "ECO: [mark_changed_since $before] cells added or resized by hold repair"
 report_worst_slack -min
 report_tns -min
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+release_nets $held_nets
 
 # Legalize the changes, route every net globally, and route in detail only the touched nets,
 # every other net keeping its wires

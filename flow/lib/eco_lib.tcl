@@ -348,3 +348,29 @@ proc write_eco {} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   puts "ECO: [llength [lsort -unique $::eco_changed]] cells changed, written to $::env(RESULTS_DIR)/6_1_fill.odb"
 }
+
+# Hold the nets named in a file from repair, and return them
+proc hold_setup_nets {file} {
+  set nets {}
+  set handle [open $file]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: net $name of the setup session is not in the database"
+    }
+    $net setDoNotTouch 1
+    lappend nets $net
+  }
+  close $handle
+  puts "ECO: [llength $nets] nets kept from hold repair"
+  return $nets
+}
+
+proc release_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
