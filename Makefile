@@ -264,7 +264,7 @@ TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Make
 .PHONY: eco-top
 eco-top: $(TOP_ECO)/6_final.gds
 
-# Setup and the edits at SS in one session, shift-mode hold at FF and at SS, then functional
+# Setup and the edits at SS in one session, shift-mode hold at SS and at FF, then functional
 # hold at FF and routing
 $(TOP_ECO)/6_final.gds: $(call inputs,top_eco,$(TOP)/6_final.gds $(TOP)/6_final.spef flow/bgs_top/eco.tcl \
 		flow/bgs_top/eco_hold.tcl flow/bgs_top/eco_shift.tcl flow/lib/eco_lib.tcl flow/lib/eco_route.tcl \
@@ -274,10 +274,10 @@ $(TOP_ECO)/6_final.gds: $(call inputs,top_eco,$(TOP)/6_final.gds $(TOP)/6_final.
 	cp $(TOP)/scan_chains.txt $(TOP_ECO)/scan_chains.txt
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco.tcl RUN_LOG_NAME_STEM=eco_setup CORNERS=slow \
 		ECO_SOURCE=$(TOP)/6_final.odb ECO_SPEF=$(TOP)/6_final.spef
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift_fast CORNERS=fast \
-		ECO_SPEF=$(TOP)/6_final.spef ECO_INPUT=6_1_eco_setup ECO_OUTPUT=6_1_eco_shift_fast
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift_slow CORNERS=slow \
-		ECO_SPEF=$(TOP)/6_final.spef ECO_INPUT=6_1_eco_shift_fast ECO_OUTPUT=6_1_eco_shift
+		ECO_SPEF=$(TOP)/6_final.spef ECO_INPUT=6_1_eco_setup ECO_OUTPUT=6_1_eco_shift_slow
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift_fast CORNERS=fast \
+		ECO_SPEF=$(TOP)/6_final.spef ECO_INPUT=6_1_eco_shift_slow ECO_OUTPUT=6_1_eco_shift
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold CORNERS=fast \
 		ECO_SPEF=$(TOP)/6_final.spef ECO_INPUT=6_1_eco_shift
 	$(TOP_ECO_ORFS) do-6_report do-gds

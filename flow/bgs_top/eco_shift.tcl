@@ -12,17 +12,67 @@ set ::eco_flavors_only 0
 puts "ECO: [load_changed $::env(RESULTS_DIR)/eco_changed.txt] cells changed by the earlier sessions"
 
 # Time the shift mode at one corner on the routed parasitics, with the mode's own
-# constraints as sign-off reads them. The functional sessions leave scan_en free but clock
-# the cfg_clk registers through the divider, not through the scan leg of the cfg_clk mux,
-# and T19 after the functional ECO still missed shift-mode hold on 417 endpoints at FF and
-# 18 at SS (-59.9 ps, u_regs).
+# constraints. The functional sessions clock the cfg_clk registers through the divider, not
+# through the scan leg of the cfg_clk mux, and T19 after the functional ECO still missed
+# shift-mode hold on 417 endpoints at FF and 18 at SS (-59.9 ps, u_regs). scan_en is left
+# free, since a clock gate whose test enable is held at 1 passes no edge in OpenSTA, and the
+# registers behind it went untimed here while sign-off timed them.
 read_spef $::env(ECO_SPEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/bgs_top.shift.sdc
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# Shorten the scan leg of the cfg_clk mux to the core registers' arrival at SS
+# The leg's 16 delay buffers were sized on T8's tree. On T19 the cfg_clk registers took
+# scan_clk at 535 ps at SS against 411 to 476 ps at the core registers, and every path from
+# the core registers into them missed hold. The buffers at the mux end of the leg are
+# removed, as many as the difference of the two means holds whole.
+source $::env(BLOCK_DIR)/clock_lib.tcl
+proc mean_below {mux} {
+  set ::clock_leaves {}
+  set ::clock_sinks {}
+  clock_survey [[[$::block findInst $mux] findITerm Y] getNet]
+  return [lindex [clock_spread [lmap pin $::clock_sinks {clock_arrival $pin}]] 0]
+}
+if {$::env(CORNERS) eq "slow"} {
+  set cfg_mean [mean_below u_clkrst/u_cfg_mux]
+  set core_mean [mean_below u_clkrst/u_core_mux]
+  set leg {}
+  for {set index 0} {[$block findInst cfg_scan_delay_$index] ne "NULL"} {incr index} {
+    lappend leg [$block findInst cfg_scan_delay_$index]
+  }
+  set step [expr {([get_property [get_pins cfg_scan_delay_[expr {[llength $leg] - 1}]/Y] arrival_max_rise] - \
+    [get_property [get_pins cfg_scan_delay_0/Y] arrival_max_rise]) / ([llength $leg] - 1)}]
+  set count [expr {max(0, min([llength $leg], int(floor(($cfg_mean - $core_mean) / $step))))}]
+  puts [format "ECO: cfg_clk registers at %.1f ps and core registers at %.1f ps in shift mode at SS, %d of the leg's %d buffers of %.1f ps removed" \
+    $cfg_mean $core_mean $count [llength $leg] $step]
+  if {$count > 0} {
+    set removed [lrange $leg end-[expr {$count - 1}] end]
+    set neighbours {}
+    foreach inst $removed {
+      $inst setDoNotTouch 0
+      foreach pin [$inst getITerms] {
+        if {[$pin getNet] eq "NULL" || [[$pin getNet] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [[$pin getNet] getITerms] {
+          if {[$other getInst] ni $removed} {
+            lappend neighbours [[$other getInst] getName]
+          }
+        }
+      }
+    }
+    remove_buffers {*}[lmap inst $removed {$inst getName}]
+    foreach name [lsort -unique $neighbours] {
+      mark_changed [$block findInst $name]
+    }
+    puts [format "ECO: cfg_clk registers at %.1f ps after" [mean_below u_clkrst/u_cfg_mux]]
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* \
   */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
