@@ -565,11 +565,31 @@ core.
      - Top level hold: the tree, the SRAM clocks and the chains
    * - T19
      - bgs_top
-     - T18's flow with a soft blockage behind ``u_obuf0`` and ``u_obuf12`` (twelve threads); 4,696 hold cells; detailed routing still running at the end of the session
-     - +13.6 ps (SS, global-routing parasitics, after the setup session)
-     -
-     - +8.2 ps (FF, func, global-routing parasitics); shift -20.8 ps (FF) unrepaired
+     - T18's flow with a soft blockage behind ``u_obuf0`` and ``u_obuf12`` (twelve threads); 4,696 hold cells; routed and GDS, detailed routing run again from the repaired global routes in the next session
+     - -151.4 ps (SS, extracted; +13.6 ps on the global routes)
+     - -1,896.4 ps, 44 endpoints
+     - -0.3 ps (FF, func, extracted); shift -49.8 ps (FF, sign-off) on 422 endpoints
      - 0
-     - 20,754 (pass 0) to 361 (pass 5), against T18's 800
+     - 0 after 33 passes (20,754 at pass 0)
+     - 4,853.5 um² (sign-off)
+     - Top level hold: the tree, the SRAM clocks and the chains
+   * - T19E
+     - bgs_top
+     - T19 through ``make eco-top``: delay cells off the paths short of setup, setup at SS, shift-mode hold at SS and FF, functional hold at FF, touched nets routed again
+     - see the record
+     -
+     - see the record
+     - 0
+     - see the record
+     -
+     - Top level hold: the tree, the SRAM clocks and the chains
+   * - T20
+     - bgs_top
+     - T19's placement through the tree stage with the SRAM climbs guarded at one register of every leaf (twelve threads); stopped after the tree stage
+     - -63.2 ps (SS, estimated)
+     - -716.9 ps, 18 endpoints
+     - 3,213 hold buffers and 838 lockup latches after the tree; block skew 74.5 ps (SS)
+     -
+     -
      -
      - Top level hold: the tree, the SRAM clocks and the chains

@@ -470,3 +470,41 @@ tree 30 to 50 ps later than balanced and did not climb. The guard now reads the 
 one register of every leaf and at the four partition pins (commit ``5a77c58``, run T20). The port inputs (``act_data``, ``axi_*``, about 190) are not
 changed by the tree. The cfg_clk pad moved its registers' late mean from 389.4 to 393.4 ps
 only, since they were already within a buffer of the 405 ps target.
+
+T20's tree stage
+----------------
+
+T20 is T19's placement (the same floorplan and placement flow, rebuilt at twelve threads)
+through the tree stage of commit ``46c6b55``. The climb's guard reads one register of every
+leaf and the four partition pins, and undoes a climb that spreads their arrivals by more
+than 3 ps at either corner against the balance, or moves their mean by more than 10 ps.
+A first T20 tree stage, which held every watched arrival to 3 ps against the balance, let
+only five SRAMs climb and was stopped. T20 was stopped after its tree stage, so that the
+routed T19 could be signed off; it has no global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (tree stage, estimated parasitics)
+     - T19
+     - T20
+   * - Top registers at SS
+     - 373.4 to 582.7 ps, skew 146.9 ps
+     - 374.8 to 484.7 ps, skew 47.3 ps
+   * - core_clk skew across the block, SS and FF
+     - 166.2 ps
+     - 74.5 ps and 76.6 ps
+   * - SRAMs clocked at least 50 ps before the registers' fast mean
+     - 11 of 24
+     - 4 of 24
+   * - Setup at SS before the route stage
+     - -154.1 ps, 41 endpoints
+     - -63.2 ps, 18 endpoints
+   * - Hold buffers of the tree stage, lockup latches
+     - 3,874, 539
+     - 3,213, 838
+
+T20's tree meets the specification's block skew limit at the tree stage, as T16's and T17's
+did and T18's (80.1 ps) and T19's did not, but it still takes thousands of hold buffers. The guard is strict enough that most
+SRAMs stay beside their leaves, and their inputs then take the delay cells. The lenient
+guard of the T19 probe (2,350 buffers) moved the registers' mean by 35 ps instead.
