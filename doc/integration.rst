@@ -7,11 +7,10 @@ south edge, where their read lanes and command lanes meet the PHY. The SRAMs and
 logic stand in the band above them, and the host streams, AXI4-Lite, clocks, resets and test
 ports leave from the north edge. The west and east edges carry no signal pin.
 
-The block is not signed off. The layout figures here come from run T12, the routed top on the
-partition of run C14 after its threshold-voltage ECO, and the block-level timing figures from
-flat timing F3 of both. The pin scripts and the constraints have not changed since T12. The
-top's clock tree, repair and port cells have (commits ``3c2b3c9`` to ``b98c12b``), and no
-routed top has those changes yet. The timing figures of the next routed top will differ.
+The block is not signed off. The clock and timing figures here come from flat timing F4 of
+run T19E, the routed top after its ECO, on the partition of run C17H, and the IR figures from
+T19E's grid. The pin positions were read from T12's routed database; the pin scripts and the
+die have not changed since, and T19E's die is the same 486.216 by 161.46 um.
 
 Outline
 -------
@@ -173,17 +172,15 @@ Grid and IR drop). The two shares use the whole budget, and none is left for you
 +----------------+-----------------------+-------------------------------------------+------+
 | Level          | Specification's share | Static drop, VSS and VDD                  | Run  |
 +================+=======================+===========================================+======+
-| top grid       | 1.5%                  | 1.71% and 1.69%, worst at ``u_cmdq0``     | T12  |
-|                |                       | (83.4, 112.6 um), misses                  |      |
+| top grid       | 1.5%                  | 1.08% and 1.23%                           | T19E |
 +----------------+-----------------------+-------------------------------------------+------+
-| each partition | 1.0%                  | 0.27% and 0.25%                           | C14  |
+| each partition | 1.0%                  | 0.28% and 0.24%                           | C17H |
 +----------------+-----------------------+-------------------------------------------+------+
 | your grid      | not fixed             |                                           |      |
 +----------------+-----------------------+-------------------------------------------+------+
 
 The top's analysis takes the SRAMs at the specification's 4 mW per activation bank, 2 mW per
-output buffer and 1.5 mW per queue, 54 mW in all. No M7 strap crosses ``u_cmdq0`` in T12, and a
-grid that closes the top's share may move the M7 straps and with them the supply pins.
+output buffer and 1.5 mW per queue, 54 mW in all.
 Sign-off's power figure for T12 in the workload's full-load window is 237.48 mW, most of it
 from the SRAMs' typical views.
 
@@ -205,26 +202,26 @@ its 32 capture flops on a short first branch. ``scan_mode`` high selects scan_cl
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures below are from flat timing F3 of T12 and C14 with sign-off's parasitics of both
+The figures below are from flat timing F4 of T19E and C17H with sign-off's parasitics of both
 levels. The insertion of scan_clk has not been recorded.
 
 +---------------------------------------+-------------------+-------------------+-----------------+
 | From the port to                      | SS                | FF                | Specification's |
 |                                       |                   |                   | limit           |
 +=======================================+===================+===================+=================+
-| core_clk, partition registers         | 435.4 to 516.0 ps | 293.4 to 353.9 ps | 595 ps          |
+| core_clk, partition registers         | 475.0 to 543.9 ps | 331.2 to 385.1 ps | 595 ps          |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| core_clk, skew within a partition     | 66.1 ps           | 46.2 ps           | 80 ps           |
+| core_clk, skew within a partition     | 61.3 ps           | 46.9 ps           | 80 ps           |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| core_clk, the top's registers         | 415.2 to 511.9 ps | 259.9 to 355.3 ps |                 |
+| core_clk, the top's registers         | 421.8 to 607.0 ps | 267.9 to 376.6 ps |                 |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| core_clk, skew across the block       | 100.8 ps, misses  | 95.4 ps           | 100 ps          |
+| core_clk, skew across the block       | 185.3 ps, misses  | 117.2 ps, misses  | 100 ps          |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| core_clk, the cfg_clk registers       | 345.0 to 380.4 ps | 199.4 to 220.2 ps | 420 ps          |
+| core_clk, the cfg_clk registers       | 351.5 to 376.4 ps | 208.0 to 228.8 ps | 420 ps          |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| ``rd<L>_rdqs``, lane L capture flops  | 101.8 to 104.9 ps | 55.9 to 58.3 ps   | 120 ps          |
+| ``rd<L>_rdqs``, lane L capture flops  | 103.2 ps at most  | 56.9 ps at most   | 120 ps          |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| ``rd<L>_rdqs``, spread in a lane      | 12.6 ps at most   | 6.0 ps at most    | 25 ps           |
+| ``rd<L>_rdqs``, spread in a lane      | 11.3 ps at most   | 4.6 ps at most    | 25 ps           |
 +---------------------------------------+-------------------+-------------------+-----------------+
 
 The host-stream budgets count from core_clk's mean arrival at the block's registers, which
@@ -240,7 +237,7 @@ a rising-edge and a falling-edge toggle flop joined by an XOR, so it runs from a
 and keeps running through a core reset. ``ca<C>_cmd`` changes after the rising edge of
 core_clk, and the DRAM samples it on the rising edge of ``ca<C>_ck`` in the middle of the word.
 In shift mode ``ca<C>_ck`` stays low and ``ca<C>_cmd`` at NOP. The PHY receives the windows
-below (run F3). The specification leaves 80.5 ps of the command window for the duty-cycle error
+below (run F4). The specification leaves 80.5 ps of the command window for the duty-cycle error
 of core_clk at the command cluster (section Command lane timing), and your clock must stay
 within it.
 
@@ -248,22 +245,23 @@ within it.
 | Figure at the pins                    | SS                | FF                | Specification's |
 |                                       |                   |                   | limit           |
 +=======================================+===================+===================+=================+
-| ``ca<C>_cmd`` valid before            | 449.8 ps          | 476.0 ps          | 380 ps          |
+| ``ca<C>_cmd`` valid before            | 412.6 ps          | 457.4 ps          | 380 ps          |
 | ``ca<C>_ck`` rises                    |                   |                   |                 |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| ``ca<C>_cmd`` valid after             | 356.9 ps, misses  | 438.5 ps          | 380 ps          |
+| ``ca<C>_cmd`` valid after             | 358.4 ps, misses  | 435.2 ps          | 380 ps          |
 | ``ca<C>_ck`` rises                    |                   |                   |                 |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| bit-to-clock skew without duty error  | 61.8 to 63.0 ps,  | 18.0 to 18.7 ps   | 60 ps           |
-|                                       | misses            |                   |                 |
+| bit-to-clock skew without duty error  | 22.4 to 23.5 ps   | 3.3 to 3.5 ps     | 60 ps           |
+|                                       |                   |                   |                 |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| ``rd<L>_dq`` to capture flops, setup  | +117.2, +55.8 ps  | +118.5, +93.4 ps  | 0               |
+| ``rd<L>_dq`` to capture flops, setup  | +13.2, +57.0 ps   | +70.6, +94.4 ps   | 0               |
 | and hold slack                        |                   |                   |                 |
 +---------------------------------------+-------------------+-------------------+-----------------+
 
-The flow has since put an HB2 delay cell ahead of each command bit's port buffer (commit
-``b98c12b``). Its Liberty table gives about 45 ps at SS and 22 ps at FF at that load, which
-would put both sides of the window near 405 ps at SS. No routed top has the cells yet.
+The route stage puts an HB2 delay cell ahead of each command bit's port buffer. T19E has
+them, and the side after ck_out still misses by 14.8 to 21.6 ps at SS, while the skew meets
+its limit. The lanes of ``u_ch0`` have 13.2 to 20.6 ps of setup slack at SS, the others 119 ps
+and more.
 
 ``cfg_clk_out`` is cfg_clk, forwarded to the AXI fabric from beside a cfg_clk leaf so that its
 edge comes with those of the cfg_clk registers. It rises on every second rising edge of
@@ -419,7 +417,8 @@ LEF, and the pin lists of the views are compared.
 To rebuild a view, rebuild the layout of its level and run ``make views`` again. The
 partition's views come from the partition after its ECO (``build/bgs_channel_eco``), which
 ``make build/bgs_channel_eco/abstract/bgs_channel.lef`` rebuilds from synthesis, and the top's
-from ``build/bgs_top``, which ``make place-top cts-top route-top final-top`` rebuilds. ``make
+from ``build/bgs_top_eco``, which ``make place-top cts-top route-top final-top eco-top``
+rebuilds. ``make
 signoff`` builds both levels to GDS and runs sign-off on each.
 
 The partition's Liberty views are written one session a corner from its routed database with
@@ -431,19 +430,17 @@ was built on views without it.
 What was not checked
 --------------------
 
-- T12's sign-off run leaves open setup at SS (-43.7 ps on one endpoint), hold at FF (-50.4 ps
-  on 395 scan inputs), in shift mode the removal of ``cfg_rst_n`` (-36.3 ps at SS), hold from
-  ``scan_in[16]`` (-60.8 ps at SS) and output hold at ``cfg_clk_out`` (-1.4 ps at FF), 432 pins
-  over the slew limit at SS, 85 register clock pins with a slew over 60 ps at TT,
-  ``scan_out[18]`` without a port buffer and the top's IR share. C14 leaves 91 pins over the
-  slew limit at SS.
-- Flat timing F3 misses setup by 146.1 ps at SS from the register file into ``u_ch3``'s
-  parameter inputs, the command window after ``ca<C>_ck`` and the bit-to-clock skew at SS on
-  all four channels, and the block skew by 0.8 ps. Run T13 buffered the net into ``u_ch3``
-  (+419.7 ps at global routing), but it was not routed.
-- The top's current flow has not been routed to its end (run T14), and ``make signoff`` has
-  not run to its end from a clean checkout.
-- No view set of ``make views`` has been built from T12 and C14. How the top's Liberty
+- T19E's sign-off run leaves open setup at SS (-71.1 ps on 6 endpoints from ``res_ready``),
+  hold at FF (-4.3 ps on 4 SI pins), in shift mode hold at FF (-10.2 ps on 89 endpoints) and
+  output hold at ``cfg_clk_out`` (-3.6 ps at FF), 4 pins over the slew limit at SS, 35
+  register clock pins with a slew over 60 ps at TT, the port skew of 71 host-port registers
+  and the rtl check (a register naming collision, see the run record).
+- Flat timing F4 misses setup by 90.5 ps at SS inside ``u_ch0`` and by 82.8 ps from
+  ``res_ready``, the command window after ``ca<C>_ck`` on all four channels, and the block
+  skew (185.3 ps at SS), which comes from the top's own registers.
+- The top's current flow has been run to its tree stage only (run T20), and ``make signoff``
+  has not run to its end from a clean checkout.
+- The top's views of ``make views`` have not been built from T19E. How the top's Liberty
   carries the forwarded clocks ``cfg_clk_out`` and ``ca<C>_ck`` is not fixed.
 - The specification places the lanes in the PHY's pin order but does not give that order.
   Whether the reversed lanes of channels 2 and 3 suit the PHY is not fixed.

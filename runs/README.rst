@@ -575,12 +575,12 @@ core.
      - Top level hold: the tree, the SRAM clocks and the chains
    * - T19E
      - bgs_top
-     - T19 through ``make eco-top``: delay cells off the paths short of setup, setup at SS, shift-mode hold at SS and FF, functional hold at FF, touched nets routed again
-     - see the record
-     -
-     - see the record
+     - T19 through ``make eco-top`` (flow at commit ``cb8639b``): delay cells off the paths short of setup, setup at SS, shift-mode hold at SS and FF, functional hold at FF; 1,654 touched nets routed again
+     - -71.1 ps (SS, sign-off), 6 endpoints
+     - -117.9 ps
+     - -4.3 ps (FF, func, sign-off); shift -10.2 ps (FF) on 89 endpoints
      - 0
-     - see the record
+     - 0 after 13 passes (2,535 at pass 0)
      -
      - Top level hold: the tree, the SRAM clocks and the chains
    * - T20

@@ -69,7 +69,7 @@ Results
      - 0.0 and -219.7 ps
      - 0
 
-The lane table is ``runs/lane_table.rst``. Every lane has its 32 capture flops on the
+The lane table was then kept in ``runs/``; it is now ``doc/lane_table.rst``, from F4. Every lane has its 32 capture flops on the
 right strobe edges.
 
 The worst hold path at both corners is the plan's own: the cfg_clk divider hangs on an early
@@ -161,7 +161,7 @@ Every loaded net of both levels is annotated. 211 checks pass and 15 fail.
      - -231.5 ps
      - 0
 
-The lane table in ``runs/lane_table.rst`` now comes from this run.
+The lane table came from this run until F4.
 
 The worst setup path is one that neither level's own sign-off sees. A register-file
 output drives the parameter port of u_ch3 through an unbuffered top net, and the partition's
@@ -260,7 +260,7 @@ Every loaded net of both levels is annotated. 212 checks pass and 14 fail.
      - -50.4 ps
      - 0
 
-The lane table in ``runs/lane_table.rst`` now comes from this run.
+The lane table came from this run until F4.
 
 Against F2, the partitions now sit within 15 ps of each other and cfg_clk, whose divider
 and inverter are SLVT, arrives 105 ps sooner. Block skew misses by 0.8 ps, and the spread of
@@ -286,3 +286,58 @@ repair on the routed parasitics (``make eco-top``) is the next step for it.
 The command window misses its hold side at SS on all four channels by 18 to 23 ps, and the
 bit-to-clock skew at SS is 1.8 to 3.0 ps over its 60 ps. The hold misses in both modes are
 the top's own, those of its sign-off run.
+
+F4: T19E and C17H
+-----------------
+
+F4 is ``scripts/flat_timing.py --top-signoff build/signoff/bgs_top_eco4 --channel-signoff
+build/signoff/bgs_channel --out build/flat/f4``, on T19E with the parasitics of a sign-off run
+of a copy of ``signoff/bgs_top.toml`` whose files named T19E's folder (stopped after its
+extraction and timing, before DRC), and C17H with its release sign-off's. It wrote ``doc/lane_table.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F3 (T12, C14)
+     - F4 (T19E, C17H)
+   * - Setup at SS
+     - -146.1 ps
+     - -90.5 ps (``u_ch0/u_sched/ck_fall`` into a lane capture flop's SI pin), -82.8 ps
+       (``res_ready``)
+   * - Hold at SS, at FF (func)
+     - -29.2 ps, -50.4 ps
+     - -21.6 ps (``ca0_cmd[8]``), -4.3 ps
+   * - Hold in shift mode at SS, at FF
+     -
+     - -48.6 ps, -64.3 ps (``scan_clk`` to ``cfg_clk_out``)
+   * - core_clk at the top's registers at SS
+     - 415.2 to 511.9 ps
+     - 421.8 to 607.0 ps
+   * - core_clk at the partitions' registers at SS, skew in a partition
+     - 435.4 to 516.0 ps, 66.1 ps
+     - 475.0 to 543.9 ps, 61.3 ps
+   * - core_clk skew across the block at SS, FF
+     - 100.8 ps
+     - 185.3 ps, 117.2 ps
+   * - cfg_clk insertion at SS
+     - 345.0 to 380.4 ps
+     - 351.5 to 376.4 ps
+   * - Strobe insertion and spread at SS (worst lane)
+     - 104.9 ps, 12.6 ps
+     - 103.2 ps, 11.3 ps
+   * - Lane setup and hold slack at SS (worst lane)
+     - +117.2 ps, +55.8 ps
+     - +13.2 ps, +57.0 ps
+   * - Command valid before and after ck_out at SS, bit-to-clock skew
+     - 449.8, 356.9 ps, 63.0 ps
+     - 412.6 to 413.4 ps, 358.4 to 365.2 ps, 22.4 to 23.5 ps
+
+The block skew comes from the top's own registers (185.3 ps among them), the spread that
+T18's SRAM climbs left in T19's tree. The command window still misses its side after ck_out
+by 15 to 22 ps, although the route stage's HB2 cells now sit on every command bit; the skew
+now meets its 60 ps. Lanes 0 to 3, those of ``u_ch0``, have 13.2 to 20.6 ps of setup slack at SS against 119 ps
+and more on the other twelve. T19E's sign-off lists shift-mode hold misses at FF from
+``rd3_dq[8]`` into ``u_ch0``, so the ECO's shift-mode session has likely put delay cells on
+these lane inputs; the paths were not traced.
+

@@ -400,8 +400,60 @@ supplies on no net (the stage now ends with ``global_connect``, and the ECO's ow
 ``global_connect`` ties them), so the IR analysis could not count them; 18 registers of the
 activation store (``head_word[1]`` and ``tail_word[1]``) and the 32 SRAM address inputs behind
 them were reported as differing from the RTL, while equivalence with the synthesized netlist
-passed; shift-mode hold at FF missed on 422 endpoints (-49.8 ps); and the top's register
+passed (see below); shift-mode hold at FF missed on 422 endpoints (-49.8 ps); and the top's register
 clocks spread by 157.8 ps at SS. The spread comes from the SRAM climbs of T18's flow, above.
+
+T19E: shift-mode hold in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO above still left shift-mode hold at FF missing on 417 endpoints (-49.7 ps) and at SS
+on 18 (-59.9 ps, ``u_regs/refused_view[6]`` into ``u_regs/error[6]``). In shift mode the
+cfg_clk registers take scan_clk through the 16 delay buffers of the cfg_clk mux's scan leg,
+at 535 ps at SS, and the core registers before them at 411 to 476 ps. The flow's own hold
+sessions did not see these misses: the registers sit behind a clock gate whose test enable
+is held at 1 in shift mode, and such a gate passes no edge in OpenSTA, so the registers were
+untimed there (their clock pin read an arrival of -INF), while sign-off timed them. The ECO
+now has shift-mode sessions at SS and FF with the shift mode's constraints and scan_en
+left free. The SS session also shortens the scan leg by as many whole buffers as the
+difference of the cfg_clk and core registers' means in shift mode holds (535.8 against
+511.8 ps, so one buffer of 16.0 ps). The sessions added 21 cells at SS and 698 at FF, and
+the functional session 2 more. 1,654 touched nets were routed again, 0 violations after
+thirteen passes (36 minutes). This is T19E, in ``build/bgs_top_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - T19
+     - T19's first ECO
+     - T19E
+   * - Setup at SS (func)
+     - -192.2 ps, 54 endpoints
+     - -57.5 ps, 1 endpoint
+     - -71.1 ps, 6 endpoints
+   * - Hold at FF (func)
+     - -0.3 ps, 1 endpoint
+     - -12.2 ps, 4 endpoints
+     - -4.3 ps, 4 endpoints
+   * - Hold in shift mode, SS and FF
+     - -60.1 ps on 18, -49.8 ps on 422
+     - -59.9 ps on 18, -49.7 ps on 417
+     - met at SS, -10.2 ps on 89 at FF
+   * - Pins over the slew limit at SS
+     - 23 (0.465 ns)
+     - 0
+     - 4 (0.327 ns)
+   * - Static IR drop, VDD and VSS
+     - not counted (supplies on no net)
+     - 1.23% and 1.08% (its supply-fixed rerun)
+     - see the sign-off record
+
+The setup miss that is left starts at ``res_ready``: the FF shift session put an HB4 cell
+(106 ps at SS) behind the port buffer, on a net that the setup session had not touched, ahead
+of the chain of six slew buffers that fans the input out to its 128 loads. Its hold need in
+shift mode is real, since the input's minimum delay is 0 from scan_clk's mean arrival, so the
+cure is a fan-out tree in place of the chain, which the ECO does not build.
+
 
 T19's tree: SRAM climbs that loaded the tree
 --------------------------------------------
@@ -508,3 +560,24 @@ T20's tree meets the specification's block skew limit at the tree stage, as T16'
 did and T18's (80.1 ps) and T19's did not, but it still takes thousands of hold buffers. The guard is strict enough that most
 SRAMs stay beside their leaves, and their inputs then take the delay cells. The lenient
 guard of the T19 probe (2,350 buffers) moved the registers' mean by 35 ps instead.
+
+The rtl check on T19
+--------------------
+
+Sign-off's rtl check compares the final netlist with the RTL register by register. On T19 and
+T19E it reports 54 registers and 32 SRAM address inputs as differing. Its list of points
+names 18 registers of the activation store's unit 1 (``head_word[1][2]`` to ``[9]`` and
+``tail_word[1][*]``) as differing, and the 36 that they feed (``bank_request``, the banks'
+``issued_row``) and the address inputs as unmatched,
+while equiv (the final netlist against the synthesized one) passes, gatesim passes 24 of 24,
+and T12's sign-off, on a synthesis of the same RTL and scripts, passed rtl. A fresh synthesis
+of the frozen RTL gives a netlist identical to T19's (the same checksum). The synthesized netlist holds these registers as ``head_word[0][k]`` and
+``head_word[1][k]``, 64 of each, with k = 2 to 9, 12 to 19 and so on, which reads as eight
+units to a word and ten bits to a unit. The netlist's ``head_word[1][2]`` is then unit 8's
+bit 2, while the RTL's ``head_word[1][2]`` is unit 1's. Unit 0's names agree either way, and
+unit 1's are the only RTL names that are also the names of another unit's registers in the
+netlist, which is the failing set. This reading was made from the names; the netlist's logic
+was not traced. The registers should keep the RTL's
+names in synthesis (the sign-off guide's ``splitnets`` and ``rename`` before the flop
+mapping); that needs a new synthesis and layout, and was not done in this session.
+

@@ -14,7 +14,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/).
 
-![bgs_top routed (run T12): the four partitions along the south edge, the SRAM band above them, the activation store, drain, command queues and register file in the band under the north pin field](doc/images/bgs_top_routed.png)
+![bgs_top routed (run T19E): the four partitions along the south edge, the SRAM band above them, the activation store, drain, command queues and register file in the band under the north pin field](doc/images/bgs_top_routed.png)
 
 ## Status
 
@@ -31,21 +31,24 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   endpoints), was closed by 110 delay cells on boundary inputs, whose nets alone were routed
   again while every other net kept its wires (230 nets, 0 violations, 12 minutes). The
   partition has no row left in [signoff/pending](signoff/pending).
-- Top: T12 (flow at commit `5d42148`, sign-off on commit `2ef3404`) remains the routed top,
-  and the top figures below are its own. Its hold miss was traced to clock gates on long
-  leaves, SRAMs clocked after their registers and scan steps into later branches
-  ([runs/top_hold_tree.rst](runs/top_hold_tree.rst)). The flow now clusters the gates within
-  20 um, clocks each SRAM from its own buffer, which climbs its branch until the SRAM is
-  clocked 50 ps before the registers at FF, puts lockup latches on late scan steps and uses
-  the HB delay cells in hold repair. Hold cells fell from T14's 9,841 to 4,543 on T18 (2,868
-  after the tree). Detailed routing of T16, T17 and T18 stalled at hundreds of violations,
-  all on M6 over the output-buffer and queue SRAMs at the die's ends. T18 had T12's M7 pitch,
-  so the pitch was not the cause. Its global routes put the write registers of `u_obuf0` and
-  `u_obuf12` and about 145 HB delay cells each behind those SRAMs, across them from their
-  pins. The floorplan now keeps global placement out of those rows, and on that floorplan T19
-  had 361 violations after six passes, against T18's 800. It was still routing at the end
-  of the session.
-- Block figures: flat timing F3 and the block figures run P3, both on T12 and C14, give the
+- Top: T19E is the routed top. T19 (flow at commit `9ce5ad4`, twelve threads) was routed to
+  0 violations in 33 passes, and `make eco-top` (flow at commit `cb8639b`) made T19E from it
+  ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), section T19 routed and its ECO). On
+  T19E, sign-off passes DRC, LVS, routing, the grid, IR drop (1.23% on VDD, 1.08% on VSS
+  against the top's 1.5% share), equivalence with synthesis, bench (32 of 32), gatesim
+  (24 of 24), crossings and placement, and misses setup at SS by 71.1 ps on 6 endpoints
+  (`res_ready`), hold at FF by 4.3 ps on 4 and in shift mode by 10.2 ps on 89, 4 slew pins,
+  35 register clock pins at TT, the port skew of 71 port registers and the rtl check. Read
+  from their names, the rtl check's misses (18 registers, and the 36 registers and 32 SRAM
+  inputs that they feed) start at one unit's array registers, whose RTL names are those of
+  another unit's registers in the synthesized netlist; equivalence with synthesis and gatesim
+  pass. The
+  top's register clocks spread over 185.3 ps at SS in flat timing (F4), from the SRAM
+  clock climbs of T18's flow. The flow as committed now guards those climbs and puts lockup
+  latches on scan steps that miss hold with the derates. Its tree stage on T19's
+  placement (T20) meets the block skew limit (74.5 ps) with 3,213 hold buffers, but T20 has
+  not been routed.
+- Block figures: flat timing F4 (T19E and C17H) and the block figures run P4 give the
   block-level figures below.
 
 Bench, mutant and coverage figures come from sign-off runs on the commits named in
@@ -64,26 +67,26 @@ named in its commit.
 |---|---|---|---|
 | Cycles per 1 KB row, worst unit, R = 8 | at most 256 | 256.0 | bench `+test=workload` |
 | R = 4 at read latency 16 | full rate | 256.1 | bench `+test=r4_rl16` |
-| Bench runs | all pass | sign-off's bench 32 of 32 items and gatesim 24 of 24 on the routed top (T12), 20 of 20 and 24 of 24 on the routed partition (C17) | T12, C17 |
+| Bench runs | all pass | sign-off's bench 32 of 32 items and gatesim 24 of 24 on the routed top (T19E), 20 of 20 and 24 of 24 on the routed partition (C17H) | T19E, C17H |
 | Coverage | 90% of lines and branches | 100% of lines and branches, both levels | coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (partition, bench at commit `6f2f473`); 28 of 30, 18 of 20 on C14's bench | [runs/bench_mutants.rst](runs/bench_mutants.rst), C14 |
 | Partition cells | 52,000 bar (26,000 planned) | 47,300 at synthesis | C14 |
-| Top's own cells | 32,000 bar (16,000 planned) | 21,659 placed; 32,500 routed after the tree, hold and slew repair | T12 |
+| Top's own cells | 32,000 bar (16,000 planned) | 32,376 standard cells routed, with the tree, hold and slew repair and the ECO | P4 (T19E) |
 | Partition utilization | 58% | 58.3% at synthesis (6,184.0 um2 of 10,602.6 um2, the figure the target is read against); 65.5% placed, 71.3% after the tree, 71.4% routed ([runs/area_by_stage.rst](runs/area_by_stage.rst)) | C16 |
-| Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | P3 (T12) |
-| Outline | about 3:1 | die 486.216 x 161.46 um (78,504 um2, 3.01:1), routed; partition 109.296 x 98.28 um (10,742 um2) | T12, C14 |
-| SLVT share | at most 32% | 19.90% partition, 20.57% top, 19.99% block | P3 (C14, T12) |
+| Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | P4 (T19E) |
+| Outline | about 3:1 | die 486.216 x 161.46 um (78,504 um2, 3.01:1), routed; partition 109.296 x 98.28 um (10,742 um2) | T19E, C17H |
+| SLVT share | at most 32% | 20.16% partition, 21.64% top, 20.36% block | P4 (C17H, T19E) |
 | Partition setup, routed (SS) | no violation | none (worst slack 0, a latch) | C17H |
 | Partition hold, routed | no violation | +4.1 ps at FF in both modes | C17H |
-| Top setup and hold, routed | no violation | setup -43.7 ps on 1 endpoint (SS); hold -29.2 ps (SS), -50.4 ps on 395 endpoints (FF), scan SI pins | T12 |
-| Top IR drop | 1.5% of the 2.5% budget | 1.71% (VSS), 1.69% (VDD), at the u_cmdq0 SRAM | T12 |
-| DRC, LVS, routing of the top | clean | routing, LVS and DRC clean | T12 |
-| Strobe insertion and spread at the capture flops, 16 lanes | 120 ps, 25 ps | 101.8 to 104.9 ps, spread at most 12.6 ps (SS); 55.9 to 58.3 ps, at most 6.0 ps (FF) | F3 |
-| core_clk insertion to partition flops, skew in a partition (SS) | 595 ps, 80 ps | 435.4 to 516.0 ps, 66.1 ps | F3 |
-| core_clk skew across the block (SS) | 100 ps | 100.8 ps (top flops 415.2 to 511.9 ps); misses | F3 |
-| cfg_clk insertion (SS) | 420 ps | 345.0 to 380.4 ps | F3 |
-| Lane data-to-strobe slack, 16 lanes ([runs/lane_table.rst](runs/lane_table.rst)) | no violation at 150 ps | setup +117.2 ps, hold +55.8 ps worst (SS); +118.5 and +93.4 ps (FF) | F3 |
-| Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 449.8 and 356.9 ps, after ck_out misses by 17.9 to 23.1 ps on all four channels; skew 61.8 to 63.0 ps without the duty error, misses | F3 |
+| Top setup and hold, routed | no violation | setup -71.1 ps on 6 endpoints (SS, `res_ready`); hold -4.3 ps on 4 (FF), shift mode -10.2 ps on 89 (FF) | T19E |
+| Top IR drop | 1.5% of the 2.5% budget | 1.23% (VDD), 1.08% (VSS) | T19E (first ECO rerun, same grid) |
+| DRC, LVS, routing of the top | clean | routing and LVS clean; DRC see the sign-off record | T19E |
+| Strobe insertion and spread at the capture flops, 16 lanes | 120 ps, 25 ps | at most 103.2 ps, spread at most 11.3 ps (SS); at most 56.9 ps, spread at most 4.6 ps (FF) | F4 |
+| core_clk insertion to partition flops, skew in a partition (SS) | 595 ps, 80 ps | 475.0 to 543.9 ps, 61.3 ps | F4 |
+| core_clk skew across the block (SS) | 100 ps | 185.3 ps (top flops 421.8 to 607.0 ps); misses | F4 |
+| cfg_clk insertion (SS) | 420 ps | 351.5 to 376.4 ps | F4 |
+| Lane data-to-strobe slack, 16 lanes ([doc/lane_table.rst](doc/lane_table.rst)) | no violation with data valid 150 ps either side of each strobe edge | setup +13.2 ps (lane 0), hold +57.0 ps worst (SS); +70.6 and +94.4 ps (FF) | F4 |
+| Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 412.6 and 358.4 ps, after ck_out misses by 14.8 to 21.6 ps on all four channels; skew 22.4 to 23.5 ps | F4 |
 | Partition IR drop | 1.0% of the 2.5% budget | 0.28% (VSS), 0.24% (VDD) | C17H |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 28 groups | C17H |
 | Partition power, full-load window | | 15.75 mW (TT) | C17H |
@@ -104,42 +107,37 @@ hand-off views target and their read-back.
 
 Open, in the order of the next work:
 
-- The top's detailed routing: T16 to T18 stalled over the SRAMs at the die's ends (T18: 786
-  violations after seven passes). With the rows behind the outer SRAMs kept free, T19 had
-  361 after six passes against 800, but its end is not known, and the queue rows carry more M6
-  crossings than before. The
-  eight SRAMs at the die's ends, whose clocks do not climb within 100 um, still take several
-  delay cells on each write input. Then sign-off, flat timing and the block figures on the
-  routed top.
-- The top's sign-off misses on T12 ([signoff/pending](signoff/pending)): hold at FF on 395
-  scan inputs (-50.4 ps) and in shift, 432 slew pins at SS, 85 register clock pins over 60 ps
-  at TT, the lockup-latch setup path into the divider, cfg_rst_n removal in shift and the
-  scan_out[18] port buffer. The flow changes since T12 address each of them, but no routed top
-  shows them closed.
-- The hold cells of the top are in the thousands, not the hundreds: 4,543 on T18. Before
-  hold repair, T17's tree had 1,162 SRAM inputs, 602 scan steps, 195 port inputs and 92
-  register inputs under the margin; the register file's cfg_clk registers are clocked about
-  110 ps before its core_clk parameter copies at FF.
-- The flat timing misses of F3 (setup -146.1 ps into u_ch3, the command window after ck_out
-  17.9 to 23.1 ps short, bit-to-clock skew up to 3.0 ps over, block skew 0.8 ps over).
-- IR drop at the top: 1.71% and 1.69% against 1.5% at u_cmdq0 (T12). Each queue SRAM now
-  stands under a whole M7 strap pair, but no routed top has been measured.
+- A routed top on the committed tree flow. T20's tree stage on T19's placement meets the
+  block skew limit (74.5 ps at SS) where T19's missed it (166.2 ps), with 3,213 hold buffers
+  and 838 lockup latches against 3,874 and 539. Only 4 of 24 SRAMs climb to 50 ps ahead of
+  the registers under the new guard, and their inputs take most of the delay cells. T20 has
+  not been routed, and the hold cells are still counted in thousands, not hundreds.
+- T19E's sign-off misses ([signoff/pending](signoff/pending)): setup at SS on `res_ready`
+  (-71.1 ps), whose 128 loads hang on a chain of six slew buffers behind a delay cell that
+  the ECO's shift-mode session added; functional hold at FF (-4.3 ps on 4 SI pins); shift
+  hold at FF (-10.2 ps on 89, the lane inputs of `u_ch0`); output hold at `cfg_clk_out`
+  (-3.6 ps); 4 slew pins and 35 register clock pins at TT; the port skew of 71 host-port
+  registers, from the top's register spread.
+- The rtl check: the synthesis must keep the RTL's names for the activation store's array
+  registers, so that a new synthesis and layout are needed.
+- Flat timing F4 ([runs/flat_timing.rst](runs/flat_timing.rst)): setup -90.5 ps at SS inside
+  `u_ch0` (the scheduler's ck_fall flop into a lane capture flop's SI pin) and -82.8 ps from
+  `res_ready`, the command window after ck_out 14.8 to 21.6 ps short on all four channels,
+  the block skew (185.3 ps at SS), and the lanes of `u_ch0` at 13.2 to 20.6 ps of setup
+  slack against 119 ps and more elsewhere.
 - The partition's command flops and its ck_out toggle flop sit on different clock branches,
   unlike the specification's plan of one local branch, and the top adds a delay cell on each
   command bit.
-- The top's ECO stage now routes only the touched nets with `eco_route_changed`
-  ([runs/eco_incremental.rst](runs/eco_incremental.rst)), as the partition's does, but it has
-  not been run on a routed top.
 - Mutant survivor 16 (`next_bank` reloaded every cycle in group 2): a k-induction proof shows
   the mutant equal at every output of the scheduler under a hold rule on group 2's `act_bank`
   that is assumed, not proven ([runs/survivor16.rst](runs/survivor16.rst)). It stays a
   survivor.
-- The idle power ratio: 17.80% against 15% (P3). The top's register groups are not yet gated
-  by unit.
+- The idle power ratio (see the table). The top's register groups are not yet gated by unit.
 - Hand-off views: the partition's views and their read-back pass on C17H (14 of 14, slack
   equal to sign-off's at every mode and corner). The top's were last made on T12, and the
   top's Liberty carries no arcs for the AXI ports or cfg_clk_out.
-- `make signoff` from a clean checkout has not been run to its end.
+- `make signoff` from a clean checkout has not been run to its end. Note that it builds the
+  top with the committed tree flow (T20's), not T19's.
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
   `STAGE_ELEMS` stays at 48 because at 40 the R = 4 run falls to 270 cycles a row
   ([runs/stage_elems.rst](runs/stage_elems.rst)). The partition's growth from synthesis to
