@@ -210,7 +210,7 @@ doc/images/bgs_channel_placed.png: $(CHANNEL)/3_place.odb flow/lib/picture.tcl
 doc/images/bgs_channel_routed.png: $(CHANNEL)/6_final.odb flow/lib/picture.tcl
 	$(call picture,$<,$@,480,g_group??0??.u_group/* g_group??1??.u_group/* g_group??2??.u_group/* g_group??3??.u_group/* g_group*.u_lane/* u_sched/*)
 
-doc/images/bgs_top_routed.png: $(TOP)/6_final.odb flow/lib/picture.tcl
+doc/images/bgs_top_routed.png: $(TOP_ECO)/6_final.odb flow/lib/picture.tcl
 	$(call picture,$<,$@,900,u_act_store/* u_drain/* u_regs/* u_obuf*/* u_cmdq*/* u_clkrst/*)
 
 doc/images/bgs_top_placed.png: $(TOP)/3_place.odb flow/lib/picture.tcl

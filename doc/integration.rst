@@ -440,8 +440,8 @@ What was not checked
   skew (185.3 ps at SS), which comes from the top's own registers.
 - The top's current flow has been run to its tree stage only (run T20), and ``make signoff``
   has not run to its end from a clean checkout.
-- The top's views of ``make views`` have not been built from T19E. How the top's Liberty
-  carries the forwarded clocks ``cfg_clk_out`` and ``ca<C>_ck`` is not fixed.
+- The top's views were built from T19E (``make views``) and read back (14 of 14). How the
+  top's Liberty carries the forwarded clocks ``cfg_clk_out`` and ``ca<C>_ck`` is not fixed.
 - The specification places the lanes in the PHY's pin order but does not give that order.
   Whether the reversed lanes of channels 2 and 3 suit the PHY is not fixed.
 - Sign-off's antenna item did not apply at either level, so the antenna rules were not

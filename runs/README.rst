@@ -581,7 +581,7 @@ core.
      - -4.3 ps (FF, func, sign-off); shift -10.2 ps (FF) on 89 endpoints
      - 0
      - 0 after 13 passes (2,535 at pass 0)
-     -
+     - 4,925.3 um² (sign-off)
      - Top level hold: the tree, the SRAM clocks and the chains
    * - T20
      - bgs_top

@@ -33,8 +33,11 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   partition has no row left in [signoff/pending](signoff/pending).
 - Top: T19E is the routed top. T19 (flow at commit `9ce5ad4`, twelve threads) was routed to
   0 violations in 33 passes, and `make eco-top` (flow at commit `cb8639b`) made T19E from it
-  ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), section T19 routed and its ECO). On
-  T19E, sign-off passes DRC, LVS, routing, the grid, IR drop (1.23% on VDD, 1.08% on VSS
+  ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), section T19 routed and its ECO).
+  `signoff run signoff/bgs_top.toml --record` on T19E (at commit `498d814`) ended `SIGNOFF
+  FAIL bgs_top: 25 passed`, failing ir and electrical only on two pending rows that no longer
+  matched a miss; with those rows removed, `--only ir,electrical,clocks,slack,rtl` passes ir
+  and leaves the others open on their pending rows. Sign-off passes DRC, LVS, routing, the grid, IR drop (1.23% on VDD, 1.08% on VSS
   against the top's 1.5% share), equivalence with synthesis, bench (32 of 32), gatesim
   (24 of 24), crossings and placement, and misses setup at SS by 71.1 ps on 6 endpoints
   (`res_ready`), hold at FF by 4.3 ps on 4 and in shift mode by 10.2 ps on 89, 4 slew pins,
@@ -80,7 +83,7 @@ named in its commit.
 | Partition hold, routed | no violation | +4.1 ps at FF in both modes | C17H |
 | Top setup and hold, routed | no violation | setup -71.1 ps on 6 endpoints (SS, `res_ready`); hold -4.3 ps on 4 (FF), shift mode -10.2 ps on 89 (FF) | T19E |
 | Top IR drop | 1.5% of the 2.5% budget | 1.23% (VDD), 1.08% (VSS) | T19E (first ECO rerun, same grid) |
-| DRC, LVS, routing of the top | clean | routing and LVS clean; DRC see the sign-off record | T19E |
+| DRC, LVS, routing of the top | clean | DRC, LVS and routing clean | T19E |
 | Strobe insertion and spread at the capture flops, 16 lanes | 120 ps, 25 ps | at most 103.2 ps, spread at most 11.3 ps (SS); at most 56.9 ps, spread at most 4.6 ps (FF) | F4 |
 | core_clk insertion to partition flops, skew in a partition (SS) | 595 ps, 80 ps | 475.0 to 543.9 ps, 61.3 ps | F4 |
 | core_clk skew across the block (SS) | 100 ps | 185.3 ps (top flops 421.8 to 607.0 ps); misses | F4 |
@@ -133,9 +136,9 @@ Open, in the order of the next work:
   that is assumed, not proven ([runs/survivor16.rst](runs/survivor16.rst)). It stays a
   survivor.
 - The idle power ratio (see the table). The top's register groups are not yet gated by unit.
-- Hand-off views: the partition's views and their read-back pass on C17H (14 of 14, slack
-  equal to sign-off's at every mode and corner). The top's were last made on T12, and the
-  top's Liberty carries no arcs for the AXI ports or cfg_clk_out.
+- Hand-off views: the views and their read-back pass on both levels, C17H and T19E (14 of
+  14 each, slack equal to sign-off's at every mode and corner). The top's Liberty carries no
+  arcs for the AXI ports or cfg_clk_out.
 - `make signoff` from a clean checkout has not been run to its end. Note that it builds the
   top with the committed tree flow (T20's), not T19's.
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
