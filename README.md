@@ -34,7 +34,7 @@ miss stands with its figure in [signoff/pending](signoff/pending).
 - Top: T19E is the routed top. T19 (flow at commit `9ce5ad4`, twelve threads) was routed to
   0 violations in 33 passes, and `make eco-top` (flow at commit `cb8639b`) made T19E from it
   ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), section T19 routed and its ECO).
-  `signoff run signoff/bgs_top.toml --record` on T19E (at commit `498d814`) ended `SIGNOFF
+  `signoff run signoff/bgs_top.toml --record` on T19E (at commit `3a475c4`) ended `SIGNOFF
   FAIL bgs_top: 25 passed`, failing ir and electrical only on two pending rows that no longer
   matched a miss; with those rows removed, `--only ir,electrical,clocks,slack,rtl` passes ir
   and leaves the others open on their pending rows. Sign-off passes DRC, LVS, routing, the grid, IR drop (1.23% on VDD, 1.08% on VSS
