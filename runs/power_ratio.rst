@@ -106,3 +106,20 @@ Gating the partition's boundary registers took the partitions' idle power from 1
 6.1 mW. The top now draws 7.0 of the 13.1 mW idle, and its clock tree keeps 89% of its
 full-load power. The top's register-file parameters and the drain's offer registers are the
 next candidates for gating, with this run as the reason; that RTL change has not been made.
+
+P4: C17H and T19E
+-----------------
+
+``scripts/block_figures.py power --top-odb`` on T19E's database (the bench's workload on both
+routed netlists, extracted parasitics, full window 1,826 to 3,974 ns, idle window 4,656 to
+5,767 ns)::
+
+    full (1826 to 3974 ns): 74.07 mW (top 11.05 mW, u_ch0 15.75 mW, u_ch1 15.76 mW, ...)
+    idle (4656 to 5767 ns): 13.35 mW (top 7.343 mW, u_ch0 1.502 mW, u_ch1 1.502 mW, ...)
+    FAIL  idle over full load: 13.35 / 74.07 mW = 18.03% (at most 15%), parasitics extracted
+
+Against P3 (17.80%, T12 and C14), the four partitions draw 0.1 mW less when idle and the top
+about 0.3 mW more (7.0 mW in P3). The top's idle power is 55% of the block's, and the
+top's register groups stay ungated by unit, so the ratio cannot reach 15% without that
+RTL change.
+

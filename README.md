@@ -93,7 +93,7 @@ named in its commit.
 | Partition IR drop | 1.0% of the 2.5% budget | 0.28% (VSS), 0.24% (VDD) | C17H |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 28 groups | C17H |
 | Partition power, full-load window | | 15.75 mW (TT) | C17H |
-| Idle to full-load standard-cell power | at most 15% | 17.80% (13.14 of 73.83 mW); misses | P3 (C14, T12) |
+| Idle to full-load standard-cell power | at most 15% | 18.03% (13.35 of 74.07 mW; the top 7.34 of 11.05 mW, each partition 1.50 of 15.75 mW); misses | P4 (C17H, T19E) |
 | DRC, LVS, routing of the partition | clean | clean, and no pin over the slew limit | C17H |
 
 Closed: the specification, interface and review table; the Murphi models (`make model`); the
@@ -135,7 +135,8 @@ Open, in the order of the next work:
   the mutant equal at every output of the scheduler under a hold rule on group 2's `act_bank`
   that is assumed, not proven ([runs/survivor16.rst](runs/survivor16.rst)). It stays a
   survivor.
-- The idle power ratio (see the table). The top's register groups are not yet gated by unit.
+- The idle power ratio: 18.03% against 15% (P4). The top keeps 66% of its full-load power when
+  idle (7.34 of 11.05 mW), since its register groups are not gated by unit.
 - Hand-off views: the views and their read-back pass on both levels, C17H and T19E (14 of
   14 each, slack equal to sign-off's at every mode and corner). The top's Liberty carries no
   arcs for the AXI ports or cfg_clk_out.
