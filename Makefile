@@ -167,7 +167,7 @@ $(CHANNEL)/abstract_cts/bgs_channel.lef: $(call inputs,channel_views_cts,$(CHANN
 
 synth-top: $(TOP)/1_synth.v
 
-$(TOP)/1_synth.v: $(call inputs,top_synth,$(RTL) $(SYNTH) constraints/bgs_top.func.sdc)
+$(TOP)/1_synth.v: $(call inputs,top_synth,$(RTL) $(SYNTH) constraints/bgs_top.func.sdc flow/bgs_top/config.mk)
 	$(call orfs,bgs_top,clean_synth $(TOP)/1_2_yosys.v)
 	cp $(TOP)/1_2_yosys.v $@
 	flow/lib/cell_count.sh bgs_top $(TOP)

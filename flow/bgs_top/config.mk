@@ -27,6 +27,8 @@ export SYNTH_BLACKBOXES        = bgs_channel
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
+# Register arrays keep their RTL names (flow/lib/synth.tcl)
+export SYNTH_ARRAYS_AS_REGISTERS = 1
 export ABC_AREA                = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 1111
 export ADDER_MAP_FILE         :=

@@ -156,13 +156,6 @@ set count [llength [$block getInsts]]
 if {[llength $delay_cells]} {
   remove_buffers {*}[lmap inst $delay_cells {$inst getName}]
 }
-set handle [open $::env(RESULTS_DIR)/eco_setup_nets.txt w]
-foreach name [lsort -unique $held_nets] {
-  if {[$block findNet $name] ne "NULL"} {
-    puts $handle $name
-  }
-}
-close $handle
 foreach name [lsort -unique $neighbours] {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
@@ -172,6 +165,56 @@ foreach name [lsort -unique $neighbours] {
 puts "ECO: [expr {$count - [llength [$block getInsts]]}] of [llength $delay_cells] delay cells on paths short of setup removed"
 
 repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Keep the later hold sessions off the paths with little setup slack at SS
+# Those sessions time the shift mode or FF alone and do not see setup at SS. On T19E the
+# shift-mode session at FF put an HB4 cell (106 ps at SS) on res_ready behind its port
+# buffer, ahead of the input's 128 loads, and setup missed by 71.1 ps there at sign-off. The
+# nets of every path within 120 ps of setup at SS (a little more than the largest delay
+# cell) are kept from their repair, except each path's first net: a register's output net
+# also carries its scan step into the next register's SI pin, which shift-mode hold repair
+# has to be free to delay.
+set guard_paths {}
+foreach path [find_timing_paths -path_delay max -slack_max 120 -group_path_count 100000 -endpoint_path_count 1] {
+  lappend guard_paths [lmap point [get_property $path points] {get_property $point pin}]
+}
+set guarded 0
+set unfound 0
+foreach pins $guard_paths {
+  set loads 0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      if {![$pin is_top_level_port]} {
+        incr unfound
+      }
+      continue
+    }
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    incr loads
+    if {$loads > 1} {
+      lappend held_nets [[$iterm getNet] getName]
+    }
+  }
+  incr guarded
+}
+puts "ECO: nets of $guarded paths within 120 ps of setup at SS kept from the hold sessions"
+if {$unfound} {
+  error "ECO: $unfound pins of those paths are not in the database"
+}
+set handle [open $::env(RESULTS_DIR)/eco_setup_nets.txt w]
+set written 0
+foreach name [lsort -unique $held_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} {
+    puts $handle $name
+    incr written
+  }
+}
+close $handle
+puts "ECO: $written nets written to eco_setup_nets.txt"
 puts "ECO: [mark_changed_since $before] cells added or resized by repair"
 report_worst_slack -max
 report_tns

@@ -25,6 +25,19 @@ foreach box [env_var_or_empty SYNTH_BLACKBOXES] {
   }
 }
 
+# With SYNTH_ARRAYS_AS_REGISTERS = 1, register arrays become one register an entry ahead of
+# the memory passes, which would otherwise merge the entries that are written side by side
+# into wide words. The top's activation store came out of those passes as two words of 80 bits
+# for sixteen entries of 10, so that the netlist's head_word[1][2] was bit 2 of unit 8, while
+# the RTL's head_word[1][2] is bit 2 of unit 1 (runs T19 and T19E, sign-off's rtl check).
+if {[env_var_equals SYNTH_ARRAYS_AS_REGISTERS 1]} {
+  puts "Mapping register arrays to one register an entry"
+  yosys proc
+  memory_collect
+  memory_map
+  opt_clean
+}
+
 # Keep every module as a level of hierarchy, so that cells carry their unit's name
 synth -run :fine
 convert_liberty_areas
