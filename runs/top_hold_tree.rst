@@ -579,5 +579,16 @@ unit 1's are the only RTL names that are also the names of another unit's regist
 netlist, which is the failing set. This reading was made from the names; the netlist's logic
 was not traced. The registers should keep the RTL's
 names in synthesis (the sign-off guide's ``splitnets`` and ``rename`` before the flop
-mapping); that needs a new synthesis and layout, and was not done in this session.
+mapping); that needs a new synthesis and layout.
+
+The cause lies ahead of the flop mapping, in Yosys's memory passes. The arrays are written
+one entry per unit in the same cycle, and the passes merged those write ports into a memory
+two words wide, which ``memory_map`` then named by word. ``flow/lib/synth.tcl`` now maps the
+top's register arrays to one register an entry before those passes run
+(``SYNTH_ARRAYS_AS_REGISTERS = 1`` in the top's settings), so that ``head_word[1][2]`` is unit
+1's bit 2 in the netlist as in the RTL. The partition's settings leave it off, and its
+synthesis with the changed script gives the netlist of C14 and C16 (the same checksum). The
+top's synthesis grows from 19,293 to 19,404 cells with the same 5,625 registers. Sign-off's
+rtl check, run alone on T21's placed database (``signoff run --only rtl`` on a copy of the
+top's configuration that names T21's files), passed.
 
