@@ -148,4 +148,7 @@ count and its ``act_bank`` register across the unit boundary, and sign-off's pro
 settle it within its minute. In a scratch copy of the bench an assertion
 compared ``next_bank`` with the previous cycle's ``act_bank`` at all 1,386 row ends with a
 second row waiting in the twelve runs and found no difference, and the mutation put into all
-four groups passed every run.
+four groups passed every run. The proofs recorded in "Survivor 16 of the channel's mutation
+run" later showed the unit and scheduler loop equal at every output but ``ca_ck`` with the
+mutant in place, under the partition's credit and lane-word rules; ``ca_ck`` is equal by the
+scheduler's own clock proof.

@@ -131,10 +131,13 @@ Open, in the order of the next work:
 - The partition's command flops and its ck_out toggle flop sit on different clock branches,
   unlike the specification's plan of one local branch, and the top adds a delay cell on each
   command bit.
-- Mutant survivor 16 (`next_bank` reloaded every cycle in group 2): a k-induction proof shows
-  the mutant equal at every output of the scheduler under a hold rule on group 2's `act_bank`
-  that is assumed, not proven ([runs/survivor16.rst](runs/survivor16.rst)). It stays a
-  survivor.
+- Mutant survivor 16 (`next_bank` reloaded every cycle in group 2): complete k-induction
+  proofs show the loop of bank-group unit and scheduler equal to the same loop around the
+  mutant at every output, and the hold rule that the earlier scheduler proof assumed, under
+  two rules of the partition's interface (descriptors only on a credit, lane words only for
+  a granted read) ([runs/survivor16.rst](runs/survivor16.rst)). Those rules are not proven
+  for the top's command queue and DRAM model, and sign-off's proof, which allows any input at
+  the partition's pins, cannot settle the mutant, so it stays a survivor.
 - The idle power ratio: 18.03% against 15% (P4). The top keeps 66% of its full-load power when
   idle (7.34 of 11.05 mW), since its register groups are not gated by unit.
 - Hand-off views: the views and their read-back pass on both levels, C17H and T19E (14 of
@@ -184,6 +187,7 @@ rumur`).
 | `make views` | the hand-off views of both levels in `build/views/` |
 | `tests/views/readback.sh LEVEL` | the read-back of a level's views |
 | `tests/equiv/survivor16.sh` | the conditional proof for mutant survivor 16 |
+| `tests/equiv/hold_rule.sh`, `tests/equiv/survivor16_loop.sh` | the proofs of group 2's hold rule and of the unit and scheduler loop against mutant 16, under the partition's interface rules |
 | `scripts/area_by_stage.tcl`, `scripts/gate_arrivals.tcl` | area by stage and cause, and clock arrival at the top's clock gates |
 | `tests/scan/run.sh BLOCK --odb DB` | the scan shift simulation of a level's netlist |
 | `python3 scripts/flat_timing.py` | flat timing of both levels with the clock, lane and command-lane figures |
@@ -193,6 +197,6 @@ rumur`).
 
 Both levels run at twelve threads in every stage (`CHANNEL_THREADS` and `TOP_THREADS` in the
 `Makefile`), since the placer's and router's results repeat exactly only at one thread count.
-`tests/equiv/survivor16.sh` also needs SymbiYosys. Results go to `build/`, which you can make a
+The proofs in `tests/equiv/` also need SymbiYosys. Results go to `build/`, which you can make a
 link to a cache folder. Sign-off, the flow and the
 own scripts use only the ASAP7 kit as installed with OpenROAD-flow-scripts.
