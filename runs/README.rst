@@ -593,3 +593,23 @@ core.
      -
      -
      - Top level hold: the tree, the SRAM clocks and the chains
+   * - T21
+     - bgs_top
+     - synthesis with the arrays kept as registers and T20's tree stage, flow at commit ``934e987`` (twelve threads); 3,238 hold buffers and 817 lockup latches after the tree, 407 hold cells on the global routes; routed and GDS
+     - -72.3 ps (SS, extracted; +16.1 ps on the global routes)
+     - -1,215.8 ps, 29 endpoints
+     - -5.0 ps (FF, func, extracted), 4 endpoints
+     - 0
+     - 0 after 16 passes (19,440 at pass 0)
+     -
+     - Top level hold: the tree, the SRAM clocks and the chains
+   * - T21E
+     - bgs_top
+     - T21 through ``make eco-top`` (flow at commit ``934e987``): one delay cell removed, 22 cells from setup repair, 25 from shift-mode and 39 from functional hold repair; 190 nets routed again
+     - +17.0 ps (SS, sign-off)
+     - 0
+     - -11.9 ps (FF, func, sign-off) on 2 endpoints; shift -15.3 ps (FF) at ``cfg_clk_out``
+     - 0
+     - 0 after the ECO's routing
+     - 4,799.6 um² (sign-off)
+     - Top level hold: the tree, the SRAM clocks and the chains

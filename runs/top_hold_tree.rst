@@ -592,3 +592,53 @@ top's synthesis grows from 19,293 to 19,404 cells with the same 5,625 registers.
 rtl check, run alone on T21's placed database (``signoff run --only rtl`` on a copy of the
 top's configuration that names T21's files), passed.
 
+
+T21: the committed tree flow routed
+-----------------------------------
+
+T21 is the top rebuilt from synthesis on the flow of commit ``934e987`` (twelve threads), with
+the arrays kept as registers and the tree stage of T20. T21E is T21 through ``make eco-top``
+on the same commit, whose setup session now keeps the later hold sessions off the nets of
+every path within 120 ps of setup at SS (364 nets on T21). Figures from the flow's own
+reports, with OpenROAD's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T21
+     - T21E
+   * - Hold buffers of the tree stage, lockup latches
+     - 3,238, 817
+     -
+   * - SRAMs clocked at least 50 ps before the registers' fast mean
+     - 2 of 20 (the four activation banks climb by another rule)
+     -
+   * - Hold cells on the global routes (functional FF, shift SS, shift FF, functional FF)
+     - 360, 5, 1, 41; setup +16.1 ps at SS after repair, no overflow
+     -
+   * - Detailed routing
+     - 0 violations after 16 passes (19,440 at pass 0), 2 h 5 min
+     - 190 nets routed again, 0 violations, 11 minutes
+   * - Setup at SS
+     - -72.3 ps, 29 endpoints (``res_ready`` into ``u_drain``)
+     - met, worst 0.0 ps
+   * - Hold at FF
+     - -5.0 ps, 4 endpoints
+     - -11.9 ps, 2 endpoints (``u_obuf4`` into an SI pin of ``u_obuf5``)
+   * - Top registers at SS
+     - 386.5 to 532.6 ps, mean 440.1 ps
+     - 387.0 to 532.4 ps
+   * - core_clk skew across the block, SS and FF
+     - 98.8 ps and 77.4 ps
+     - 98.6 ps and 77.2 ps
+   * - ECO cells
+     -
+     - 1 delay cell removed, 22 added or resized by setup repair, 18 and 7 by shift-mode hold
+       repair at SS and FF, 39 by functional hold repair at FF
+
+The ECO's sessions took 18 minutes in all. The setup session removed the one delay cell on
+``res_ready``'s paths, and setup repair then met SS with 17.2 ps to spare before routing. The
+shift-mode sessions left -12.9 ps at SS and -15.3 ps at FF that their repair could not
+mend. The two hold misses after routing were at +10.5 ps or better before it, so the ECO's
+routing of the touched nets moved them.
