@@ -7,10 +7,10 @@ south edge, where their read lanes and command lanes meet the PHY. The SRAMs and
 logic stand in the band above them, and the host streams, AXI4-Lite, clocks, resets and test
 ports leave from the north edge. The west and east edges carry no signal pin.
 
-The block is not signed off. The clock and timing figures here come from flat timing F4 of
-run T19E, the routed top after its ECO, on the partition of run C17H, and the IR figures from
-T19E's grid. The pin positions were read from T12's routed database; the pin scripts and the
-die have not changed since, and T19E's die is the same 486.216 by 161.46 um.
+The block is not signed off. The clock and timing figures here come from flat timing F5 of
+run T21E, the routed top after its ECO, on the partition of run C17H, and the IR figures from
+T21E's grid. The pin positions were read from T12's routed database; the pin scripts and the
+die have not changed since, and T21E's die is the same 486.216 by 161.46 um.
 
 Outline
 -------
@@ -172,7 +172,7 @@ Grid and IR drop). The two shares use the whole budget, and none is left for you
 +----------------+-----------------------+-------------------------------------------+------+
 | Level          | Specification's share | Static drop, VSS and VDD                  | Run  |
 +================+=======================+===========================================+======+
-| top grid       | 1.5%                  | 1.08% and 1.23%                           | T19E |
+| top grid       | 1.5%                  | 1.08% and 1.23%                           | T21E |
 +----------------+-----------------------+-------------------------------------------+------+
 | each partition | 1.0%                  | 0.28% and 0.24%                           | C17H |
 +----------------+-----------------------+-------------------------------------------+------+
@@ -202,24 +202,24 @@ its 32 capture flops on a short first branch. ``scan_mode`` high selects scan_cl
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The figures below are from flat timing F4 of T19E and C17H with sign-off's parasitics of both
+The figures below are from flat timing F5 of T21E and C17H with sign-off's parasitics of both
 levels. The insertion of scan_clk has not been recorded.
 
 +---------------------------------------+-------------------+-------------------+-----------------+
 | From the port to                      | SS                | FF                | Specification's |
 |                                       |                   |                   | limit           |
 +=======================================+===================+===================+=================+
-| core_clk, partition registers         | 475.0 to 543.9 ps | 331.2 to 385.1 ps | 595 ps          |
+| core_clk, partition registers         | 455.4 to 527.5 ps | 312.6 to 366.2 ps | 595 ps          |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| core_clk, skew within a partition     | 61.3 ps           | 46.9 ps           | 80 ps           |
+| core_clk, skew within a partition     | 61.2 ps           | 42.6 ps           | 80 ps           |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| core_clk, the top's registers         | 421.8 to 607.0 ps | 267.9 to 376.6 ps |                 |
+| core_clk, the top's registers         | 447.6 to 532.4 ps | 279.4 to 355.7 ps |                 |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| core_clk, skew across the block       | 185.3 ps, misses  | 117.2 ps, misses  | 100 ps          |
+| core_clk, skew across the block       | 84.8 ps           | 86.9 ps           | 100 ps          |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| core_clk, the cfg_clk registers       | 351.5 to 376.4 ps | 208.0 to 228.8 ps | 420 ps          |
+| core_clk, the cfg_clk registers       | 339.5 to 360.5 ps | 200.8 to 213.8 ps | 420 ps          |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| ``rd<L>_rdqs``, lane L capture flops  | 103.2 ps at most  | 56.9 ps at most   | 120 ps          |
+| ``rd<L>_rdqs``, lane L capture flops  | 103.2 ps at most  | 56.8 ps at most   | 120 ps          |
 +---------------------------------------+-------------------+-------------------+-----------------+
 | ``rd<L>_rdqs``, spread in a lane      | 11.3 ps at most   | 4.6 ps at most    | 25 ps           |
 +---------------------------------------+-------------------+-------------------+-----------------+
@@ -237,7 +237,7 @@ a rising-edge and a falling-edge toggle flop joined by an XOR, so it runs from a
 and keeps running through a core reset. ``ca<C>_cmd`` changes after the rising edge of
 core_clk, and the DRAM samples it on the rising edge of ``ca<C>_ck`` in the middle of the word.
 In shift mode ``ca<C>_ck`` stays low and ``ca<C>_cmd`` at NOP. The PHY receives the windows
-below (run F4). The specification leaves 80.5 ps of the command window for the duty-cycle error
+below (run F5). The specification leaves 80.5 ps of the command window for the duty-cycle error
 of core_clk at the command cluster (section Command lane timing), and your clock must stay
 within it.
 
@@ -245,23 +245,22 @@ within it.
 | Figure at the pins                    | SS                | FF                | Specification's |
 |                                       |                   |                   | limit           |
 +=======================================+===================+===================+=================+
-| ``ca<C>_cmd`` valid before            | 412.6 ps          | 457.4 ps          | 380 ps          |
+| ``ca<C>_cmd`` valid before            | 414.5 ps          | 458.9 ps          | 380 ps          |
 | ``ca<C>_ck`` rises                    |                   |                   |                 |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| ``ca<C>_cmd`` valid after             | 358.4 ps, misses  | 435.2 ps          | 380 ps          |
+| ``ca<C>_cmd`` valid after             | 364.1 ps, misses  | 441.1 ps          | 380 ps          |
 | ``ca<C>_ck`` rises                    |                   |                   |                 |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| bit-to-clock skew without duty error  | 22.4 to 23.5 ps   | 3.3 to 3.5 ps     | 60 ps           |
+| bit-to-clock skew without duty error  | 22.8 to 23.3 ps   | 3.0 to 3.5 ps     | 60 ps           |
 |                                       |                   |                   |                 |
 +---------------------------------------+-------------------+-------------------+-----------------+
-| ``rd<L>_dq`` to capture flops, setup  | +13.2, +57.0 ps   | +70.6, +94.4 ps   | 0               |
+| ``rd<L>_dq`` to capture flops, setup  | +118.6, +56.9 ps  | +118.8, +94.4 ps  | 0               |
 | and hold slack                        |                   |                   |                 |
 +---------------------------------------+-------------------+-------------------+-----------------+
 
-The route stage puts an HB2 delay cell ahead of each command bit's port buffer. T19E has
-them, and the side after ck_out still misses by 14.8 to 21.6 ps at SS, while the skew meets
-its limit. The lanes of ``u_ch0`` have 13.2 to 20.6 ps of setup slack at SS, the others 119 ps
-and more.
+The route stage puts an HB2 delay cell ahead of each command bit's port buffer. T21E has
+them, and the side after ck_out still misses by 6.0 to 15.9 ps at SS, while the skew meets
+its limit. Every lane has at least 118.6 ps of setup slack at SS.
 
 ``cfg_clk_out`` is cfg_clk, forwarded to the AXI fabric from beside a cfg_clk leaf so that its
 edge comes with those of the cfg_clk registers. It rises on every second rising edge of
@@ -430,17 +429,15 @@ was built on views without it.
 What was not checked
 --------------------
 
-- T19E's sign-off run leaves open setup at SS (-71.1 ps on 6 endpoints from ``res_ready``),
-  hold at FF (-4.3 ps on 4 SI pins), in shift mode hold at FF (-10.2 ps on 89 endpoints) and
-  output hold at ``cfg_clk_out`` (-3.6 ps at FF), 4 pins over the slew limit at SS, 35
-  register clock pins with a slew over 60 ps at TT, the port skew of 71 host-port registers
-  and the rtl check (a register naming collision, see the run record).
-- Flat timing F4 misses setup by 90.5 ps at SS inside ``u_ch0`` and by 82.8 ps from
-  ``res_ready``, the command window after ``ca<C>_ck`` on all four channels, and the block
-  skew (185.3 ps at SS), which comes from the top's own registers.
-- The top's current flow has been run to its tree stage only (run T20), and ``make signoff``
-  has not run to its end from a clean checkout.
-- The top's views were built from T19E (``make views``) and read back (14 of 14). How the
+- T21E's sign-off run leaves open hold at FF (-11.9 ps on 2 endpoints in both modes), the
+  shift-mode output hold at ``cfg_clk_out`` (-15.3 ps at FF), one pin over the slew limit
+  at SS and 15 register clock pins with a slew over 60 ps at TT.
+- Flat timing F5 misses setup by 70.6 ps at SS inside each partition (a scan step from the
+  scheduler's falling-edge ck_fall flop into a lane capture flop), hold at the command
+  outputs by 15.9 ps at SS, the command window after ``ca<C>_ck`` on all four channels, and
+  the shift-mode hold at ``cfg_clk_out``.
+- ``make signoff`` has not run to its end from a clean checkout.
+- The top's views were built from T21E (``make views``) and read back (14 of 14). How the
   top's Liberty carries the forwarded clocks ``cfg_clk_out`` and ``ca<C>_ck`` is not fixed.
 - The specification places the lanes in the PHY's pin order but does not give that order.
   Whether the reversed lanes of channels 2 and 3 suit the PHY is not fixed.

@@ -613,3 +613,13 @@ core.
      - 0 after the ECO's routing
      - 4,799.6 um² (sign-off)
      - Top level hold: the tree, the SRAM clocks and the chains
+   * - T21F
+     - bgs_top
+     - T21 through ``make eco-top`` at commit ``e199068``: 13 clock leaves split, three HB1 cells ahead of ``cfg_clk_out``; stopped with two shorts on M2 after the ECO's second routing attempt
+     -
+     -
+     -
+     -
+     - 2 (attempt 2 of the ECO's routing)
+     -
+     - Top level hold: the tree, the SRAM clocks and the chains

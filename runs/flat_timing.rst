@@ -341,3 +341,58 @@ and more on the other twelve. T19E's sign-off lists shift-mode hold misses at FF
 ``rd3_dq[8]`` into ``u_ch0``, so the ECO's shift-mode session has likely put delay cells on
 these lane inputs; the paths were not traced.
 
+
+F5: T21E and C17H
+-----------------
+
+F5 is ``scripts/flat_timing.py --top-signoff build/signoff/bgs_top --channel-signoff
+build/signoff/bgs_channel --out build/flat/f5``, on T21E with the parasitics of its recorded
+sign-off run and C17H with its release sign-off's. ``doc/lane_table.rst`` now comes from F5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F4 (T19E, C17H)
+     - F5 (T21E, C17H)
+   * - Setup at SS
+     - -90.5 ps, -82.8 ps (``res_ready``)
+     - -70.6 ps (``u_ch0/u_sched/ck_fall`` into a lane capture flop's SI pin); ``res_ready`` met
+   * - Hold at SS, at FF (func)
+     - -21.6 ps (``ca0_cmd[8]``), -4.3 ps
+     - -15.9 ps (``ca0_cmd[9]``), -11.9 ps (``u_obuf4`` into an SI pin of ``u_obuf5``)
+   * - Hold in shift mode at SS, at FF
+     - -48.6 ps, -64.3 ps (``scan_clk`` to ``cfg_clk_out``)
+     - -30.8 ps, -47.7 ps (``scan_clk`` to ``cfg_clk_out``)
+   * - core_clk at the top's registers at SS
+     - 421.8 to 607.0 ps
+     - 447.6 to 532.4 ps
+   * - core_clk at the partitions' registers at SS, skew in a partition
+     - 475.0 to 543.9 ps, 61.3 ps
+     - 455.4 to 527.5 ps, 61.2 ps
+   * - core_clk skew across the block at SS, FF
+     - 185.3 ps, 117.2 ps
+     - 84.8 ps, 86.9 ps
+   * - cfg_clk insertion at SS
+     - 351.5 to 376.4 ps
+     - 339.5 to 360.5 ps
+   * - Strobe insertion and spread at SS (worst lane)
+     - 103.2 ps, 11.3 ps
+     - 103.2 ps, 11.3 ps
+   * - Lane setup and hold slack at SS (worst lane)
+     - +13.2 ps, +57.0 ps
+     - +118.6 ps, +56.9 ps
+   * - Command valid before and after ck_out at SS, bit-to-clock skew
+     - 412.6 to 413.4 ps, 358.4 to 365.2 ps, 22.4 to 23.5 ps
+     - 414.5 to 415.7 ps, 364.1 to 374.0 ps, 22.8 to 23.3 ps
+
+The block skew now meets its 100 ps at both corners, since T21's tree holds the top's
+registers within 84.8 ps. The lanes of ``u_ch0`` have 118.6 ps of setup slack like the others,
+so the 13 to 21 ps of F4 came from T19E's shift-mode delay cells, which T21E's ECO no longer
+puts on paths near setup. Three misses are left from the hierarchy. The scan step from the
+scheduler's falling-edge ``ck_fall`` flop into a lane's first capture flop misses setup at SS
+in the functional mode in each partition (sign-off of the partition alone passes it). The
+command outputs' hold at SS and the window after ck_out (6 to 16 ps short) both follow the
+partition's command and ck_out flops on their different branches. The shift-mode hold at
+``cfg_clk_out`` is the top's sign-off miss, deeper here, since flat timing takes its tester
+reference from the whole block's registers.

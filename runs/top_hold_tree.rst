@@ -642,3 +642,40 @@ The ECO's sessions took 18 minutes in all. The setup session removed the one del
 shift-mode sessions left -12.9 ps at SS and -15.3 ps at FF that their repair could not
 mend. The two hold misses after routing were at +10.5 ps or better before it, so the ECO's
 routing of the touched nets moved them.
+
+T21E's sign-off
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/bgs_top.toml --record`` on T21E (at commit ``c56f793``, the flow of
+``934e987``) ended ``SIGNOFF FAIL bgs_top: 26 passed``. Setup, the rtl check and the port skew
+of the port registers now pass (0 of 274 over, 53.5 ps against 55.6 ps at SS), as do DRC, LVS,
+routing, the grid, IR drop, equivalence, bench (32 of 32), gatesim (24 of 24), mutants and
+crossings. These remain::
+
+    fail hold/func/FF: -0.011865 ns (at least 0), u_obuf4/write_data[31]$_DFF_P_/QN to u_obuf5/write_data[13]$_DFF_P_/SI; 2 of 15618 endpoints miss, by 0.01646 ns in all
+    fail output_hold/shift/FF: -0.015292 ns (at least 0), scan_clk to cfg_clk_out; 1 of 247 endpoints miss, by 0.01529 ns in all
+    fail slew/func/SS: 1 pins over; worst wire11351/A 0.3383 ns (at most 0.32)
+    fail slew/func/TT: 164.33 ps (at most 60), u_cmdq3/desc_group[1]$_DFF_P_/CLK; 15 of 6443 pins over
+
+The clock pins over 60 ps at TT hang at the far ends of leaves whose registers stretch over 56
+to 108 um, read from T21E's database: ``clkbuf_leaf_144_clk_regs`` (a BUFx8) drives the
+descriptor registers of both ``u_cmdq2`` and ``u_cmdq3`` across 107.6 um, and leaves of
+``u_obuf5``, ``u_drain`` and an activation-store column span 56 to 67 um. The ECO moves a leaf
+only when its registers' centre stands away from it, which these leaves' centres do not. The
+output hold at ``cfg_clk_out`` is the forwarded clock against the u_regs register that the
+shift constraints take as the tester's reference; hold repair leaves that path alone.
+
+Trial T21F: leaf splits and cfg_clk_out delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T21F was T21 through ``make eco-top`` at commit ``e199068``, whose setup session split every
+clock leaf over 60 um (13 leaves, the far half of each leaf's registers on a buffer of its own
+at their centre) and whose shift-mode session at FF put HB1 cells in front of
+``cfg_clk_out``'s port buffer until the port's estimated hold reached 10 ps (three cells,
+-15.3 to +17.4 ps). The AXI ports, timed from the same pin, had 50 ps of hold to spare at FF on
+T21E. The ECO's routing of the 217 touched nets ended with a short on M2 between
+``u_act_store/g_bank[2].read_row[7]`` and ``u_drain/net9806`` after its first attempt, and
+with two after the second, which released no more nets, so the session stopped and wrote no
+database (22 minutes of routing). The change was taken back out of the flow (branch
+``eco-leaf-split`` keeps it), so that ``make eco-top`` rebuilds T21E. Routing the split
+leaves needs more passes, or the nets around the short released as well.

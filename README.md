@@ -14,7 +14,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/).
 
-![bgs_top routed (run T19E): the four partitions along the south edge, the SRAM band above them, the activation store, drain, command queues and register file in the band under the north pin field](doc/images/bgs_top_routed.png)
+![bgs_top routed (run T21E): the four partitions along the south edge, the SRAM band above them, the activation store, drain, command queues and register file in the band under the north pin field](doc/images/bgs_top_routed.png)
 
 ## Status
 
@@ -31,28 +31,24 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   endpoints), was closed by 110 delay cells on boundary inputs, whose nets alone were routed
   again while every other net kept its wires (230 nets, 0 violations, 12 minutes). The
   partition has no row left in [signoff/pending](signoff/pending).
-- Top: T19E is the routed top. T19 (flow at commit `9ce5ad4`, twelve threads) was routed to
-  0 violations in 33 passes, and `make eco-top` (flow at commit `cb8639b`) made T19E from it
-  ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), section T19 routed and its ECO).
-  `signoff run signoff/bgs_top.toml --record` on T19E (at commit `3a475c4`) ended `SIGNOFF
-  FAIL bgs_top: 25 passed`, failing ir and electrical only on two pending rows that no longer
-  matched a miss; with those rows removed, `--only ir,electrical,clocks,slack,rtl` passes ir
-  and leaves the others open on their pending rows. Sign-off passes DRC, LVS, routing, the grid, IR drop (1.23% on VDD, 1.08% on VSS
-  against the top's 1.5% share), equivalence with synthesis, bench (32 of 32), gatesim
-  (24 of 24), crossings and placement, and misses setup at SS by 71.1 ps on 6 endpoints
-  (`res_ready`), hold at FF by 4.3 ps on 4 and in shift mode by 10.2 ps on 89, 4 slew pins,
-  35 register clock pins at TT, the port skew of 71 port registers and the rtl check. Read
-  from their names, the rtl check's misses (18 registers, and the 36 registers and 32 SRAM
-  inputs that they feed) start at one unit's array registers, whose RTL names are those of
-  another unit's registers in the synthesized netlist; equivalence with synthesis and gatesim
-  pass. The
-  top's register clocks spread over 185.3 ps at SS in flat timing (F4), from the SRAM
-  clock climbs of T18's flow. The flow as committed now guards those climbs and puts lockup
-  latches on scan steps that miss hold with the derates. Its tree stage on T19's
-  placement (T20) meets the block skew limit (74.5 ps) with 3,213 hold buffers, but T20 has
-  not been routed.
-- Block figures: flat timing F4 (T19E and C17H) and the block figures run P4 give the
-  block-level figures below.
+- Top: T21E is the routed top. T21 was built from synthesis on the flow of commit `934e987`
+  (twelve threads): the synthesis keeps the activation store's arrays as one register an entry
+  with their RTL names, and the tree stage guards the SRAM clock climbs and puts lockup latches
+  on scan steps that miss hold. It routed to 0 violations in 16 passes, and `make eco-top` on
+  the same flow made T21E from it, with 190 nets routed again
+  ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), section T21).
+  `signoff run signoff/bgs_top.toml --record` on T21E (at commit `c56f793`) ended `SIGNOFF FAIL
+  bgs_top: 26 passed`. Setup at SS (+17.0 ps), the rtl check and the port skew of the port
+  registers now pass, beside DRC, LVS, routing, the grid, IR drop (1.23% on VDD, 1.08% on VSS
+  against the top's 1.5% share), equivalence with synthesis, bench (32 of 32), gatesim (24 of
+  24), mutants, crossings and placement. The misses stand in
+  [signoff/pending](signoff/pending): hold at FF by 11.9 ps on 2 endpoints in both modes, the
+  shift-mode output hold at `cfg_clk_out` (-15.3 ps at FF), one pin over the slew limit at SS,
+  and 15 register clock pins over 60 ps at TT, at the far ends of clock leaves that stretch
+  over 56 to 108 um. A trial ECO that split those leaves and delayed `cfg_clk_out` (T21F) left
+  two shorts in its routing and was taken back out of the flow.
+- Block figures: flat timing F5 (T21E and C17H) and the block figures runs P4 (T19E) and P5
+  (T21E) give the block-level figures below.
 
 Bench, mutant and coverage figures come from sign-off runs on the commits named in
 [runs/](runs/). The SRAMs have typical views only, so every figure that rests on them is an
@@ -70,26 +66,26 @@ named in its commit.
 |---|---|---|---|
 | Cycles per 1 KB row, worst unit, R = 8 | at most 256 | 256.0 | bench `+test=workload` |
 | R = 4 at read latency 16 | full rate | 256.1 | bench `+test=r4_rl16` |
-| Bench runs | all pass | sign-off's bench 32 of 32 items and gatesim 24 of 24 on the routed top (T19E), 20 of 20 and 24 of 24 on the routed partition (C17H) | T19E, C17H |
+| Bench runs | all pass | sign-off's bench 32 of 32 items and gatesim 24 of 24 on the routed top (T21E), 20 of 20 and 24 of 24 on the routed partition (C17H) | T19E, C17H |
 | Coverage | 90% of lines and branches | 100% of lines and branches, both levels | coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (partition, bench at commit `6f2f473`); 28 of 30, 18 of 20 on C14's bench | [runs/bench_mutants.rst](runs/bench_mutants.rst), C14 |
 | Partition cells | 52,000 bar (26,000 planned) | 47,300 at synthesis | C14 |
 | Top's own cells | 32,000 bar (16,000 planned) | 32,376 standard cells routed, with the tree, hold and slew repair and the ECO | P4 (T19E) |
 | Partition utilization | 58% | 58.3% at synthesis (6,184.0 um2 of 10,602.6 um2, the figure the target is read against); 65.5% placed, 71.3% after the tree, 71.4% routed ([runs/area_by_stage.rst](runs/area_by_stage.rst)) | C16 |
 | Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | P4 (T19E) |
-| Outline | about 3:1 | die 486.216 x 161.46 um (78,504 um2, 3.01:1), routed; partition 109.296 x 98.28 um (10,742 um2) | T19E, C17H |
+| Outline | about 3:1 | die 486.216 x 161.46 um (78,504 um2, 3.01:1), routed; partition 109.296 x 98.28 um (10,742 um2) | T21E, C17H |
 | SLVT share | at most 32% | 20.16% partition, 21.64% top, 20.36% block | P4 (C17H, T19E) |
 | Partition setup, routed (SS) | no violation | none (worst slack 0, a latch) | C17H |
 | Partition hold, routed | no violation | +4.1 ps at FF in both modes | C17H |
-| Top setup and hold, routed | no violation | setup -71.1 ps on 6 endpoints (SS, `res_ready`); hold -4.3 ps on 4 (FF), shift mode -10.2 ps on 89 (FF) | T19E |
-| Top IR drop | 1.5% of the 2.5% budget | 1.23% (VDD), 1.08% (VSS) | T19E (first ECO rerun, same grid) |
-| DRC, LVS, routing of the top | clean | DRC, LVS and routing clean | T19E |
-| Strobe insertion and spread at the capture flops, 16 lanes | 120 ps, 25 ps | at most 103.2 ps, spread at most 11.3 ps (SS); at most 56.9 ps, spread at most 4.6 ps (FF) | F4 |
-| core_clk insertion to partition flops, skew in a partition (SS) | 595 ps, 80 ps | 475.0 to 543.9 ps, 61.3 ps | F4 |
-| core_clk skew across the block (SS) | 100 ps | 185.3 ps (top flops 421.8 to 607.0 ps); misses | F4 |
-| cfg_clk insertion (SS) | 420 ps | 351.5 to 376.4 ps | F4 |
-| Lane data-to-strobe slack, 16 lanes ([doc/lane_table.rst](doc/lane_table.rst)) | no violation with data valid 150 ps either side of each strobe edge | setup +13.2 ps (lane 0), hold +57.0 ps worst (SS); +70.6 and +94.4 ps (FF) | F4 |
-| Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 412.6 and 358.4 ps, after ck_out misses by 14.8 to 21.6 ps on all four channels; skew 22.4 to 23.5 ps | F4 |
+| Top setup and hold, routed | no violation | setup +17.0 ps (SS); hold -11.9 ps on 2 endpoints (FF, both modes), shift-mode output hold at `cfg_clk_out` -15.3 ps (FF) | T21E |
+| Top IR drop | 1.5% of the 2.5% budget | 1.23% (VDD), 1.08% (VSS), at `u_cmdq1`'s SRAM | T21E |
+| DRC, LVS, routing of the top | clean | DRC, LVS and routing clean | T21E |
+| Strobe insertion and spread at the capture flops, 16 lanes | 120 ps, 25 ps | at most 103.2 ps, spread at most 11.3 ps (SS); at most 56.8 ps, spread at most 4.6 ps (FF) | F5 |
+| core_clk insertion to partition flops, skew in a partition (SS) | 595 ps, 80 ps | 455.4 to 527.5 ps, 61.2 ps | F5 |
+| core_clk skew across the block | 100 ps | 84.8 ps at SS (top flops 447.6 to 532.4 ps), 86.9 ps at FF | F5 |
+| cfg_clk insertion (SS) | 420 ps | 339.5 to 360.5 ps | F5 |
+| Lane data-to-strobe slack, 16 lanes ([doc/lane_table.rst](doc/lane_table.rst)) | no violation with data valid 150 ps either side of each strobe edge | setup +118.6 ps, hold +56.9 ps worst (SS); +118.8 and +94.4 ps (FF) | F5 |
+| Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 414.5 and 364.1 ps, after ck_out misses by 6.0 to 15.9 ps on all four channels; skew 22.8 to 23.3 ps | F5 |
 | Partition IR drop | 1.0% of the 2.5% budget | 0.28% (VSS), 0.24% (VDD) | C17H |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 28 groups | C17H |
 | Partition power, full-load window | | 15.75 mW (TT) | C17H |
@@ -110,24 +106,21 @@ hand-off views target and their read-back.
 
 Open, in the order of the next work:
 
-- A routed top on the committed tree flow. T20's tree stage on T19's placement meets the
-  block skew limit (74.5 ps at SS) where T19's missed it (166.2 ps), with 3,213 hold buffers
-  and 838 lockup latches against 3,874 and 539. Only 4 of 24 SRAMs climb to 50 ps ahead of
-  the registers under the new guard, and their inputs take most of the delay cells. T20 has
-  not been routed, and the hold cells are still counted in thousands, not hundreds.
-- T19E's sign-off misses ([signoff/pending](signoff/pending)): setup at SS on `res_ready`
-  (-71.1 ps), whose 128 loads hang on a chain of six slew buffers behind a delay cell that
-  the ECO's shift-mode session added; functional hold at FF (-4.3 ps on 4 SI pins); shift
-  hold at FF (-10.2 ps on 89, the lane inputs of `u_ch0`); output hold at `cfg_clk_out`
-  (-3.6 ps); 4 slew pins and 35 register clock pins at TT; the port skew of 71 host-port
-  registers, from the top's register spread.
-- The rtl check: the synthesis must keep the RTL's names for the activation store's array
-  registers, so that a new synthesis and layout are needed.
-- Flat timing F4 ([runs/flat_timing.rst](runs/flat_timing.rst)): setup -90.5 ps at SS inside
-  `u_ch0` (the scheduler's ck_fall flop into a lane capture flop's SI pin) and -82.8 ps from
-  `res_ready`, the command window after ck_out 14.8 to 21.6 ps short on all four channels,
-  the block skew (185.3 ps at SS), and the lanes of `u_ch0` at 13.2 to 20.6 ps of setup
-  slack against 119 ps and more elsewhere.
+- T21E's sign-off misses ([signoff/pending](signoff/pending)): hold at FF by 11.9 ps on 2
+  endpoints (`u_obuf4` into an SI pin of `u_obuf5`, and `u_obuf5`'s SRAM input), which moved
+  when the ECO routed the touched nets; the shift-mode output hold at `cfg_clk_out`
+  (-15.3 ps at FF), which hold repair leaves alone since the path is the forwarded clock;
+  one slew pin at SS; 15 register clock pins over 60 ps at TT at the ends of long clock
+  leaves. The leaf splits and `cfg_clk_out` delay cells of trial T21F address the last two
+  but left two shorts in the ECO's routing; the ECO's routing needs more passes there.
+- The top's hold cells are still counted in thousands: 3,238 buffers and 817 lockup latches
+  after T21's tree, then 407 on the global routes. Only 2 of 20 SRAMs outside the activation
+  store climb to 50 ps ahead of the registers under the climb's guard.
+- Flat timing F5 ([runs/flat_timing.rst](runs/flat_timing.rst)): setup -70.6 ps at SS in each
+  partition from the scheduler's falling-edge ck_fall flop into a lane capture flop's SI pin
+  in the functional mode, hold -15.9 ps at SS at the command outputs, the command window
+  after ck_out 6.0 to 15.9 ps short on all four channels, and the shift-mode hold at
+  `cfg_clk_out`.
 - The partition's command flops and its ck_out toggle flop sit on different clock branches,
   unlike the specification's plan of one local branch, and the top adds a delay cell on each
   command bit.
@@ -140,11 +133,16 @@ Open, in the order of the next work:
   the partition's pins, cannot settle the mutant, so it stays a survivor.
 - The idle power ratio: 18.03% against 15% (P4). The top keeps 66% of its full-load power when
   idle (7.34 of 11.05 mW), since its register groups are not gated by unit.
-- Hand-off views: the views and their read-back pass on both levels, C17H and T19E (14 of
-  14 each, slack equal to sign-off's at every mode and corner). The top's Liberty carries no
-  arcs for the AXI ports or cfg_clk_out.
-- `make signoff` from a clean checkout has not been run to its end. Note that it builds the
-  top with the committed tree flow (T20's), not T19's.
+- Hand-off views: the views and their read-back pass on both levels, C17H and T21E (slack
+  equal to sign-off's at every mode and corner). The top's Liberty carries no arcs for the
+  AXI ports or cfg_clk_out.
+- `make signoff` from a clean checkout has not been run to its end. It builds the top of
+  T21E's flow.
+- The top's unit clock gates for the idle power ratio are prepared on branch `power-gating`
+  (bench 32 of 32, coverage 100%, mutants at the bar, a port-equivalence proof of each gated
+  unit against the RTL of commit `c56f793`) and need a new synthesis and layout of the top
+  before the ratio can be measured. The main line keeps the frozen RTL with its two recorded
+  changes.
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
   `STAGE_ELEMS` stays at 48 because at 40 the R = 4 run falls to 270 cycles a row
   ([runs/stage_elems.rst](runs/stage_elems.rst)). The partition's growth from synthesis to
