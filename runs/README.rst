@@ -623,3 +623,13 @@ core.
      - 2 (attempt 2 of the ECO's routing)
      -
      - Top level hold: the tree, the SRAM clocks and the chains
+   * - F5
+     - bgs_top with bgs_channel
+     - flat timing of the routed T21E and C17H, with sign-off's parasitics of both (``scripts/flat_timing.py``); block skew 84.8 ps (SS), command window after ck_out 364.1 ps
+     - -70.6 ps
+     - -600.0 ps
+     - -15.9 ps (SS), -11.9 ps (FF); shift -47.7 ps (FF)
+     -
+     -
+     -
+     - Flat timing of the top on the routed partition
