@@ -633,3 +633,13 @@ core.
      -
      -
      - Flat timing of the top on the routed partition
+   * - P5
+     - bgs_top with bgs_channel
+     - idle to full-load power, SLVT share, utilization and channels (``scripts/block_figures.py all``) on the routed C17H and T21E
+     -
+     -
+     -
+     -
+     -
+     - 13.62 of 74.24 mW, 18.34%
+     - Idle to full-load power on the routed levels

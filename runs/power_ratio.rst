@@ -123,3 +123,38 @@ about 0.3 mW more (7.0 mW in P3). The top's idle power is 55% of the block's, an
 top's register groups stay ungated by unit, so the ratio cannot reach 15% without that
 RTL change.
 
+
+P5: C17H and T21E
+-----------------
+
+``scripts/block_figures.py all`` on T21E's database and C17H's (the bench's workload on both
+routed netlists, extracted parasitics, the same windows as P4)::
+
+    full (1826 to 3974 ns): 74.24 mW (top 11.22 mW, u_ch0 15.75 mW, u_ch1 15.76 mW, ...)
+    idle (4656 to 5767 ns): 13.62 mW (top 7.611 mW, u_ch0 1.502 mW, u_ch1 1.502 mW, ...)
+    FAIL  idle over full load: 13.62 / 74.24 mW = 18.34% (at most 15%), parasitics extracted
+      top       clock tree     dynamic   5.1098 /   4.5290
+      top       registers      dynamic   3.3890 /   2.4235
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P4 (T19E)
+     - P5 (T21E)
+   * - Idle over full load
+     - 13.35 of 74.07 mW, 18.03%
+     - 13.62 of 74.24 mW, 18.34%
+   * - Top, idle and full load
+     - 7.34 of 11.05 mW
+     - 7.61 of 11.22 mW
+   * - Top's clock tree when idle
+     - 4.21 mW
+     - 4.53 mW
+   * - Top's standard cells routed, SLVT share
+     - 32,376, 21.64%
+     - 31,092, 21.83%
+
+T21's tree keeps the top's registers closer together, with 817 lockup latches and 3,238 hold
+buffers on its branches, and its clock tree draws 0.3 mW more when idle. Nothing in the top's
+register groups is gated by unit yet, so the ratio moved with the tree alone.

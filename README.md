@@ -47,8 +47,8 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   and 15 register clock pins over 60 ps at TT, at the far ends of clock leaves that stretch
   over 56 to 108 um. A trial ECO that split those leaves and delayed `cfg_clk_out` (T21F) left
   two shorts in its routing and was taken back out of the flow.
-- Block figures: flat timing F5 (T21E and C17H) and the block figures runs P4 (T19E) and P5
-  (T21E) give the block-level figures below.
+- Block figures: flat timing F5 and the block figures run P5, both on T21E and C17H at commit
+  `c1b6f69`, give the block-level figures below.
 
 Bench, mutant and coverage figures come from sign-off runs on the commits named in
 [runs/](runs/). The SRAMs have typical views only, so every figure that rests on them is an
@@ -70,11 +70,11 @@ named in its commit.
 | Coverage | 90% of lines and branches | 100% of lines and branches, both levels | coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (partition, bench at commit `6f2f473`); 28 of 30, 18 of 20 on C14's bench | [runs/bench_mutants.rst](runs/bench_mutants.rst), C14 |
 | Partition cells | 52,000 bar (26,000 planned) | 47,300 at synthesis | C14 |
-| Top's own cells | 32,000 bar (16,000 planned) | 32,376 standard cells routed, with the tree, hold and slew repair and the ECO | P4 (T19E) |
+| Top's own cells | 32,000 bar (16,000 planned) | 18,295 at sign-off's count (buffers and ties aside); 31,092 standard cells routed, with the tree, hold and slew repair and the ECO | T21E, P5 |
 | Partition utilization | 58% | 58.3% at synthesis (6,184.0 um2 of 10,602.6 um2, the figure the target is read against); 65.5% placed, 71.3% after the tree, 71.4% routed ([runs/area_by_stage.rst](runs/area_by_stage.rst)) | C16 |
-| Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | P4 (T19E) |
+| Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | P5 (T21E) |
 | Outline | about 3:1 | die 486.216 x 161.46 um (78,504 um2, 3.01:1), routed; partition 109.296 x 98.28 um (10,742 um2) | T21E, C17H |
-| SLVT share | at most 32% | 20.16% partition, 21.64% top, 20.36% block | P4 (C17H, T19E) |
+| SLVT share | at most 32% | 20.16% partition, 21.83% top, 20.38% block | P5 (C17H, T21E) |
 | Partition setup, routed (SS) | no violation | none (worst slack 0, a latch) | C17H |
 | Partition hold, routed | no violation | +4.1 ps at FF in both modes | C17H |
 | Top setup and hold, routed | no violation | setup +17.0 ps (SS); hold -11.9 ps on 2 endpoints (FF, both modes), shift-mode output hold at `cfg_clk_out` -15.3 ps (FF) | T21E |
@@ -89,7 +89,7 @@ named in its commit.
 | Partition IR drop | 1.0% of the 2.5% budget | 0.28% (VSS), 0.24% (VDD) | C17H |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 28 groups | C17H |
 | Partition power, full-load window | | 15.75 mW (TT) | C17H |
-| Idle to full-load standard-cell power | at most 15% | 18.03% (13.35 of 74.07 mW; the top 7.34 of 11.05 mW, each partition 1.50 of 15.75 mW); misses | P4 (C17H, T19E) |
+| Idle to full-load standard-cell power | at most 15% | 18.34% (13.62 of 74.24 mW; the top 7.61 of 11.22 mW, each partition 1.50 of 15.75 mW); misses | P5 (C17H, T21E) |
 | DRC, LVS, routing of the partition | clean | clean, and no pin over the slew limit | C17H |
 
 Closed: the specification, interface and review table; the Murphi models (`make model`); the
@@ -131,8 +131,8 @@ Open, in the order of the next work:
   a granted read) ([runs/survivor16.rst](runs/survivor16.rst)). Those rules are not proven
   for the top's command queue and DRAM model, and sign-off's proof, which allows any input at
   the partition's pins, cannot settle the mutant, so it stays a survivor.
-- The idle power ratio: 18.03% against 15% (P4). The top keeps 66% of its full-load power when
-  idle (7.34 of 11.05 mW), since its register groups are not gated by unit.
+- The idle power ratio: 18.34% against 15% (P5). The top keeps 68% of its full-load power when
+  idle (7.61 of 11.22 mW), since its register groups are not gated by unit.
 - Hand-off views: the views and their read-back pass on both levels, C17H and T21E (slack
   equal to sign-off's at every mode and corner). The top's Liberty carries no arcs for the
   AXI ports or cfg_clk_out.
