@@ -48,7 +48,7 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   over 56 to 108 um. A trial ECO that split those leaves and delayed `cfg_clk_out` (T21F) left
   two shorts in its routing and was taken back out of the flow.
 - Block figures: flat timing F5 and the block figures run P5, both on T21E and C17H at commit
-  `c1b6f69`, give the block-level figures below.
+  `c56f793`, give the block-level figures below.
 
 Bench, mutant and coverage figures come from sign-off runs on the commits named in
 [runs/](runs/). The SRAMs have typical views only, so every figure that rests on them is an
