@@ -102,7 +102,9 @@ both levels and the scan-input fan-out check (`tests/scan/`); the flat timing, l
 and command-lane script (`scripts/flat_timing.py`) and the block figures script
 (`scripts/block_figures.py`), each seen to fail on its bad input; the power ratio
 measurement, which now covers the top's own cells; the partition's slew limit (C17); the
-hand-off views target and their read-back.
+hand-off views target and their read-back; on the routed top T21E, the rtl check (the
+synthesis keeps the arrays' RTL names), setup at SS, the port skew of the port registers and
+the core_clk skew across the block (84.8 ps at SS in F5).
 
 Open, in the order of the next work:
 
