@@ -664,29 +664,27 @@ from repair. On the placement of run T8 this trunk (trial K3) put the four pins 
    * - Clock and sinks
      - Planned insertion
      - Limit
-     - Measured at SS (F3)
+     - Measured at SS (F5)
    * - core_clk to partition flops
      - about 550 ps (250 ps at the top, 300 ps inside)
      - 595 ps
-     - 435.4 to 516.0 ps
+     - 455.4 to 527.5 ps
    * - core_clk to top flops
      - about 550 ps, by delaying each cluster at its root
      - the skew limits below
-     - 415.2 to 511.9 ps
+     - 447.6 to 532.4 ps
    * - cfg_clk to cfg flops
      - about 400 ps, divider on a tap near the root
      - 420 ps
-     - 345.0 to 380.4 ps
+     - 339.5 to 360.5 ps
    * - rdqs to the 32 capture flops of a lane
      - about 105 ps at SS (one buffer level after the mux)
      - 120 ps, spread 25 ps within the lane
-     - 101.8 to 104.9 ps, spread 12.6 ps at most
+     - 102.4 to 103.2 ps, spread 11.3 ps at most
 
-Skew is limited to 80 ps within a partition and 100 ps across the block. Flat timing F3 of the
-routed top of run T12 on the partition of run C14 measured 66.1 ps within a partition and 100.8
-ps across the block at SS, which misses the block's limit by 0.8 ps. The top's tree has changed
-since T12 as described below, and no run record yet holds the timing of a routed top with the
-current tree. The cfg-to-core paths launch ahead of their capture clock, which hold repair
+Skew is limited to 80 ps within a partition and 100 ps across the block. Flat timing F5 of the
+routed top of run T21E on the partition of run C17H measured 61.2 ps within a partition and
+84.8 ps across the block at SS (86.9 ps at FF). The cfg-to-core paths launch ahead of their capture clock, which hold repair
 covers, and the core-to-cfg paths lose that lead in setup. Clock gates stand at the root of
 each unit, at the core side of each lane, at each bank's broadcast register and at each output
 buffer's write register. The wide broadcast and result-write registers on both sides of the
@@ -734,15 +732,21 @@ where that parent stands more than 40 um away.
 
 After the balance each SRAM is clocked ahead of the registers. Its buffer climbs the branch one
 cell at a time until the SRAM's clock comes 50 ps before the registers' mean arrival at FF, or
-until the next net up has no pin within 100 um. The SRAMs' inputs need 50 ps of hold, and
+until the next net up has no pin within 100 um. A climb is undone where it would spread the
+arrivals at one register of every leaf and at the four partition pins by more than 3 ps at
+either corner, or move their mean by more than 10 ps, since the SRAM buffer loads the net it
+hangs on. Where the direct climb stops, chains of BUFx4 repeaters, one for each 100 um, are
+tried from the upper nets' nearest pins, and the earliest that passes the guard is kept. The SRAMs' inputs need 50 ps of hold, and
 their read paths start 218 ps after the clock (see Memories), so the SRAMs can run ahead.
 Tapped high in the tree after the balance, the SRAMs came 80 to 100 ps after their registers
 at FF, and hold repair put 9,232 buffers on their inputs (trial T16a). Clocked beside their
 nearest leaf before the balance, the worst SRAM write input missed hold at FF by 25.1 ps at
 the activation banks and by 58.3 ps at ``u_obuf0`` before repair (trial T16b). With the
 climbing SRAM clocks, hold repair after the tree put in 2,868 buffers in run T18, against
-4,110 in run T17. Eight SRAMs at the die's west and east ends stop short of the target,
-since no net higher in their branch passes within 100 um.
+4,110 in run T17, but the loaded nets spread the top's registers over 146.9 ps in T19. Under
+the guard, run T21's tree put in 3,238 hold buffers and held the top's registers within
+84.8 ps at SS after routing; only 2 of the 20 SRAMs outside the activation store reach the
+target.
 
 Scan lockup latches
 """""""""""""""""""
@@ -758,7 +762,9 @@ the bit for half a cycle. Steps up to 5 ps later are left to hold repair, and so
 buffers also serve other pins. The latch ahead of the cfg_clk divider is removed, since the
 divider is clocked from the earliest tap and such a latch costs half a cycle of setup (run
 T12 missed setup by 43.7 ps at SS through one). In run T16 the chains took 311 latches, with
-the latest capture 19.9 ps after its launch.
+the latest capture 19.9 ps after its launch. A latch also goes on each step whose SI hold
+slack with the derates, read before the tree is edited, is negative. Run T21's chains took
+817 latches, 436 of them for that slack alone.
 
 Forwarded cfg_clk
 """""""""""""""""
