@@ -19,6 +19,9 @@ module bgs_obuf (
 );
 
   logic        unit_reset;
+  logic        clock_enable;
+  logic        gated_clk;
+  logic        settling;
   logic        write_clk;
   logic        write_valid;
   logic [5:0]  write_address;
@@ -70,12 +73,29 @@ module bgs_obuf (
     .read_data     (read_data)
   );
 
+  // Root clock gate
+  // Keep the gate open for one cycle after each write, credit or reset, since the offer to the
+  // drain follows the slots a cycle late. The write valid, credit and reset registers stay on the
+  // free clock, so the enable comes from this unit's own registers.
+  assign clock_enable = unit_reset || write_valid || obuf_credit || settling;
+
+  bgs_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gclk        (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    settling <= unit_reset || write_valid || obuf_credit;
+  end
+
   // Mark a set complete with its last word, and free its slot with the credit, a cycle after
   // the drain's last read. The drain's pulse then crosses the die into a register only.
   assign slot_completed = (write_valid && write_last) ? 16'h1 << write_address[5:2] : 16'h0;
   assign slot_cleared = obuf_credit ? 16'h1 << read_slot : 16'h0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (unit_reset) begin
       slot_valid <= 16'h0;
     end else begin
@@ -83,7 +103,7 @@ module bgs_obuf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (write_valid && write_last) begin
       slot_size[write_address[5:2]] <= write_size;
     end
@@ -99,7 +119,7 @@ module bgs_obuf (
   end
 
   // Offer the oldest set to the drain
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (unit_reset) begin
       read_slot <= 4'd0;
     end else if (obuf_credit) begin
@@ -107,7 +127,7 @@ module bgs_obuf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (unit_reset) begin
       set_ready <= 1'b0;
     end else begin
@@ -115,7 +135,7 @@ module bgs_obuf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     set_size <= slot_size[read_slot];
   end
 
