@@ -26,6 +26,8 @@ module bgs_act_store (
   logic [127:0] write_data;
 
   // Request queues, two entries per unit
+  logic         queue_enable;
+  logic         queue_clk;
   logic [15:0]  head_valid;
   logic [15:0]  tail_valid;
   logic [9:0]   head_word [16];
@@ -80,6 +82,16 @@ module bgs_act_store (
     write_data <= act_data;
   end
 
+  // Gate the request queues while no request is held, arriving or being granted
+  assign queue_enable = unit_reset || |fetch_valid || |head_valid || |fetch_credit;
+
+  bgs_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (queue_enable),
+    .test_enable (test_enable),
+    .gclk        (queue_clk)
+  );
+
   // Queue fetch requests at the boundary. Credits keep a full queue from taking a request,
   // so the next head and the tail do not depend on the grant, which only enables their loads.
   always_comb begin
@@ -90,7 +102,7 @@ module bgs_act_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (unit_reset) begin
       head_valid <= 16'h0;
       tail_valid <= 16'h0;
@@ -100,9 +112,10 @@ module bgs_act_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load a head word only with a request, since it is read only while its request is held
+  always_ff @(posedge queue_clk) begin
     for (int unit = 0; unit < 16; unit++) begin
-      if (head_load[unit]) begin
+      if (head_load[unit] && head_next_valid[unit]) begin
         head_word[unit] <= head_next_word[unit];
       end
       if (fetch_valid[unit]) begin
@@ -112,7 +125,7 @@ module bgs_act_store (
   end
 
   // Decode the bank of each head ahead of arbitration
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (unit_reset) begin
       for (int bank = 0; bank < 4; bank++) begin
         bank_request[bank] <= 16'h0;
@@ -131,7 +144,7 @@ module bgs_act_store (
   // Return a credit when a request leaves its arbiter
   assign granted = bank_grant[0] | bank_grant[1] | bank_grant[2] | bank_grant[3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (unit_reset) begin
       fetch_credit <= 16'h0;
     end else begin
@@ -147,6 +160,8 @@ module bgs_act_store (
     logic [15:0] request_above;
     logic [15:0] pick;
     logic [15:0] grant;
+    logic        clock_enable;
+    logic        gated_clk;
     logic [7:0]  grant_row;
     logic        issued;
     logic [7:0]  issued_row;
@@ -154,6 +169,19 @@ module bgs_act_store (
     logic        read_valid;
     logic [7:0]  read_row;
     logic [63:0] read_word;
+    logic        broadcast;
+
+    // Root clock gate of the bank
+    // The broadcast bits stand in front of the partition columns, so a copy beside the bank keeps
+    // the gate open for their last cycle.
+    assign clock_enable = unit_reset || |bank_request[bank] || issued || read_valid || broadcast;
+
+    bgs_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (clock_enable),
+      .test_enable (test_enable),
+      .gclk        (gated_clk)
+    );
 
     // Let a host write go first
     assign bank_write[bank] = write_valid && write_pair == bank[1];
@@ -166,7 +194,7 @@ module bgs_act_store (
     assign grant = bank_write[bank] ? 16'h0 : pick;
     assign bank_grant[bank] = grant;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       if (unit_reset) begin
         priority_mask <= 16'h0;
       end else if (|grant) begin
@@ -185,23 +213,25 @@ module bgs_act_store (
     assign bank_enable[bank] = bank_write[bank] || |bank_request[bank];
     assign bank_address[bank] = bank_write[bank] ? write_row : grant_row;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       if (unit_reset) begin
         issued <= 1'b0;
         read_valid <= 1'b0;
+        broadcast <= 1'b0;
       end else begin
         issued <= |grant;
         read_valid <= issued;
+        broadcast <= read_valid;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       issued_row <= grant_row;
     end
 
     // Register the read word at the bank
     bgs_clock_gate u_read_gate (
-      .clk         (clk),
+      .clk         (gated_clk),
       .enable      (issued),
       .test_enable (test_enable),
       .gclk        (read_clk)
@@ -220,13 +250,13 @@ module bgs_act_store (
       logic [63:0] column_word;
 
       bgs_clock_gate u_column_gate (
-        .clk         (clk),
+        .clk         (gated_clk),
         .enable      (read_valid),
         .test_enable (test_enable),
         .gclk        (column_clk)
       );
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge gated_clk) begin
         if (unit_reset) begin
           column_valid <= 1'b0;
         end else begin
