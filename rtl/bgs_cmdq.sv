@@ -17,6 +17,8 @@ module bgs_cmdq (
 );
 
   logic        unit_reset;
+  logic        clock_enable;
+  logic        gated_clk;
   logic [2:0]  head [4];
   logic [2:0]  tail [4];
   logic [3:0]  count [4];
@@ -72,13 +74,29 @@ module bgs_cmdq (
 
   assign phase = !phase_before;
 
+  // Root clock gate
+  assign clock_enable = unit_reset
+                     || push_request
+                     || push_full
+                     || |credit_return
+                     || send
+                     || read_done
+                     || desc_valid;
+
+  bgs_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gclk        (gated_clk)
+  );
+
   // Take the push once, in the core cycle that starts at its cfg_clk edge, unless its ring is full
   assign push_valid = push_request && phase;
   assign push_accepted = push_valid && !full[push_group];
 
   // Load the flag only at core edges where cfg_clk does not rise, so that the cfg domain
   // samples it while it is stable.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (phase) begin
       push_full <= push_valid && full[push_group];
     end
@@ -103,7 +121,7 @@ module bgs_cmdq (
 
   // Advance the ring pointers and count the descriptors and credits. The count is kept in
   // registers, so that LEVEL reaches the register file across the die without logic.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (unit_reset) begin
       for (int group = 0; group < 4; group++) begin
         head[group] <= 3'd0;
@@ -147,7 +165,7 @@ module bgs_cmdq (
   );
 
   // Register the read descriptor at the boundary
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (unit_reset) begin
       read_done <= 1'b0;
       desc_valid <= 1'b0;
@@ -157,13 +175,18 @@ module bgs_cmdq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_group <= send_group;
-    desc_group <= read_group;
+  // Load the group only with a descriptor, since the channel reads desc_group only with desc_valid
+  always_ff @(posedge gated_clk) begin
+    if (send) begin
+      read_group <= send_group;
+    end
+    if (read_done) begin
+      desc_group <= read_group;
+    end
   end
 
   bgs_clock_gate u_data_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .enable      (read_done),
     .test_enable (test_enable),
     .gclk        (data_clk)
