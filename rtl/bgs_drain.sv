@@ -18,6 +18,9 @@ module bgs_drain (
 );
 
   logic         unit_reset;
+  logic         offer_clk;
+  logic         clock_enable;
+  logic         gated_clk;
   logic         busy;
   logic         start;
   logic         finish;
@@ -60,8 +63,16 @@ module bgs_drain (
 
   // Register the offers, which come from the ends of the die, before the arbiter. A unit's offer
   // keeps showing its served set for two cycles after the set's last read, which is harmless
-  // because no set starts before the fourth cycle after a last read.
-  always_ff @(posedge clk) begin
+  // because no set starts before the fourth cycle after a last read. The sizes hold while no unit
+  // offers, since the arbiter reads a size only with its offer.
+  bgs_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (unit_reset || |set_ready || |waiting),
+    .test_enable (test_enable),
+    .gclk        (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
     if (unit_reset) begin
       waiting <= 16'h0;
     end else begin
@@ -69,9 +80,25 @@ module bgs_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge offer_clk) begin
     waiting_size <= set_size;
   end
+
+  // Root clock gate
+  // A set runs from its start to its last beat with at least one of these bits set.
+  assign clock_enable = unit_reset
+                     || |waiting
+                     || reading
+                     || return_early
+                     || |return_load
+                     || res_valid;
+
+  bgs_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gclk        (gated_clk)
+  );
 
   // Start a set when the previous one has left
   assign finish = res_valid && res_ready && res_last;
@@ -98,7 +125,7 @@ module bgs_drain (
     assign pick_channel[channel] = |pick[4 * channel +: 4];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (unit_reset) begin
       busy <= 1'b0;
       priority_mask <= 16'h0;
@@ -110,7 +137,7 @@ module bgs_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (start) begin
       unit <= pick_unit;
       unit_channel <= pick_channel;
@@ -122,7 +149,7 @@ module bgs_drain (
   // Read the words of the set one per cycle and free its slot with the last read
   assign reading = |read_enable;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (unit_reset) begin
       read_enable <= 16'h0;
       slot_free <= 16'h0;
@@ -142,7 +169,7 @@ module bgs_drain (
 
   // Follow each read through the register file and its channel's read register, and decode
   // where its word goes one cycle ahead
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (unit_reset) begin
       return_early <= 1'b0;
       return_load <= 4'h0;
@@ -152,7 +179,7 @@ module bgs_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     return_word <= read_word;
     return_final <= return_word == last_word;
   end
@@ -165,7 +192,7 @@ module bgs_drain (
     logic [63:0] selected;
     logic [63:0] word;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       returned <= read_enable[4 * channel +: 4];
     end
 
@@ -177,7 +204,7 @@ module bgs_drain (
     end
 
     bgs_clock_gate u_returned_gate (
-      .clk         (clk),
+      .clk         (gated_clk),
       .enable      (|returned),
       .test_enable (test_enable),
       .gclk        (returned_clk)
@@ -199,7 +226,7 @@ module bgs_drain (
   end
 
   // Assemble the beats and send the sums that the set does not hold as zero
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (return_load[0]) begin
       res_data[63:0] <= {unit_data[63:32] & {32{size != 2'd0}}, unit_data[31:0]};
     end else if (res_valid && res_ready && !res_last) begin
@@ -207,7 +234,7 @@ module bgs_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (return_load[0]) begin
       res_data[127:64] <= 64'h0;
     end else if (return_load[1]) begin
@@ -217,7 +244,7 @@ module bgs_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (return_load[2]) begin
       second_beat[63:0] <= unit_data;
     end
@@ -227,7 +254,7 @@ module bgs_drain (
   end
 
   // Offer the set once its last word is in and hold each beat until it is taken
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (unit_reset) begin
       res_valid <= 1'b0;
       res_last <= 1'b0;
