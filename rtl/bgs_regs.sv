@@ -6,6 +6,7 @@ module bgs_regs (
   input  logic        clk,
   input  logic        reset,
   input  logic        cfg_phase,
+  input  logic        test_enable,
 
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -113,6 +114,11 @@ module bgs_regs (
   logic [63:0] level_view;
   logic        reset_view;
 
+  // Parameter copies
+  logic        parameters_loaded;
+  logic        parameter_enable;
+  logic        parameter_clk;
+
   // Effective timings
   logic [5:0]  trcd_used;
   logic [5:0]  trp_used;
@@ -216,6 +222,11 @@ module bgs_regs (
       tfaw <= w_data[14:8];
       rl <= w_data[20:16];
     end
+  end
+
+  // Mark the cfg_clk cycle after the control or timing registers load
+  always_ff @(posedge cfg_clk) begin
+    parameters_loaded <= cfg_reset || (write_accepted && (write_ctrl || write_timing0 || write_timing1));
   end
 
   // Send an accepted descriptor to its channel for one cfg_clk cycle. Each channel has request
@@ -381,8 +392,18 @@ module bgs_regs (
   assign trc_used = trc | {6'h0, trc == 7'd0};
   assign tfaw_used = tfaw | {6'h0, tfaw == 7'd0};
 
-  // Copy the parameters into each channel's boundary registers
-  always_ff @(posedge clk) begin
+  // Copy the parameters into each channel's boundary registers. The copies load in the core
+  // cycles that follow a change and throughout a core reset, which refreshes them after shift.
+  assign parameter_enable = unit_reset || parameters_loaded;
+
+  bgs_clock_gate u_parameter_gate (
+    .clk         (clk),
+    .enable      (parameter_enable),
+    .test_enable (test_enable),
+    .gclk        (parameter_clk)
+  );
+
+  always_ff @(posedge parameter_clk) begin
     par_trcd <= {4{trcd_used}};
     par_trp <= {4{trp_used}};
     par_tras <= {4{tras_used}};

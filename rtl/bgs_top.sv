@@ -156,6 +156,7 @@ module bgs_top (
     .clk          (clk),
     .reset        (reset),
     .cfg_phase    (cfg_phase),
+    .test_enable  (scan_en),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),
     .axi_awaddr   (axi_awaddr),
