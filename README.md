@@ -188,6 +188,7 @@ rumur`).
 | `tests/views/readback.sh LEVEL` | the read-back of a level's views |
 | `tests/equiv/survivor16.sh` | the conditional proof for mutant survivor 16 |
 | `tests/equiv/hold_rule.sh`, `tests/equiv/survivor16_loop.sh` | the proofs of group 2's hold rule and of the unit and scheduler loop against mutant 16, under the partition's interface rules |
+| `python3 tests/equiv/top_gates.py` | the proofs that the top's unit clock gates leave each unit's ports as they were before the gates (`--patch tests/cases/top_gates_bad.patch` must fail) |
 | `scripts/area_by_stage.tcl`, `scripts/gate_arrivals.tcl` | area by stage and cause, and clock arrival at the top's clock gates |
 | `tests/scan/run.sh BLOCK --odb DB` | the scan shift simulation of a level's netlist |
 | `python3 scripts/flat_timing.py` | flat timing of both levels with the clock, lane and command-lane figures |
