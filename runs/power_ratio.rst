@@ -123,3 +123,125 @@ about 0.3 mW more (7.0 mW in P3). The top's idle power is 55% of the block's, an
 top's register groups stay ungated by unit, so the ratio cannot reach 15% without that
 RTL change.
 
+P5 plan: the top's unit gates
+-----------------------------
+
+The top's units now stop their clocks while they have nothing to do. The buffers, queues, drain
+and activation store have root ``bgs_clock_gate`` instances whose enables come from their own
+reset, valid, credit and busy registers, and the register file gates its parameter copies.
+Registers that are read only with a valid bit load only with that bit. Every new gate takes
+``scan_en`` as its test enable, as the existing gates do, so scan shift still clocks every
+flop. The change adds only clock gates and load conditions, and every output port of
+``bgs_top`` keeps its value at every core_clk edge. The change answers run P4, in which the top kept 7.34 of its
+11.05 mW when idle, 4.40 mW of it in its clock tree and 2.28 mW in its registers (P4's
+breakdown by cell kind).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit and gate
+     - Enable
+     - Flops behind the gate
+     - Estimated idle saving
+   * - ``u_obuf0`` to ``u_obuf15``, ``u_clock_gate``
+     - ``unit_reset``, ``write_valid`` or ``obuf_credit``, now or in the cycle before
+       (``settling``)
+     - 56 in each buffer
+     - 2.01 mW for the sixteen
+   * - ``u_act_store``, ``u_queue_gate``
+     - ``unit_reset``, or a bit of ``fetch_valid``, ``head_valid`` or ``fetch_credit``
+     - 432
+     - 1.69 mW with the bank gates
+   * - ``u_act_store``, ``g_bank[b].u_clock_gate``
+     - ``unit_reset``, the bank's ``bank_request`` bits, ``issued``, ``read_valid`` or
+       ``broadcast`` (``read_valid`` of the cycle before)
+     - 391 in each bank, 360 of them behind the read and column gates
+     - included above
+   * - ``u_cmdq0`` to ``u_cmdq3``, ``u_clock_gate``
+     - ``unit_reset``, ``push_request``, ``push_full``, a returned credit, ``send``,
+       ``read_done`` or ``desc_valid``
+     - 90 in each queue, 29 of them behind the descriptor gate
+     - 0.58 mW for the four
+   * - ``u_drain``, ``u_offer_gate``
+     - ``unit_reset``, or a bit of ``set_ready`` or ``waiting``
+     - 48
+     - 0.51 mW with the root gate
+   * - ``u_drain``, ``u_clock_gate``
+     - ``unit_reset``, a bit of ``waiting`` or ``read_enable``, ``return_early``, a bit of
+       ``return_load``, or ``res_valid``
+     - 605, 256 of them behind the channel word gates
+     - included above
+   * - ``u_regs``, ``u_parameter_gate``
+     - ``unit_reset``, or ``parameters_loaded``, which marks the cfg_clk cycle after the control
+       or timing registers load or reset
+     - 168, which synthesis merges into 45
+     - 0.10 mW
+
+In all, the gates are estimated to take 4.9 mW off the top's idle power, against the 2.3 mW
+that the specification's 15% needs. The estimate starts from run P4's idle cell table. For each
+unit it adds the idle power of the registers that its gates stop, that of its clock gates that
+now hang below a root gate, and the unit's share of the top's clock tree, in which each tree
+cell's power is shared out over the register and gate clock pins below it. Counting only the
+tree cells whose pins all lie in one unit gives a lower bound of 2.8 mW. The flop counts come
+from a Yosys synthesis of each unit (``read_slang``, ``proc``, ``memory_map``, ``opt_dff``),
+grouped by clock net.
+
+With the full-load figure unchanged, the estimates put the ratio between 11.4% and 14.2%. The
+gates also take some power off the full-load window, which raises the ratio, and at the lower
+bound the ratio stays within 15% only while full-load power falls by less than 4.0 mW.
+
+Two enables take signals from across the die. The drain's offer gate takes ``set_ready`` from
+the buffers at the die's ends, and the activation store's queue gate takes ``fetch_valid``
+from the partitions, as the synthesized gates of its tail words already did. Their timing is
+known only from the next layout.
+
+The checks below were run from the repository root on this RTL, and the first of them also on
+the RTL before the gates (commit ``c56f793``). For the port traces, a monitor bound into
+``bgs_tb`` wrote the ports of both builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - This RTL
+     - RTL before the gates
+   * - ``signoff run signoff/bgs_top.toml --only bench,coverage,mutants -j 2``, bench
+     - 32 of 32 items
+     - 32 of 32 items
+   * - the same run, coverage of lines and branches
+     - 100% (998 of 998), 100% (392 of 392)
+     - 100% (990 of 990), 100% (388 of 388)
+   * - the same run, mutants over all modules and in control logic
+     - 26 of 30 (bar 26), 19 of 20 (bar 14)
+     - 27 of 30, 19 of 20
+   * - ``signoff run signoff/bgs_top.toml --only lock,design``
+     - design passes 14 of 14, lock has nothing to compare
+     -
+   * - the twelve bench tests with every ``bgs_top`` output port written at each core_clk edge
+       and each ``ca<C>_ck`` edge
+     - traces identical to those of the RTL before the gates
+     -
+   * - ``python3 tests/equiv/top_gates.py``
+     - all five units proved equal to the RTL before the gates, in about 14 minutes
+     -
+   * - ``python3 tests/equiv/top_gates.py --patch tests/cases/top_gates_bad.patch --unit bgs_obuf``
+     - fails, as it must
+     -
+   * - ``tests/xcheck/run.sh`` and ``tests/xcheck/run.sh --bad``
+     - 0 unknown values in 400 cycles, and the broken copy fails
+     -
+   * - ``make synth-top TOP=FOLDER TOP_THREADS=2``, then ``signoff run signoff/bgs_top.toml
+       --early FOLDER/1_synth.v``
+     - 5,642 flops, 131 ICGs and no latch in the top's units, and sdc, constrained and
+       exceptions pass
+     -
+
+The mutant draw follows the RTL, so the two columns drew different mutants. Three of the four
+survivors over all modules also survived the earlier draw and change nothing that the ports
+show. They are an output buffer's write enable stuck high, a lane's strobe mux in scan mode and
+a fetch credit during reset. The fourth is a staging slot that is not released, which the run
+record Bench against mutants describes under Left alone. The control survivor is a queue's
+unit_reset stuck low for its tail pointers, as before.
+
+The ratio itself has not been measured. That needs a new synthesis and layout of the top, and
+then ``scripts/block_figures.py power`` on its routed database.
