@@ -104,6 +104,60 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $leaf_moves clock leaves moved"
 
+# Split the clock leaves whose registers stretch far
+# The tree builder clustered some leaves over 56 to 108 um, such as the descriptor registers
+# of u_cmdq2 and u_cmdq3 on one BUFx8, and on T21E 15 register clock pins at the far ends
+# came to 68 to 164 ps of slew at TT against sign-off's 60 ps. The half of such a leaf's
+# registers farther from its buffer along the leaf's length gets a buffer of its own at its
+# centre.
+set leaf_splits 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers [leaf_registers $net $output]
+  if {[llength $registers] < 4} {
+    continue
+  }
+  set xs [lmap pin $registers {lindex [pin_centre $pin] 0}]
+  set ys [lmap pin $registers {lindex [pin_centre $pin] 1}]
+  lassign [$inst getLocation] driver_x driver_y
+  set width [expr {max([tcl::mathfunc::max {*}$xs], $driver_x) - min([tcl::mathfunc::min {*}$xs], $driver_x)}]
+  set height [expr {max([tcl::mathfunc::max {*}$ys], $driver_y) - min([tcl::mathfunc::min {*}$ys], $driver_y)}]
+  if {($width + $height) / double($micron) < 60} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set origin [expr {$axis == 0 ? $driver_x : $driver_y}]
+  set ranked [lsort -real -index 1 [lmap pin $registers {
+    list $pin [expr {abs([lindex [pin_centre $pin] $axis] - $origin)}]
+  }]]
+  set far [lmap item [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $item 0}]
+  set x 0
+  set y 0
+  foreach pin $far {
+    lassign [pin_centre $pin] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set x [expr {$x / [llength $far]}]
+  set y [expr {$y / [llength $far]}]
+  set branch [odb::dbNet_create $block "[$net getName]_split"]
+  $branch setSigType CLOCK
+  new_cell [[$inst getMaster] getName] "[$inst getName]_split" $net $branch $x $y
+  move_pins $far $branch
+  puts [format "ECO: clock leaf %s over %.1f x %.1f um split, %d of its %d registers on a buffer of their own" \
+    [$inst getName] [expr {$width / double($micron)}] [expr {$height / double($micron)}] [llength $far] \
+    [llength $registers]]
+  incr leaf_splits
+}
+puts "ECO: $leaf_splits clock leaves split"
+
 # Repair slew and load, then setup at SS with 10 ps to spare. The layers' resistance above
 # serves the wire length limit only. Nets that the repair makes have no parasitics until
 # extraction (EST-0027).
