@@ -839,8 +839,14 @@ through the slower input of the XOR, and the earlier tap makes up for that. The 
 stand in the scheduler's column over the command pins and are held from repair. Synthesis
 removes the zero registers of the command bits and their XOR cells (run C6), so the bits do not
 pass a matching XOR cell, and the bit-to-clock skew comes from the output cells and from
-placement and routing within the cluster. Flat timing F3 measured 61.8 to 63.0 ps of it at SS,
+placement and routing within the cluster. Flat timing F5 measured 22.8 to 23.3 ps of it at SS,
 against the 60 ps above.
+
+ck_out still rises later than the middle of the word, so the top delays each command bit by an
+HB2 and an HB1 cell ahead of its port buffer. With the HB2 alone, F5 measured the bits valid
+414.5 to 415.7 ps before ck_out rose and 364.1 to 374.0 ps after at SS. Centring the window
+takes 20.9 to 25.5 ps more, and the HB1 adds about 28 ps at SS, which leaves about 6 ps
+either side on the worst lane.
 
 Activation broadcast
 ~~~~~~~~~~~~~~~~~~~~

@@ -96,13 +96,14 @@ foreach port [$block getBTerms] {
   puts "Route: [$port getName], driven by [[$driver getInst] getName], takes a port buffer"
 }
 
-# Delay each command bit by one HB2 cell ahead of its port buffer
+# Delay each command bit by an HB2 and an HB1 cell ahead of its port buffer
 # In the partition the command flops leave on the rising edge through a NOR gate, while
-# ca_ck comes from the falling-edge toggle flop through an XNOR gate, and the bits changed
-# 18 to 23 ps too soon after ck_out rose at SS: valid after 356.9 to 362.1 ps against the
-# specification's 380 ps, valid before 449.8 to 452.2 ps, and a bit-to-clock skew of 61.8
-# to 63.0 ps against 60 ps with the bits early (flat timing F3). An HB2xp67 at this load
-# gives about 45 ps at SS and 22 ps at FF, which centres the window at SS.
+# ca_ck comes from the falling-edge toggle flop through an XNOR gate, and the bits change too
+# soon after ck_out rises. With one HB2 cell (about 42 ps at SS) flat timing F5 measured the
+# bits valid 414.5 to 415.7 ps before ck_out rose and 364.1 to 374.0 ps after, against the
+# specification's 380 ps either side. The window is centred with 20.9 to 25.5 ps more, and an
+# HB1 cell after the HB2 adds about 28 ps at SS (14 ps at FF), which leaves at least 6 ps
+# either side on every lane.
 set command_delays 0
 set command_cells {}
 foreach port [$block getBTerms] {
@@ -115,11 +116,15 @@ foreach port [$block getBTerms] {
   }
   set input [$buffer findITerm A]
   set source [$input getNet]
-  set delayed [odb::dbNet_create $block "[string map {\[ _ \] {}} [$port getName]]_delayed"]
+  set bit [string map {\[ _ \] {}} [$port getName]]
+  set between [odb::dbNet_create $block "${bit}_half_delayed"]
+  set delayed [odb::dbNet_create $block "${bit}_delayed"]
   $input disconnect
   $input connect $delayed
   lassign [$buffer getLocation] x y
-  lappend command_cells [new_cell HB2xp67_ASAP7_75t_R command_delay_[incr command_delays] $source $delayed $x $y]
+  incr command_delays
+  lappend command_cells [new_cell HB2xp67_ASAP7_75t_R command_delay_$command_delays $source $between $x $y]
+  lappend command_cells [new_cell HB1xp67_ASAP7_75t_R command_delay_${command_delays}_second $between $delayed $x $y]
 }
 if {$command_delays != 48} {
   error "Route: $command_delays command bits delayed, not 48"
