@@ -73,6 +73,22 @@ if {$flat(sram_derate)} {
     set_timing_derate -cell_delay -late 1.10 $srams
     note "added the 10% derate on [llength $srams] SRAM cells"
 }
+
+# Bound the strobe crossings inside the partitions as the partition's own constraints do
+# The top's constraints have no path between core_clk and a strobe, since the two meet only
+# inside a partition. Without the partition's exceptions the crossings are timed here as one
+# synchronous clock with each clock's full insertion (F5: ck_fall into a capture flop's SI
+# pin at -70.6 ps), which the partition's sign-off does not do.
+set core [get_clocks -quiet core_clk]
+set strobes [get_clocks -quiet rdqs*]
+if {[llength $core] && [llength $strobes]} {
+    set period [get_property $core period]
+    set_max_delay -ignore_clock_latency -from $strobes -to $core $period
+    set_false_path -hold -from $strobes -to $core
+    set_max_delay -ignore_clock_latency -from $core -to $strobes $period
+    set_false_path -hold -from $core -to $strobes
+    note "bounded the crossings between core_clk and [llength $strobes] strobes to $period"
+}
 set_propagated_clock [all_clocks]
 note "read $flat(sdc)"
 
