@@ -396,3 +396,28 @@ command outputs' hold at SS and the window after ck_out (6 to 16 ps short) both 
 partition's command and ck_out flops on their different branches. The shift-mode hold at
 ``cfg_clk_out`` is the top's sign-off miss, deeper here, since flat timing takes its tester
 reference from the whole block's registers.
+
+Strobe crossings in flat timing
+-------------------------------
+
+F5's setup miss was the scan step from ``ck_fall`` into the SI pin of a lane's first rise
+capture flop, timed from core_clk's falling edge to the strobe's rising edge with the full
+insertion of each clock (516 ps of core_clk against 79 ps of strobe). The partition's own
+constraints bound every path between core_clk and a strobe by one period with the clocks'
+latency ignored and drop its hold check, and the partition's sign-off times the step that way.
+The top's constraints have no such path, since core_clk and the strobes meet only inside the
+partitions, so flat timing timed these paths as if the clocks were one synchronous pair.
+``scripts/flat_session.tcl`` now applies the partition's exceptions to the crossings between
+core_clk and the sixteen strobes.
+
+``scripts/flat_timing.py --top-signoff build/signoff/bgs_top --channel-signoff
+build/signoff/bgs_channel --modes func --corners SS`` on T21E and C17H afterwards (commit
+``9bbd001``)::
+
+    flat: bounded the crossings between core_clk and 16 strobes to 1111.000000
+    setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -15.9 ps, TNS -444.7 ps
+
+The worst setup path is now a lane latch that borrows time (slack 0). The hold miss at
+``ca0_cmd[9]`` and the command window after ck_out are unchanged by this, and the top's route
+stage now delays the command bits by an HB1 cell more for them (specification, command lane
+timing).
