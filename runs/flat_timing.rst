@@ -412,7 +412,7 @@ core_clk and the sixteen strobes.
 
 ``scripts/flat_timing.py --top-signoff build/signoff/bgs_top --channel-signoff
 build/signoff/bgs_channel --modes func --corners SS`` on T21E and C17H afterwards (commit
-``9bbd001``)::
+``a5b310f``)::
 
     flat: bounded the crossings between core_clk and 16 strobes to 1111.000000
     setup WNS 0.0 ps, TNS 0.0 ps; hold WNS -15.9 ps, TNS -444.7 ps
