@@ -13,7 +13,7 @@ set ::eco_flavors_only 0
 puts "ECO: [load_changed $::env(RESULTS_DIR)/eco_changed.txt] cells changed by the earlier sessions"
 
 # Time the top at FF on the routed parasitics. Nets that the setup session made or split
-# have none until extraction.
+# have none until extraction. The second pass reads the first pass's own extraction.
 read_spef $::env(ECO_SPEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -38,9 +38,13 @@ release_nets $held_nets
 # Legalize the changes, route every net globally, and route in detail only the touched nets,
 # every other net keeping its wires
 remove_fillers
-legalize_changed
-destroy_changed_wires
-source $::env(BLOCK_DIR)/layers.tcl
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-eco_route_changed
+if {[llength $::eco_changed] > 0} {
+  legalize_changed
+  destroy_changed_wires
+  source $::env(BLOCK_DIR)/layers.tcl
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  eco_route_changed
+} else {
+  puts "ECO: no cell changed, nothing to route"
+}
 write_eco

@@ -90,8 +90,11 @@ proc take_guides {net} {
   return $guides
 }
 
+# The database hands a net's guides back in the reverse of their order of creation, so they
+# are created again from the last, which keeps their order. A held net released in reverse
+# order stopped the router (DRT-0218 on T21G's second pass).
 proc put_guides {net guides} {
-  foreach record $guides {
+  foreach record [lreverse $guides] {
     lassign $record layer via_layer x1 y1 x2 y2 congested jumper term
     set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
     $guide setIsJumper $jumper
@@ -141,17 +144,26 @@ proc clear_pin_access {} {
 # moved cell can sit under another net's M2 wire, which then covers every access to its
 # pins, so these nets stay routable.
 proc nets_over_changed {touched tech} {
-  set tile [expr {2 * $::micron}]
   set margin [expr {$::micron / 10}]
   set boxes {}
   foreach inst [lsort -unique $::eco_changed] {
     set box [$inst getBBox]
-    set cell [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return [nets_over_boxes $boxes $touched $tech 2]
+}
+
+# Routed nets, other than those in skip, with a wire or via up to the routing level given
+# over one of the boxes {x1 y1 x2 y2}, each with its wire geometry
+proc nets_over_boxes {boxes skip tech top_level} {
+  set tile [expr {2 * $::micron}]
+  set tiles {}
+  foreach cell $boxes {
     lassign $cell x1 y1 x2 y2
     for {set tx [expr {$x1 / $tile}]} {$tx <= $x2 / $tile} {incr tx} {
       for {set ty [expr {$y1 / $tile}]} {$ty <= $y2 / $tile} {incr ty} {
-        dict lappend boxes $tx,$ty $cell
+        dict lappend tiles $tx,$ty $cell
       }
     }
   }
@@ -161,7 +173,7 @@ proc nets_over_changed {touched tech} {
   set path [odb::dbWirePath]
   set item [odb::dbWirePathShape]
   foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched $net]} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip $net]} {
       continue
     }
     $paths begin [$net getWire]
@@ -178,7 +190,7 @@ proc nets_over_changed {touched tech} {
         } else {
           set level [[$shape getTechLayer] getRoutingLevel]
         }
-        if {$level > 2} {
+        if {$level > $top_level} {
           continue
         }
         set x1 [$shape xMin]
@@ -187,10 +199,10 @@ proc nets_over_changed {touched tech} {
         set y2 [$shape yMax]
         for {set tx [expr {$x1 / $tile}]} {!$over && $tx <= $x2 / $tile} {incr tx} {
           for {set ty [expr {$y1 / $tile}]} {!$over && $ty <= $y2 / $tile} {incr ty} {
-            if {![dict exists $boxes $tx,$ty]} {
+            if {![dict exists $tiles $tx,$ty]} {
               continue
             }
-            foreach cell [dict get $boxes $tx,$ty] {
+            foreach cell [dict get $tiles $tx,$ty] {
               lassign $cell cx1 cy1 cx2 cy2
               if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
                 set over 1
@@ -216,13 +228,13 @@ proc report_nets {file} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
       continue
     }
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set net [$::block findNet $name]
-        if {$net ne "NULL"} {
-          dict set nets $net 1
-        }
+    # Keep the names' escapes, which the database's names carry too
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        error "ECO: net $name of the violation report is not in the database"
       }
+      dict set nets $net 1
     }
   }
   close $in
@@ -243,7 +255,7 @@ proc report_nets {file} {
 # The touched nets must have lost their wires (destroy_changed_wires) and have global
 # routes. Stops with an error if the router stops, a touched net stays open, violations
 # remain, or a held net's wires changed.
-proc eco_route_changed {{passes 16} {attempts 3}} {
+proc eco_route_changed {{passes 16} {attempts 4}} {
   set tech [[ord::get_db] getTech]
   set start [clock seconds]
   set report $::env(REPORTS_DIR)/eco_route_drc.rpt
@@ -264,6 +276,13 @@ proc eco_route_changed {{passes 16} {attempts 3}} {
   clear_pin_access
   set released [nets_over_changed $touched $tech]
   puts "ECO: [dict size $touched] touched nets, [dict size $released] nets over changed cells released"
+
+  # Keep the global routes of the routable nets, which the router drops as it routes them
+  set routes {}
+  foreach net [concat [dict keys $touched] [dict keys $released]] {
+    dict set routes $net [take_guides $net]
+    put_guides $net [dict get $routes $net]
+  }
 
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     # Hold every other routed net
@@ -315,16 +334,37 @@ proc eco_route_changed {{passes 16} {attempts 3}} {
       break
     }
 
-    # Release the held nets named in the violations
+    # Release the held nets named in the violations, and route the others named there again
+    # from their global routes. On T21F and T21G a short on M2 under an activation bank's
+    # corner stayed through 16 passes between two routable nets, one of which the router had
+    # left without wires. Releasing the held nets around it instead left some of them with
+    # guides that the router refused (DRT-0218), and a second global routing of the whole die
+    # stopped the router (DRT-0053).
     set more 0
+    set again {}
     foreach net [report_nets $report] {
-      if {![dict exists $held $net]} {
-        continue
+      if {[dict exists $held $net]} {
+        dict set released $net [wire_geometry $net $tech]
+        dict set routes $net [lindex [dict get $held $net] 2]
+        incr more
+      } else {
+        lappend again $net
       }
-      dict set released $net [wire_geometry $net $tech]
+    }
+    foreach net $again {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net clearGuides
+      put_guides $net [dict get $routes $net]
+      if {![dict exists $touched $net]} {
+        dict set touched $net [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        dict unset released $net
+      }
       incr more
     }
-    puts "ECO: $more nets named in the violations released"
+    puts "ECO: [expr {$more - [llength $again]}] held nets named in the violations released,\
+      [llength $again] routable nets there to be routed again from their global routes"
     if {$more == 0} {
       break
     }
@@ -351,7 +391,8 @@ proc eco_route_changed {{passes 16} {attempts 3}} {
     error "ECO: [llength $open] touched nets left open: [lrange $open 0 9]"
   }
   if {$violations != 0} {
-    error "ECO: $violations routing violations remain, see $report"
+    write_db $::env(RESULTS_DIR)/eco_route_failed.odb
+    error "ECO: $violations routing violations remain, see $report and eco_route_failed.odb"
   }
   return $rerouted
 }

@@ -1,0 +1,34 @@
+# Top level ECO, slew and load on the routed parasitics
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_DIR)/flow/lib/eco_lib.tcl
+
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set ::eco_flavors_only 0
+puts "ECO: [load_changed $::env(RESULTS_DIR)/eco_changed.txt] cells changed by the earlier sessions"
+
+# Time the top at SS on the first pass's own extraction. The nets that the first pass routed
+# again can come out longer than their estimates, and on T21E one repeater's input reached
+# 0.338 ns against the 0.32 ns limit.
+read_spef $::env(ECO_SPEF)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair slew and load
+set before [cell_snapshot]
+repair_design
+puts "ECO: [mark_changed_since $before] cells added or resized by slew and load repair at SS"
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+
+# Hand the edits on unplaced
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+save_changed $::env(RESULTS_DIR)/eco_changed.txt
