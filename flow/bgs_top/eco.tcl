@@ -11,6 +11,36 @@ set micron [$block getDbUnitsPerMicron]
 set ::eco_flavors_only 0
 puts "ECO: [llength [$block getInsts]] instances in $::env(ECO_SOURCE)"
 
+# Route again the nets of the route stage's remaining violations
+# T22's detailed routing kept one short on M6 through its late passes. A cell on each signal
+# net named in the stage's report, its driver or else a load, counts as changed, so that the
+# hold session routes the net again from a new global route.
+source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
+set route_report [file dirname $::env(ECO_SOURCE)]/reports/5_route_drc.rpt
+if {![file exists $route_report]} {
+  error "ECO: no report of the route stage's violations at $route_report"
+}
+set violation_nets 0
+foreach net [report_nets $route_report] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set cells [lmap pin [$net getITerms] {
+    if {[[[$pin getInst] getMaster] isBlock]} continue
+    set pin
+  }]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [lsearch -exact $cells $driver] >= 0} {
+    set cells [list $driver]
+  }
+  if {[llength $cells] == 0} {
+    error "ECO: net [$net getName] of the route stage's violations has no standard cell"
+  }
+  mark_changed [[lindex $cells 0] getInst]
+  incr violation_nets
+}
+puts "ECO: $violation_nets nets of the route stage's violations to be routed again"
+
 # Time the routed top at SS on its extracted parasitics, one corner a session, since a
 # session with both corners times the divided and forwarded clocks with the slow corner's
 # latency at the fast one too. scan_en stays free, as in the flow, so that the chains' shift
