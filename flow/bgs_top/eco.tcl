@@ -138,8 +138,10 @@ puts "ECO: $leaf_moves clock leaves moved"
 # The tree builder clustered some leaves over 56 to 108 um, such as the descriptor registers
 # of u_cmdq2 and u_cmdq3 on one BUFx8, and on T21E 15 register clock pins at the far ends
 # came to 68 to 164 ps of slew at TT against sign-off's 60 ps. The half of such a leaf's
-# registers farther from its buffer along the leaf's length gets a buffer of its own at its
-# centre.
+# registers farther from its buffer along the leaf's length gets a copy of the leaf buffer at
+# its centre, fed from the leaf's own input. Fed from the leaf's output instead (trial T21G),
+# the copy put a buffer more in front of those registers, and the top's latest register at SS
+# came 22 ps later, which took the block skew over 100 ps.
 set leaf_splits 0
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
@@ -179,7 +181,7 @@ foreach inst [$block getInsts] {
   set y [expr {$y / [llength $far]}]
   set branch [odb::dbNet_create $block "[$net getName]_split"]
   $branch setSigType CLOCK
-  new_cell [[$inst getMaster] getName] "[$inst getName]_split" $net $branch $x $y
+  new_cell [[$inst getMaster] getName] "[$inst getName]_split" [[$inst findITerm A] getNet] $branch $x $y
   move_pins $far $branch
   puts [format "ECO: clock leaf %s over %.1f x %.1f um split, %d of its %d registers on a buffer of their own" \
     [$inst getName] [expr {$width / double($micron)}] [expr {$height / double($micron)}] [llength $far] \
