@@ -22,9 +22,11 @@ read_sdc $::env(MODE_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Repair slew and load
+# Repair slew and load with 10% to spare
+# Sign-off extracts the parasitics again, and on T21E and T21G it measured 0.3385 ns at
+# wire11351/A where this session's timing stayed inside the 0.32 ns limit.
 set before [cell_snapshot]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 puts "ECO: [mark_changed_since $before] cells added or resized by slew and load repair at SS"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
