@@ -679,3 +679,78 @@ with two after the second, which released no more nets, so the session stopped a
 database (22 minutes of routing). The change was taken back out of the flow (branch
 ``eco-leaf-split`` keeps it), so that ``make eco-top`` rebuilds T21E. Routing the split
 leaves needs more passes, or the nets around the short released as well.
+
+Trial T21G: a second ECO pass and the routing fallback
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T21G was T21 through the ECO of T21F again (leaf splits and ``cfg_clk_out`` delay cells), with
+three changes to the ECO's routing and a second pass. It ran outside ``make`` as a trial, the
+setup and shift-mode sessions at twelve threads and the routing sessions at four and six, so its
+figures do not repeat under the Makefile's twelve.
+
+- Routing fallback: when violations remain, the held nets named in them are released as before,
+  and the routable nets named in them are routed again from the global routes that the session
+  kept for them. A second global routing of the whole die for those nets stopped the router
+  (``DRT-0053``), and releasing every held net within 2 um of a violation gave some nets guides
+  that the router refused (``DRT-0218``).
+- Guides: the database hands a net's guides back in the reverse of their order of creation,
+  read back on T22's global routes (one net of 7 guides, taken and put back once: reversed). A
+  held net's guides are now put back in their order.
+- Names: the violation report escapes the brackets of a net's name as the database does, and
+  the list parsing of the report dropped those escapes, so a net such as
+  ``u_act_store/g_bank[2].read_row[7]`` was never found. Every name in the report must now be
+  found.
+- Second pass: the first pass's database is extracted (``do-6_report``), then a session at SS
+  repairs slew and load and a session at FF repairs hold on that extraction, and the touched
+  nets are routed as in the first pass.
+
+At four threads the first pass's routing of the 217 touched nets ended with the same short
+on M2 as T21F's, under the corner of activation bank 1 (``u_bank1`` ends at 233.098 um, the
+short lies at 233.06 to 233.59 um, 0.1 um below it), between
+``u_act_store/g_bank[2].read_row[7]`` and ``u_drain/net9806``. The router had left
+``u_drain/net9806`` without wires. At six threads the first pass routed clean in one attempt
+(238 nets routed again, 17 minutes). The second pass found nothing to repair at SS, put 19 hold
+cells in at FF, and its routing ended with a short on M3 between ``u_regs/_0359_`` and the held
+clock net ``clknet_0_u_regs/_1030_``, and a spacing violation between two held clock nets.
+Releasing those two stopped the router with ``DRT-0218`` on one of them, the guides' order
+already kept, so the cause of that refusal is not known. ``make eco-top`` now keeps the first
+pass's database when the second pass cannot route clean, and says so in
+``eco_second_pass_failed.txt``.
+
+``signoff run signoff/bgs_top.toml --out build/signoff/bgs_top_t21g -j 8`` on T21G's first pass
+(with the RTL of the top's unit gates already merged, so the rtl check compares another RTL
+and fails, and the partition's sign-off counts as stale)::
+
+    fail slew/func/SS: 1 pins over; worst wire11351/A 0.3385 ns (at most 0.32)
+    fail hold/func/FF: -0.026448 ns (at least 0), u_obuf5/write_data[13]$_DFF_P_/QN to u_obuf5/write_data[6]$_DFF_P_/SI; 5 of 15618 endpoints miss
+    fail slew/func/TT: 126.83 ps (at most 60), u_obuf5/write_data[3]$_DFF_P_/CLK; 4 of 6443 pins over
+    SIGNOFF FAIL bgs_top (not signed off): 26 passed; failed: rtl, levels; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T21E
+     - T21G (trial)
+   * - Output hold at ``cfg_clk_out`` in shift mode (FF)
+     - -15.3 ps
+     - met (three HB1 cells, +17.4 ps estimated)
+   * - Register clock pins over 60 ps at TT
+     - 15, worst 164.3 ps
+     - 4, worst 126.8 ps
+   * - Hold at FF
+     - -11.9 ps, 2 endpoints
+     - -26.4 ps, 5 endpoints (``u_obuf5``)
+   * - Top registers at SS (flow's report), block skew
+     - 387.0 to 532.4 ps, 98.6 ps
+     - 379.7 to 554.6 ps, 121.2 ps
+   * - DRC, LVS, setup
+     - pass, pass, +17.0 ps
+     - pass, pass, +17.8 ps
+
+The split leaves closed 11 of the 15 clock pins, and the delay cells closed the output hold.
+Each split copy was fed from the leaf's output, which put a buffer more in front of the far
+registers: the top's latest register came 22 ps later and the hold misses in ``u_obuf5`` grew.
+The ECO now feeds the copy from the leaf's own input. The slew pin at ``wire11351`` stayed
+inside the limit in the ECO's own timing, so the second pass now repairs slew with 10% to
+spare.
