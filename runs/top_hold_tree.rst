@@ -754,3 +754,46 @@ registers: the top's latest register came 22 ps later and the hold misses in ``u
 The ECO now feeds the copy from the leaf's own input. The slew pin at ``wire11351`` stayed
 inside the limit in the ECO's own timing, so the second pass now repairs slew with 10% to
 spare.
+
+T22: the top with its unit clock gates
+--------------------------------------
+
+T22 is the top rebuilt from synthesis at twelve threads on the RTL with the top's unit clock
+gates (merge ``2dc5e70``). Its stages up to the tree ran the flow of that commit, and its route
+stage took ``flow/bgs_top/route.tcl`` of commit ``1daa334``, which delays each command bit by an
+HB2 and an HB1 cell (specification, command lane timing). The run started before that edit, so
+``make`` at ``1daa334`` repeats it. Synthesis gives 19,840 cells (T21:
+19,404) with 28 more clock gates. The tree stage put in 3,251 hold buffers and 1,052 lockup
+latches (T21: 3,238 and 817), and the global-route sessions 600 hold cells (T21: 407). Global
+routing had no overflow. Detailed routing went from 24,277 violations at pass 0 to 1 at pass 35,
+and that short on M6 stayed through pass 60, where the router stopped::
+
+    violation type: Short
+        srcs: net:net10134 net:net16469
+        bbox = (191.5090, 135.2320) - (191.7470, 135.2640) on Layer M6
+
+The ECO now routes the nets named in the route stage's remaining violations again. The flow's
+final report on T22 at SS, on its own extraction::
+
+    Report: core_clk at 6459 top registers 373.5 to 678.9 ps, mean 446.0 ps, skew 247.3 ps
+    Report: setup at slow worst -132.1 ps, total -1500.4 ps, 37 failing endpoints
+    Report: hold at fast worst -7.1 ps, total -43.3 ps, 12 failing endpoints
+
+The tree's estimate at the tree stage put every top register at 517 ps or less but four
+registers of the drain behind a leaf that could not move. After routing, 205 registers came
+later than 560 ps, all of them the activation store's ``write_data`` registers. Their clock
+passes seven BUFx2 cells of the balance's delay chain ahead of ``u_act_store/u_write_gate``,
+and legalization spread those cells out, so each drives 6 to 11 fF of wire and takes 35 to 50 ps
+at SS instead of about 16::
+
+     1    9.18   53.58   34.57  279.26 ^ clock_delay_201/Y (BUFx2_ASAP7_75t_SL)
+     1   10.66   61.85   49.90  329.16 ^ clock_delay_202/Y (BUFx2_ASAP7_75t_SL)
+     1    8.09   48.51   45.01  374.16 ^ clock_delay_90/Y (BUFx2_ASAP7_75t_SL)
+     ...
+     1    1.02   10.32   20.89  518.08 ^ u_act_store/u_write_gate/GCLK (ICGx3_ASAP7_75t_SL)
+
+The setup misses follow from it (``u_act_store/write_data[69]`` at -115.9 ps) and from
+``res_ready`` again (``u_drain/res_data[66]`` at -65.4 ps), which the ECO's setup session
+handles by taking the delay cells off. The delay chains of the balance need to stand together
+beside the gate they feed, which the tree stage does not yet enforce, so T22 does not meet
+the block's clock limits and is not the top that sign-off takes.
