@@ -54,12 +54,16 @@ Bench, mutant and coverage figures come from sign-off runs on the commits named 
 [runs/](runs/). The SRAMs have typical views only, so every figure that rests on them is an
 estimate.
 
-RTL freeze: the RTL was frozen at commit `7948752`. Two changes have been made since, each
+RTL freeze: the RTL was frozen at commit `7948752`. Three changes have been made since, each
 with its reason: commit `c496156` makes the divider wait for cfg_reset before it stops, after
 sign-off's gate-level simulation of the top's layout netlist failed every test from one random
-start state, and commit `0e4ac54` gates the partition's wide boundary registers on their valid
+start state; commit `0e4ac54` gates the partition's wide boundary registers on their valid
 bits, as the specification's clock tree plan states, after run P2 measured the idle power at
-24.94% against 15%. A later change to `rtl/` needs a reason from a report, a review or a failing test,
+24.94% against 15%; and the merge `2dc5e70` (commits `21d23d1` to `86a2060`) gates the top's
+units at root clock gates on their own valid, credit and busy registers, after run P4 found
+the top keeping 7.34 of its 11.05 mW when idle. Bench (32 of 32), coverage (100%) and mutants
+(26 of 30 at the bar) were run again on that RTL, and `tests/equiv/top_gates.py` proves each
+gated unit's ports equal to the ungated unit's. A later change to `rtl/` needs a reason from a report, a review or a failing test,
 named in its commit.
 
 | Target | Specification | Measured | Run |
@@ -111,21 +115,34 @@ Open, in the order of the next work:
 - T21E's sign-off misses ([signoff/pending](signoff/pending)): hold at FF by 11.9 ps on 2
   endpoints (`u_obuf4` into an SI pin of `u_obuf5`, and `u_obuf5`'s SRAM input), which moved
   when the ECO routed the touched nets; the shift-mode output hold at `cfg_clk_out`
-  (-15.3 ps at FF), which hold repair leaves alone since the path is the forwarded clock;
-  one slew pin at SS; 15 register clock pins over 60 ps at TT at the ends of long clock
-  leaves. The leaf splits and `cfg_clk_out` delay cells of trial T21F address the last two
-  but left two shorts in the ECO's routing; the ECO's routing needs more passes there.
+  (-15.3 ps at FF); one slew pin at SS; 15 register clock pins over 60 ps at TT at the ends
+  of long clock leaves. Trial T21G ([runs/top_hold_tree.rst](runs/top_hold_tree.rst)) met the
+  output hold with three HB1 cells and brought the clock pins from 15 to 4, but its split
+  copies, fed from the leaf's output, made the hold misses worse (-26.4 ps on 5 endpoints).
+  The ECO now feeds the copies from the leaf's input, repairs slew and hold a second time on
+  its own extraction, and routes the nets of the route stage's remaining violations again.
+  None of that has been signed off on a routed top yet.
+- T22, the top with its unit clock gates, is routed but misses the block's clock limits: the
+  balance's delay chain in front of `u_act_store/u_write_gate` was spread by legalization,
+  and 205 of the activation store's registers came to 678.9 ps at SS (skew 247.3 ps, setup
+  -132.1 ps). The chain's cells need to stand together beside the gate they feed. Its ECO
+  (T22E) was still running when these figures were written.
+- The partition's sign-off must be run again on the current commit. The top's sign-off reads
+  the partition's report as out of date since the top's RTL changed (T21G's `levels` item),
+  and the rerun was stopped after it had emptied `build/signoff/bgs_channel`.
 - The top's hold cells are still counted in thousands: 3,238 buffers and 817 lockup latches
   after T21's tree, then 407 on the global routes. Only 2 of 20 SRAMs outside the activation
   store climb to 50 ps ahead of the registers under the climb's guard.
-- Flat timing F5 ([runs/flat_timing.rst](runs/flat_timing.rst)): setup -70.6 ps at SS in each
-  partition from the scheduler's falling-edge ck_fall flop into a lane capture flop's SI pin
-  in the functional mode, hold -15.9 ps at SS at the command outputs, the command window
-  after ck_out 6.0 to 15.9 ps short on all four channels, and the shift-mode hold at
-  `cfg_clk_out`.
-- The partition's command flops and its ck_out toggle flop sit on different clock branches,
-  unlike the specification's plan of one local branch, and the top adds a delay cell on each
-  command bit.
+- Flat timing F5 ([runs/flat_timing.rst](runs/flat_timing.rst)): hold -15.9 ps at SS at the
+  command outputs, the command window after ck_out 6.0 to 15.9 ps short on all four channels,
+  and the shift-mode hold at `cfg_clk_out`. F5's setup miss inside the partitions came from
+  flat timing without the partition's strobe crossing exceptions, and the rerun with them
+  meets setup.
+- The command window after ck_out: the partition's command flops share the rising toggle
+  flop's leaf, and the falling toggle flop takes an ungated tap, but ck_out still rises
+  later than the middle of the word. The top's route stage now delays each bit by an HB2 and
+  an HB1 cell, derived from F5 (specification, command lane timing), which T22 carries and
+  flat timing has not yet measured.
 - Mutant survivor 16 (`next_bank` reloaded every cycle in group 2): complete k-induction
   proofs show the loop of bank-group unit and scheduler equal to the same loop around the
   mutant at every output, and the hold rule that the earlier scheduler proof assumed, under
@@ -138,13 +155,8 @@ Open, in the order of the next work:
 - Hand-off views: the views and their read-back pass on both levels, C17H and T21E (slack
   equal to sign-off's at every mode and corner). The top's Liberty carries no arcs for the
   AXI ports or cfg_clk_out.
-- `make signoff` from a clean checkout has not been run to its end. It builds the top of
-  T21E's flow.
-- The top's unit clock gates for the idle power ratio are prepared on branch `power-gating`
-  (bench 32 of 32, coverage 100%, mutants at the bar, a port-equivalence proof of each gated
-  unit against the RTL of commit `c56f793`) and need a new synthesis and layout of the top
-  before the ratio can be measured. The main line keeps the frozen RTL with its two recorded
-  changes.
+- `make signoff` from a clean checkout has not been run to its end. It now builds T22's top,
+  which does not meet the block's clock limits.
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
   `STAGE_ELEMS` stays at 48 because at 40 the R = 4 run falls to 270 cycles a row
   ([runs/stage_elems.rst](runs/stage_elems.rst)). The partition's growth from synthesis to
