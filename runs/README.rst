@@ -623,6 +623,26 @@ core.
      - 2 (attempt 2 of the ECO's routing)
      -
      - Top level hold: the tree, the SRAM clocks and the chains
+   * - T21G
+     - bgs_top
+     - trial: T21 through the ECO of T21F with the second pass and the routing fallback, outside ``make`` (routing at four and six threads); first pass routed clean, second pass stopped (``DRT-0218``) and the first pass's database kept; sign-off without record
+     - +17.8 ps (SS, sign-off)
+     - 0
+     - -26.4 ps (FF, sign-off), 5 endpoints; ``cfg_clk_out`` output hold met
+     - 0
+     - 0 (first pass)
+     - 4,802.6 um² (sign-off)
+     - Top level hold: the tree, the SRAM clocks and the chains
+   * - T22
+     - bgs_top
+     - synthesis on the RTL with the top's unit clock gates (merge ``2dc5e70``, twelve threads), route stage of ``1daa334``; 3,251 hold buffers and 1,052 lockup latches after the tree, 600 hold cells on the global routes; routed and GDS
+     - -132.1 ps (SS, extracted)
+     - -1,500.4 ps, 37 endpoints
+     - -7.1 ps (FF, func, extracted), 12 endpoints
+     - 0
+     - 1 after 60 passes (24,277 at pass 0)
+     -
+     - Top level hold: the tree, the SRAM clocks and the chains
    * - F5
      - bgs_top with bgs_channel
      - flat timing of the routed T21E and C17H, with sign-off's parasitics of both (``scripts/flat_timing.py``); block skew 84.8 ps (SS), command window after ck_out 364.1 ps
