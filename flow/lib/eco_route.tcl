@@ -343,11 +343,14 @@ proc eco_route_changed {{passes 16} {attempts 4}} {
     set more 0
     set again {}
     foreach net [report_nets $report] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
       if {[dict exists $held $net]} {
         dict set released $net [wire_geometry $net $tech]
         dict set routes $net [lindex [dict get $held $net] 2]
         incr more
-      } else {
+      } elseif {[dict exists $routes $net]} {
         lappend again $net
       }
     }
