@@ -663,3 +663,13 @@ core.
      -
      - 13.62 of 74.24 mW, 18.34%
      - Idle to full-load power on the routed levels
+   * - P6
+     - bgs_top with bgs_channel
+     - idle to full-load power, SLVT share, utilization and channels (``scripts/block_figures.py all``) on the routed C17H and T22, the top with its unit clock gates, before T22's ECO
+     -
+     -
+     -
+     -
+     -
+     - 8.51 of 70.75 mW, 12.03%
+     - Idle to full-load power on the routed levels

@@ -279,5 +279,49 @@ a fetch credit during reset. The fourth is a staging slot that is not released, 
 record Bench against mutants describes under Left alone. The control survivor is a queue's
 unit_reset stuck low for its tail pointers, as before.
 
-The ratio itself has not been measured. That needs a new synthesis and layout of the top, and
-then ``scripts/block_figures.py power`` on its routed database.
+The ratio itself had not been measured then. Run P6 below measures it on T22, the top laid
+out with these gates.
+
+P6: C17H and T22
+----------------
+
+``scripts/block_figures.py all --top-odb T22/6_final.odb`` at commit ``9ae97f1`` (T22 routed,
+before its ECO; the partition C17H; the bench's workload on both routed netlists, extracted
+parasitics, the same windows as P4 and P5)::
+
+    full (1826 to 3974 ns): 70.75 mW (top 7.728 mW, u_ch0 15.75 mW, u_ch1 15.76 mW, u_ch2 15.74 mW, u_ch3 15.77 mW)
+    idle (4656 to 5767 ns): 8.51 mW (top 2.502 mW, u_ch0 1.501 mW, u_ch1 1.502 mW, u_ch2 1.502 mW, u_ch3 1.502 mW)
+    ok    idle over full load: 8.51 / 70.75 mW = 12.03% (at most 15%), parasitics extracted
+      top       clock tree     dynamic   3.4894 /   1.9222
+      top       registers      dynamic   1.7598 /   0.3274
+    ok    bgs_top: 6285 of 31637 cells are SLVT, 19.87% (at most 32%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P5 (T21E)
+     - P6 (T22)
+   * - Idle over full load
+     - 13.62 of 74.24 mW, 18.34%
+     - 8.51 of 70.75 mW, 12.03%
+   * - Top, idle and full load
+     - 7.61 of 11.22 mW
+     - 2.50 of 7.73 mW
+   * - Top's clock tree, idle (dynamic)
+     - 4.53 mW
+     - 1.92 mW
+   * - Top's registers, idle (dynamic)
+     - 2.42 mW
+     - 0.33 mW
+   * - Top's standard cells routed, SLVT share
+     - 31,092, 21.83%
+     - 31,637, 19.87%
+
+The gates took 5.1 mW off the top's idle power, against the estimate of 2.8 to 4.9 mW, and 3.5
+mW off its full-load power, since the units' clocks also stop between bursts under load. The
+ratio meets the specification's 15% with 2.97 points to spare. T22 misses the block's clock
+limits (its clock tree's delay chain in front of the activation store's write gate; record
+Top level hold: the tree, the SRAM clocks and the chains, section T22) and was measured before
+its ECO, so the figure is the routed layout's with its gates, not that of a signed-off top.
+The partitions are unchanged from P5.

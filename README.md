@@ -93,7 +93,7 @@ named in its commit.
 | Partition IR drop | 1.0% of the 2.5% budget | 0.28% (VSS), 0.24% (VDD) | C17H |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 28 groups | C17H |
 | Partition power, full-load window | | 15.75 mW (TT) | C17H |
-| Idle to full-load standard-cell power | at most 15% | 18.34% (13.62 of 74.24 mW; the top 7.61 of 11.22 mW, each partition 1.50 of 15.75 mW); misses | P5 (C17H, T21E) |
+| Idle to full-load standard-cell power | at most 15% | 12.03% with the top's unit clock gates (8.51 of 70.75 mW; the top 2.50 of 7.73 mW, each partition 1.50 of 15.75 mW), on T22, which misses its clock limits; 18.34% on the signed-off T21E | P6 (C17H, T22), P5 (C17H, T21E) |
 | DRC, LVS, routing of the partition | clean | clean, and no pin over the slew limit | C17H |
 
 Closed: the specification, interface and review table; the Murphi models (`make model`); the
@@ -150,8 +150,8 @@ Open, in the order of the next work:
   a granted read) ([runs/survivor16.rst](runs/survivor16.rst)). Those rules are not proven
   for the top's command queue and DRAM model, and sign-off's proof, which allows any input at
   the partition's pins, cannot settle the mutant, so it stays a survivor.
-- The idle power ratio: 18.34% against 15% (P5). The top keeps 68% of its full-load power when
-  idle (7.61 of 11.22 mW), since its register groups are not gated by unit.
+- The idle power ratio: 12.03% on T22 with the top's unit clock gates (P6, against 15%), and
+  18.34% on T21E without them (P5). It stays open until a top with the gates is signed off.
 - Hand-off views: the views and their read-back pass on both levels, C17H and T21E (slack
   equal to sign-off's at every mode and corner). The top's Liberty carries no arcs for the
   AXI ports or cfg_clk_out.
