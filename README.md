@@ -45,10 +45,17 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   [signoff/pending](signoff/pending): hold at FF by 11.9 ps on 2 endpoints in both modes, the
   shift-mode output hold at `cfg_clk_out` (-15.3 ps at FF), one pin over the slew limit at SS,
   and 15 register clock pins over 60 ps at TT, at the far ends of clock leaves that stretch
-  over 56 to 108 um. A trial ECO that split those leaves and delayed `cfg_clk_out` (T21F) left
-  two shorts in its routing and was taken back out of the flow.
+  over 56 to 108 um. Trial T21G, an ECO that splits those leaves and delays `cfg_clk_out`,
+  met the output hold and left 4 clock pins, but made hold worse; the ECO has been changed
+  since and not yet signed off on a routed top.
+- Top with the unit clock gates: T22 (merge `2dc5e70`, route stage of commit `1daa334`) is
+  routed to GDS with one short on M6 left by the router, and misses the block's clock limits
+  (205 activation-store registers at 678.9 ps at SS behind a spread delay chain). Its ECO,
+  T22E, had not finished when these figures were written.
 - Block figures: flat timing F5 and the block figures run P5, both on T21E and C17H at commit
-  `c56f793`, give the block-level figures below.
+  `c56f793`, give most block-level figures below. The power ratio also comes from P6 on T22
+  and C17H at commit `9ae97f1`, and F5's functional SS session was run again with the
+  partition's strobe crossing exceptions at commit `a5b310f`.
 
 Bench, mutant and coverage figures come from sign-off runs on the commits named in
 [runs/](runs/). The SRAMs have typical views only, so every figure that rests on them is an
@@ -78,7 +85,7 @@ named in its commit.
 | Partition utilization | 58% | 58.3% at synthesis (6,184.0 um2 of 10,602.6 um2, the figure the target is read against); 65.5% placed, 71.3% after the tree, 71.4% routed ([runs/area_by_stage.rst](runs/area_by_stage.rst)) | C16 |
 | Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | P5 (T21E) |
 | Outline | about 3:1 | die 486.216 x 161.46 um (78,504 um2, 3.01:1), routed; partition 109.296 x 98.28 um (10,742 um2) | T21E, C17H |
-| SLVT share | at most 32% | 20.16% partition, 21.83% top, 20.38% block | P5 (C17H, T21E) |
+| SLVT share | at most 32% | 20.16% partition, 21.83% top, 20.38% block (T21E); 19.87% top, 20.12% block (T22) | P5 (C17H, T21E), P6 (C17H, T22) |
 | Partition setup, routed (SS) | no violation | none (worst slack 0, a latch) | C17H |
 | Partition hold, routed | no violation | +4.1 ps at FF in both modes | C17H |
 | Top setup and hold, routed | no violation | setup +17.0 ps (SS); hold -11.9 ps on 2 endpoints (FF, both modes), shift-mode output hold at `cfg_clk_out` -15.3 ps (FF) | T21E |
