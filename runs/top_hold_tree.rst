@@ -797,3 +797,13 @@ The setup misses follow from it (``u_act_store/write_data[69]`` at -115.9 ps) an
 handles by taking the delay cells off. The delay chains of the balance need to stand together
 beside the gate they feed, which the tree stage does not yet enforce, so T22 does not meet
 the block's clock limits and is not the top that sign-off takes.
+
+``make eco-top`` on T22 (T22E, at commit ``9ae97f1``) moved 5 displaced leaves (the drain's,
+96.6 um), split 14 leaves (one of the drain's root-gate leaves spans 213.4 um), took 10 delay
+cells off paths short of setup, and put three HB1 cells ahead of ``cfg_clk_out`` (-10.1 to
++15.9 ps estimated at FF). Its first routing attempt of 522 touched nets, with 1,020 nets over
+changed cells released, ended with 35 violations after 30 minutes, and the fallback then
+stopped on a supply net named in a violation, which is neither held nor routed again. That is
+fixed (commit ``7216b9b``), and the ECO's hold session was started again from the shift-mode
+session's database. It had not finished when this record was written, so T22E has no
+figures here.
