@@ -653,6 +653,16 @@ core.
      -
      -
      - Flat timing of the top on the routed partition
+   * - F6
+     - bgs_top with bgs_channel
+     - flat timing of the routed T22 (before its ECO) and C17H, functional mode only, with each level's extraction from the flow; command window 384.0 ps before and 383.1 ps after ck_out at worst
+     - -127.0 ps
+     - -1,342.9 ps
+     - -27.8 ps (SS), -10.6 ps (FF)
+     -
+     -
+     -
+     - Flat timing of the top on the routed partition
    * - P5
      - bgs_top with bgs_channel
      - idle to full-load power, SLVT share, utilization and channels (``scripts/block_figures.py all``) on the routed C17H and T21E

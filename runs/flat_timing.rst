@@ -421,3 +421,46 @@ The worst setup path is now a lane latch that borrows time (slack 0). The hold m
 ``ca0_cmd[9]`` and the command window after ck_out are unchanged by this, and the top's route
 stage now delays the command bits by an HB1 cell more for them (specification, command lane
 timing).
+
+F6: T22 and C17H, functional mode
+---------------------------------
+
+F6 is ``scripts/flat_timing.py --top-odb T22/6_final.odb --channel-odb
+build/bgs_channel_eco/6_final.odb --modes func`` with each level's own extraction from the
+flow (``6_final.spef``, one file for SS and FF), on T22 before its ECO, at commit ``43fd454``.
+The shift mode was not run. T22's route stage delays each command bit by an HB2 and an HB1
+cell::
+
+    command lane    before    after     skew  at ports     duty
+    ca0              387.0    390.0     11.9      43.6     48.7
+    ca1              384.1    383.1     12.9      48.6     54.0
+    ca2              385.8    394.7     13.2      38.7     45.3
+    ca3              384.0    392.8     14.4      40.3     46.9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F5 (T21E, C17H)
+     - F6 (T22, C17H)
+   * - Command valid before and after ck_out at SS
+     - 414.5 to 415.7 ps, 364.1 to 374.0 ps
+     - 384.0 to 387.0 ps, 383.1 to 394.7 ps
+   * - Bit-to-clock skew at SS
+     - 22.8 to 23.3 ps
+     - 11.9 to 14.4 ps
+   * - Setup at SS
+     - met after the crossing exceptions
+     - -127.0 ps (``act_data[69]`` into ``u_act_store/write_data[69]``), -76.5 ps (``res_ready``)
+   * - Hold at SS, at FF
+     - -15.9 ps (``ca0_cmd[9]``), -11.9 ps
+     - -27.8 ps (``u_obuf0`` into an SI pin of ``u_act_store``), -10.6 ps (``u_act_store`` into ``u_ch1``)
+   * - core_clk skew across the block at SS, FF
+     - 84.8 ps, 86.9 ps
+     - 247.4 ps, 149.7 ps
+
+The command window now meets on every lane at SS, with 3.1 to 14.7 ps to spare, and the
+command outputs no longer miss hold. The other misses are T22's: the activation store's
+``write_data`` registers at up to 678.9 ps behind the spread delay chain (record Top level
+hold: the tree, the SRAM clocks and the chains, section T22), and ``res_ready``'s delay cell,
+which the ECO takes off.

@@ -96,7 +96,7 @@ named in its commit.
 | core_clk skew across the block | 100 ps | 84.8 ps at SS (top flops 447.6 to 532.4 ps), 86.9 ps at FF | F5 |
 | cfg_clk insertion (SS) | 420 ps | 339.5 to 360.5 ps | F5 |
 | Lane data-to-strobe slack, 16 lanes ([doc/lane_table.rst](doc/lane_table.rst)) | no violation with data valid 150 ps either side of each strobe edge | setup +118.6 ps, hold +56.9 ps worst (SS); +118.8 and +94.4 ps (FF) | F5 |
-| Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 414.5 and 364.1 ps, after ck_out misses by 6.0 to 15.9 ps on all four channels; skew 22.8 to 23.3 ps | F5 |
+| Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 384.0 and 383.1 ps at worst with the HB1 cell added at the top, skew 11.9 to 14.4 ps (T22); 414.5 and 364.1 ps on T21E | F6 (T22, C17H), F5 |
 | Partition IR drop | 1.0% of the 2.5% budget | 0.28% (VSS), 0.24% (VDD) | C17H |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 28 groups | C17H |
 | Partition power, full-load window | | 15.75 mW (TT) | C17H |
@@ -148,8 +148,9 @@ Open, in the order of the next work:
 - The command window after ck_out: the partition's command flops share the rising toggle
   flop's leaf, and the falling toggle flop takes an ungated tap, but ck_out still rises
   later than the middle of the word. The top's route stage now delays each bit by an HB2 and
-  an HB1 cell, derived from F5 (specification, command lane timing), which T22 carries and
-  flat timing has not yet measured.
+  an HB1 cell, derived from F5 (specification, command lane timing). F6 on T22 measures at
+  least 384.0 ps before and 383.1 ps after ck_out on every lane, so the window meets there
+  with 3.1 ps to spare at worst; it is not yet measured on a signed-off top.
 - Mutant survivor 16 (`next_bank` reloaded every cycle in group 2): complete k-induction
   proofs show the loop of bank-group unit and scheduler equal to the same loop around the
   mutant at every output, and the hold rule that the earlier scheduler proof assumed, under
