@@ -798,6 +798,12 @@ handles by taking the delay cells off. The delay chains of the balance need to s
 beside the gate they feed, which the tree stage does not yet enforce, so T22 does not meet
 the block's clock limits and is not the top that sign-off takes.
 
+.. image:: ../doc/images/bgs_top_t22_routed.png
+   :alt: T22 routed, the units coloured as in the placed picture, the activation store's cells in green around and between its four banks
+
+The picture was drawn by ``flow/lib/picture.tcl`` from T22's database and scaled to 1,000
+pixels wide with 32 colours.
+
 ``make eco-top`` on T22 (T22E, at commit ``9ae97f1``) moved 5 displaced leaves (the drain's,
 96.6 um), split 14 leaves (one of the drain's root-gate leaves spans 213.4 um), took 10 delay
 cells off paths short of setup, and put three HB1 cells ahead of ``cfg_clk_out`` (-10.1 to
