@@ -174,6 +174,124 @@ foreach leaf [displaced_leaves 20.0] {
 }
 puts "Clock: [llength $moved] displaced leaves moved to their registers"
 
+# Registers far from their leaf
+# The tree builder clusters a gated branch's registers wherever they stand. On T22 the
+# drain's clock gate, at x = 241 um, clocked channel 0's four returned registers at
+# x = 81 um through 190 um of leaf wire and a repeater, and they came at 592.6 ps at SS
+# after the tree stage, 75 ps after every other register of the top. A flop more than
+# far_limit from the leaf that clocks it (the repeaters that the tree builder's wire repair
+# adds are passed over) goes onto the nearest ungated leaf within half that distance when
+# its own branch is ungated; otherwise it moves to a free site beside its leaf, so that its
+# data wire, which has setup slack, carries the distance instead of the clock. Lockup
+# latches keep their branch.
+set far_limit 50.0
+set root [[[$block findInst u_clkrst/u_core_mux] findITerm Y] getNet]
+set ::clock_leaves {}
+set ::clock_sinks {}
+clock_survey $root
+# A repeater of the tree's wire repair: a wire buffer that drives a clock net. Repair at
+# placement names its data buffers the same way.
+proc repeater {inst} {
+  if {![string match wire* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  return [expr {$output ne "NULL" && [$output getSigType] eq "CLOCK"}]
+}
+# The leaf above a net: the first driver up the tree that is not a repeater
+proc leaf_above {net} {
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![repeater [$driver getInst]]} {
+      return $driver
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set ungated {}
+foreach leaf $::clock_leaves {
+  lassign $leaf net gated
+  set driver [clock_driver $net]
+  if {!$gated && $driver ne "" && ![repeater [$driver getInst]] &&
+      [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend ungated [list $net {*}[clock_centre [$driver getInst]]]
+  }
+}
+set rehung 0
+set pulled 0
+set micron [clock_micron]
+foreach leaf $::clock_leaves {
+  lassign $leaf net gated
+  set driver [leaf_above $net]
+  if {$driver eq "" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [clock_centre [$driver getInst]] x y
+  foreach iterm [clock_net_loads $net] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [clock_centre $inst] register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$distance <= $far_limit} {
+      continue
+    }
+    set best ""
+    if {!$gated} {
+      foreach entry $ungated {
+        lassign $entry other other_x other_y
+        set other_distance [expr {abs($register_x - $other_x) + abs($register_y - $other_y)}]
+        if {$other ne $net && ($best eq "" || $other_distance < [lindex $best 1])} {
+          set best [list $other $other_distance]
+        }
+      }
+    }
+    if {$best ne "" && [lindex $best 1] <= $far_limit / 2.0} {
+      $iterm disconnect
+      $iterm connect [lindex $best 0]
+      incr rehung
+      puts [format "Clock: %s, %.1f um from its leaf, onto %s %.1f um away" [$inst getName] $distance \
+        [[lindex $best 0] getName] [lindex $best 1]]
+      continue
+    }
+    set site [free_site [expr {round($x * $micron)}] [expr {round($y * $micron)}] [[$inst getMaster] getWidth]]
+    if {$site eq ""} {
+      puts [format "Clock: %s, %.1f um from its leaf, finds no free site beside it" [$inst getName] $distance]
+      continue
+    }
+    $inst setLocation [lindex $site 0] [lindex $site 1]
+    $inst setPlacementStatus LOCKED
+    lappend moved $inst
+    if {[$iterm getNet] ne [$driver getNet]} {
+      $iterm disconnect
+      $iterm connect [$driver getNet]
+    }
+    incr pulled
+    puts [format "Clock: %s moves %.1f um to its leaf %s" [$inst getName] $distance [[$driver getInst] getName]]
+  }
+}
+# Repeaters left with no load go
+set removed 1
+set repeaters 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![repeater $inst]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [clock_net_loads $output]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set removed 1
+      incr repeaters
+    }
+  }
+}
+estimate_parasitics -placement
+puts "Clock: $rehung far registers onto nearer ungated leaves, $pulled moved beside their leaves, $repeaters repeaters removed"
+
 # Delay the top's core clock tree at its root, measuring the delay buffer on the first four
 set root [[[$block findInst u_clkrst/u_core_mux] findITerm Y] getNet]
 set master BUFx2_ASAP7_75t_SL
@@ -616,3 +734,26 @@ foreach leaf [displaced_leaves 20.0] {
   incr displaced
 }
 puts "Clock: [llength $moved] leaves moved, $displaced leaves more than 20 um from their registers"
+
+# Hold the tree's buffers where the balance left them
+# On T22 the balance's delay chain in front of u_act_store/u_write_gate stood within 5 um of
+# the gate after this stage, and up to 25 um away on the routed database, where the later
+# legalizations had made room for repair cells: each stage then drove 6 to 11 fF, and the
+# write registers below came 186 ps later at SS (644.5 against 458.6 ps at one register,
+# routed against estimated). Every buffer that drives a clock net is locked from here on, so
+# that the legalizations after repair move only data cells. Clock gates stay free, since
+# timing repair may size them. The ECO unlocks what it resizes.
+set locked 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]] ||
+      [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set net [$output getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+puts "Clock: $locked clock buffers locked"

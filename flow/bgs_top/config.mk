@@ -83,6 +83,11 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_AS
 export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing stops after 30 passes. T22 was down to 12 violations at pass 21 and spent
+# its last 40 passes, about an hour, on the last ten, one of which stayed; the ECO stage
+# routes the nets that the route stage's violation report names again, as the scripted fix
+# of the last violations on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # GDS: the partition's own layout is merged in
 export CHANNEL_GDS    ?= $(PROJECT_DIR)/build/bgs_channel_eco/6_final.gds

@@ -271,6 +271,12 @@ proc mark_changed_since {snapshot} {
 
 # Legalize the new, moved and resized cells only
 proc legalize_changed {} {
+  # The tree stage locks the clock buffers: a changed one is placed again with the rest
+  foreach inst [lsort -unique $::eco_changed] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   set locked {}
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::eco_changed $inst] < 0} {
