@@ -359,6 +359,87 @@ dict for {inst_name pin_names} $srams {
 }
 estimate_parasitics -placement
 
+# Late clock gates climb the tree
+# The balance below can only delay a branch. Behind a unit's clock gate the tree builder
+# builds a subtree of its own, and where the gate hangs on a leaf of the core tree, the
+# registers below come late: T23's tree stage put the drain's registers, six levels below
+# u_drain/u_clock_gate, at 517.4 ps at SS against a target of 467.0 ps, and the hold repair
+# on the host inputs then cost res_ready's paths 109.3 ps of setup. A gate whose latest
+# register is later than the target takes its clock from the net above its driver, one level
+# at a time, while that makes its registers earlier. A climb that makes them later, through
+# the longer wire, is undone.
+proc gate_latest {iterm} {
+  set leaves $::clock_leaves
+  set sinks $::clock_sinks
+  set latest [clock_survey [clock_output $iterm] 1]
+  set ::clock_leaves $leaves
+  set ::clock_sinks $sinks
+  return $latest
+}
+set climbs 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set latest [gate_latest $clock_pin]
+  if {$latest eq ""} {
+    continue
+  }
+  set start $latest
+  set levels 0
+  while {$latest > $target + 0.5 * $step && $levels < 4} {
+    set driver [clock_driver [$clock_pin getNet]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set here [$clock_pin getNet]
+    set above [[[$driver getInst] findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $above
+    estimate_parasitics -placement
+    set climbed [gate_latest $clock_pin]
+    if {$climbed >= $latest - 2.0} {
+      $clock_pin disconnect
+      $clock_pin connect $here
+      estimate_parasitics -placement
+      break
+    }
+    set latest $climbed
+    incr levels
+  }
+  if {$levels} {
+    incr climbs
+    puts [format "Clock: gate %s climbs %d levels, its registers from %.1f to %.1f ps" \
+      [$inst getName] $levels $start $latest]
+  } elseif {$start > $target + 0.5 * $step} {
+    puts [format "Clock: gate %s stays, its registers at %.1f ps" [$inst getName] $start]
+  }
+}
+puts "Clock: $climbs clock gates climbed"
+# Tree buffers left with no load go
+set removed 1
+set idle 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [clock_net_loads $output]] ||
+        [llength [$output getBTerms]]} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    set removed 1
+    incr idle
+  }
+}
+estimate_parasitics -placement
+puts "Clock: $idle tree buffers without loads removed"
+
 # Delay each early branch at its highest cell, so that every register comes within about one
 # buffer's delay of the target. Counting with a longer delay than the measured one leaves
 # each round short of the target, since a buffer in front of a branch also carries that
