@@ -367,7 +367,10 @@ estimate_parasitics -placement
 # on the host inputs then cost res_ready's paths 109.3 ps of setup. A gate whose latest
 # register is later than the target takes its clock from the net above its driver, one level
 # at a time, while that makes its registers earlier. A climb that makes them later, through
-# the longer wire, is undone.
+# the longer wire, or that puts more than climb_slew on the gate's clock pin at SS, is undone.
+# A gate climbs only onto a net that a buffer drives: on T24's first tree the drain's four
+# returned-word gates climbed onto the output of the drain's own gate, which then drove
+# 67.6 fF with a slew of 257.7 ps at SS.
 proc gate_latest {iterm} {
   set leaves $::clock_leaves
   set sinks $::clock_sinks
@@ -377,6 +380,7 @@ proc gate_latest {iterm} {
   return $latest
 }
 set climbs 0
+set climb_slew 60.0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -395,11 +399,16 @@ foreach inst [$block getInsts] {
     }
     set here [$clock_pin getNet]
     set above [[[$driver getInst] findITerm A] getNet]
+    set upper [clock_driver $above]
+    if {$upper eq "" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+      break
+    }
     $clock_pin disconnect
     $clock_pin connect $above
     estimate_parasitics -placement
     set climbed [gate_latest $clock_pin]
-    if {$climbed >= $latest - 2.0} {
+    set slew [get_property [get_pins [clock_pin_name $clock_pin]] slew_max]
+    if {$climbed >= $latest - 2.0 || $slew > $climb_slew} {
       $clock_pin disconnect
       $clock_pin connect $here
       estimate_parasitics -placement
@@ -417,6 +426,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock: $climbs clock gates climbed"
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set slew [get_property [get_pins [clock_pin_name [$inst findITerm GCLK]]] slew_max]
+    if {$slew > $climb_slew} {
+      puts [format "Clock: gate %s drives its clock with a slew of %.1f ps at SS" [$inst getName] $slew]
+    }
+  }
+}
 # Tree buffers left with no load go
 set removed 1
 set idle 0
