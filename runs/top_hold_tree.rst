@@ -813,3 +813,66 @@ stopped on a supply net named in a violation, which is neither held nor routed a
 fixed (commit ``7216b9b``), and the ECO's hold session was started again from the shift-mode
 session's database. It had not finished when this record was written, so T22E has no
 figures here.
+
+T23 and T24: far registers, a locked tree and climbing gates
+------------------------------------------------------------
+
+T23 and T24 start from T22's placement (its synthesis, floorplan and placement are unchanged)
+and run the tree stage again, at twelve threads.
+
+Probe of T22 (``openroad`` on its tree-stage and routed databases, walking each register's
+clock path back to the core clock mux). Two causes stood behind T22's 247.3 ps of skew:
+
+- The balance's delay chain in front of ``u_act_store/u_write_gate`` (``clock_delay_274``,
+  ``201``, ``202`` and ``90`` to ``93``) stood within 5 um of the gate on the tree stage's
+  database and up to 25 um away on the routed one, since the legalizations after hold and
+  slew repair moved it. ``u_act_store/write_data[69]`` came at 458.6 ps at SS on the
+  estimate and at 644.5 ps routed.
+- Channel 0's four ``returned`` registers of the drain, at x = 81 um, hung on a leaf of the
+  drain's gated tree at x = 272 um through 190 um of wire and one repeater, at 592.6 ps at SS
+  on the estimate, 75 ps after any other top register.
+
+T23 (flow at commit ``a1c56d0``) moves a flop that stands more than 50 um from the leaf that
+clocks it onto the nearest ungated leaf within 25 um when its own branch is ungated
+(6 flops), or beside its leaf otherwise (27 flops, the four ``returned`` registers 195 um
+among them), and locks every clock buffer after the balance (1,405 cells). Its balance ended
+at 439.4 to 514.9 ps at SS (T22: 424.5 to 590.8 ps). The latest registers were now the
+drain's, six tree levels below ``u_drain/u_clock_gate``, which hangs on a leaf of the core
+tree. The tree stage's report at SS: top registers 380.7 to 517.4 ps, core_clk skew across
+the block 101.8 ps (T22: 177.0 ps; T21: 74.5 ps), setup -109.3 ps on ``res_ready`` into the
+drain's ``res_data`` registers. Its global routes took 971 hold cells in the three hold
+sessions, without overflow. Its detailed routing was stopped in the first pass once T24's
+tree was better.
+
+T24 (flow at commit ``07008df``) lets a clock gate whose registers come later than the
+target take its clock from the net above its driver, one level at a time, while that makes
+them earlier, before the balance. Twelve gates climbed, ``u_drain/u_clock_gate`` four levels
+(607.3 to 452.1 ps at SS). The balance ended at 440.7 to 467.3 ps. The tree stage's report:
+
+    Report: core_clk at 6500 top registers 381.2 to 476.4 ps, mean 425.5 ps, skew 31.8 ps
+    Report: core_clk skew across the block 74.5 ps
+    Report: setup at slow worst -113.7 ps, total -904.3 ps, 14 failing endpoints
+
+and 90.1 ps of block skew at FF, 3,386 hold buffers from the stage's hold session. The setup
+misses are all ``res_ready`` into ``u_drain/res_data``: an HB4 hold cell on the input
+(124.8 ps at SS) and a string of seven slew buffers in series on its 128-register enable
+(230 ps), which the ECO's setup session has met before by taking delay cells off. The drain's
+four ``returned``-word gates had climbed onto the output of ``u_drain/u_clock_gate`` itself,
+which then drove 67.6 fF with a slew of 257.7 ps at SS. Its global routing was stopped
+once T25's tree was ready.
+
+T25 (flow at commit ``85f60f7``) lets a gate climb only onto a net that a buffer drives, and
+undoes a climb that puts more than 60 ps of slew on the gate's clock pin at SS. Four gates
+climbed (``u_drain/u_clock_gate`` one level, 523.3 to 459.1 ps; ``u_cmdq2/u_clock_gate``,
+``u_drain/_4076_`` and a column gate of the activation store's bank 2), and the balance ended
+at 440.7 to 468.2 ps at SS with 552 delay buffers. ``u_cmdq2/u_clock_gate`` and
+``u_cmdq3/u_clock_gate`` drive their own trees with 86.4 and 91.5 ps of slew at SS, which the
+stage reports and leaves. The tree stage's report:
+
+    Report: core_clk at 6411 top registers 382.1 to 480.2 ps, mean 427.3 ps, skew 36.1 ps
+    Report: core_clk skew across the block 74.5 ps
+    Report: setup at slow worst -111.3 ps, total -1019.6 ps, 21 failing endpoints
+
+with 78.4 ps of block skew at FF (top registers 232.4 to 299.9 ps) and 3,333 hold buffers
+from the stage's hold session, so the hold cells are still counted in thousands. The setup
+misses are ``res_ready``'s again. T25 went on to routing.
