@@ -876,3 +876,10 @@ stage reports and leaves. The tree stage's report:
 with 78.4 ps of block skew at FF (top registers 232.4 to 299.9 ps) and 3,333 hold buffers
 from the stage's hold session, so the hold cells are still counted in thousands. The setup
 misses are ``res_ready``'s again. T25 went on to routing.
+
+Where T25's hold cells go. A probe on T25's database before the stage's hold session
+(``find_timing_paths`` at FF on the placement's estimate, endpoints under the 15 ps hold
+margin) counted 927 SRAM inputs (worst -94.7 ps, at a write-data pin of an output buffer's
+SRAM) and 324 flop inputs (252 D pins, worst -176.6 ps, and 72 SI pins, worst -8.6 ps). The
+climb brought only ``u_obuf9``'s SRAM to its aim of 196.8 ps at FF (187.1 ps); the other 23
+SRAMs are clocked at 205.7 to 289.7 ps, and each of their inputs takes several hold cells.

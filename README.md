@@ -30,7 +30,9 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   pin over the slew limit. Its one miss, hold at FF in shift mode (-4.3 ps on 22 input
   endpoints), was closed by 110 delay cells on boundary inputs, whose nets alone were routed
   again while every other net kept its wires (230 nets, 0 violations, 12 minutes). The
-  partition has no row left in [signoff/pending](signoff/pending).
+  partition has no row left in [signoff/pending](signoff/pending). `signoff run
+  signoff/bgs_channel.toml --release` on C17H was run again at commit `42a97b4`, after the
+  top's RTL had changed, and ended `SIGNOFF PASS bgs_channel: 28 passed` with the same figures.
 - Top: T21E is the routed top. T21 was built from synthesis on the flow of commit `934e987`
   (twelve threads): the synthesis keeps the activation store's arrays as one register an entry
   with their RTL names, and the tree stage guards the SRAM clock climbs and puts lockup latches
@@ -51,7 +53,12 @@ miss stands with its figure in [signoff/pending](signoff/pending).
 - Top with the unit clock gates: T22 (merge `2dc5e70`, route stage of commit `1daa334`) is
   routed to GDS with one short on M6 left by the router, and misses the block's clock limits
   (205 activation-store registers at 678.9 ps at SS behind a spread delay chain). Its ECO,
-  T22E, had not finished when these figures were written.
+  T22E, was not finished and is superseded. T23 to T25 run the tree stage again on T22's
+  placement: flops far from their leaf move, the tree's buffers are locked once balanced, and
+  late clock gates climb the tree before the balance. T25 (flow at commit `85f60f7`) ends
+  the tree stage with the top's registers at 382.1 to 480.2 ps and 74.5 ps of block skew at
+  SS (78.4 ps at FF; T22: 177.0 and 140.1 ps), and was being routed when these figures were
+  written ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), section T23 and T24).
 - Block figures: flat timing F5 and the block figures run P5, both on T21E and C17H at commit
   `c56f793`, give most block-level figures below. The power ratio also comes from P6 on T22
   and C17H at commit `9ae97f1`, and F5's functional SS session was run again with the
@@ -129,17 +136,20 @@ Open, in the order of the next work:
   The ECO now feeds the copies from the leaf's input, repairs slew and hold a second time on
   its own extraction, and routes the nets of the route stage's remaining violations again.
   None of that has been signed off on a routed top yet.
-- T22, the top with its unit clock gates, is routed but misses the block's clock limits: the
-  balance's delay chain in front of `u_act_store/u_write_gate` was spread by legalization,
-  and 205 of the activation store's registers came to 678.9 ps at SS (skew 247.3 ps, setup
-  -132.1 ps). The chain's cells need to stand together beside the gate they feed. Its ECO
-  (T22E) was still running when these figures were written.
-- The partition's sign-off must be run again on the current commit. The top's sign-off reads
-  the partition's report as out of date since the top's RTL changed (T21G's `levels` item),
-  and the rerun was stopped after it had emptied `build/signoff/bgs_channel`.
-- The top's hold cells are still counted in thousands: 3,238 buffers and 817 lockup latches
-  after T21's tree, then 407 on the global routes. Only 2 of 20 SRAMs outside the activation
-  store climb to 50 ps ahead of the registers under the climb's guard.
+- The top with its unit clock gates: T22 missed the block's clock limits (skew 247.3 ps,
+  setup -132.1 ps at SS) behind a delay chain that legalization spread and four drain
+  registers 190 um from their leaf. T25's tree stage meets them on its estimate (block skew
+  74.5 ps at SS, 78.4 ps at FF), but it still misses setup by 111.3 ps on `res_ready` into
+  the drain's `res_data` registers (an HB4 hold cell on the input and seven slew buffers in
+  series on its 128-register enable), which the ECO's setup session met on T21E. T25's
+  routing, ECO and sign-off are next; the routed clock has not been measured yet.
+- The top's hold cells are still counted in thousands: 3,333 buffers and 1,081 lockup latches
+  after T25's tree (T21: 3,238 and 817). Before the stage's hold session, 927 SRAM inputs were
+  under the 15 ps margin at FF (worst -94.7 ps) against 324 flop inputs, so the SRAM clocks
+  are the cause: under the climb's guard only `u_obuf9`'s SRAM reaches the aim of 50 ps
+  ahead of the registers' mean at FF (196.8 ps), and the other 23 stay at 205.7 to 289.7 ps.
+  Clocking the SRAMs from a branch of their own, ahead of the root's delay buffers, is the
+  next change to try.
 - Flat timing F5 ([runs/flat_timing.rst](runs/flat_timing.rst)): hold -15.9 ps at SS at the
   command outputs, the command window after ck_out 6.0 to 15.9 ps short on all four channels,
   and the shift-mode hold at `cfg_clk_out`. F5's setup miss inside the partitions came from
@@ -163,8 +173,8 @@ Open, in the order of the next work:
 - Hand-off views: the views and their read-back pass on both levels, C17H and T21E (slack
   equal to sign-off's at every mode and corner). The top's Liberty carries no arcs for the
   AXI ports or cfg_clk_out.
-- `make signoff` from a clean checkout has not been run to its end. It now builds T22's top,
-  which does not meet the block's clock limits.
+- `make signoff` from a clean checkout has not been run to its end. It now builds the top of
+  T25's flow, which has not been routed to its end.
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
   `STAGE_ELEMS` stays at 48 because at 40 the R = 4 run falls to 270 cycles a row
   ([runs/stage_elems.rst](runs/stage_elems.rst)). The partition's growth from synthesis to
