@@ -309,53 +309,83 @@ estimate_parasitics -placement
 set step [expr {([survey $root] - $before) / 4.0}]
 puts [format "Clock: %s delays %.1f ps at the slow corner" $master $step]
 
-# Clock each SRAM from its own buffer beside it, fed from the net that drives the parent of
-# its nearest ungated leaf, before the branches are balanced. The SRAMs' inputs need 50 ps of hold, and their read
-# paths start 218 ps after the clock, so they can run ahead of the registers. Tapped high in
-# the tree after the balance, as before, each SRAM buffer hung on a net of the tree's first
-# levels through up to 60 um of wire, and came 80 to 100 ps after the registers at the fast
-# corner: hold repair then put 9,232 buffers on the SRAM inputs (trial T16a). Where the
-# parent stands more than 40 um away, the SRAM takes the leaf's own input net, to keep the
-# wire short.
-survey $root
-set leaves {}
-foreach leaf $::clock_leaves {
-  lassign $leaf net gated
-  set driver [clock_driver $net]
-  if {!$gated && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    lappend leaves [list [$driver getInst] {*}[clock_centre [$driver getInst]]]
-  }
-}
+# Clock the SRAMs from a branch of their own
+# The SRAMs' inputs need 50 ps of hold, and their read paths start 218 ps after the clock, so
+# they can run ahead of the registers. Hung on the register tree, beside their nearest leaf
+# and then climbing it under a guard against spreading the registers, only one of T25's 24
+# SRAMs came to 50 ps ahead of the registers' mean at FF; the others stayed at 205.7 to
+# 289.7 ps against an aim of 196.8 ps, and 927 of their inputs were under the hold margin
+# before the tree stage's hold repair (3,333 hold buffers). Taps high in the register tree
+# (trial T16a) and the tree builder's own macro tree (150 ps ahead) had failed before. Here
+# the SRAMs take their clock from the core clock mux's output, ahead of the root's delay
+# buffers, through a trunk of their own: a root buffer beside the mux, a buffer for each
+# group of SRAMs within sram_group um of each other, BUFx12f repeaters each 80 um from the
+# root to the group, and each SRAM's own buffer beside its clock pin. After the balance of
+# the registers, each SRAM's buffer is delayed by whole delay buffers toward its aim.
 set srams {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
   dict lappend srams $inst_name $pin_name
 }
+set sram_group 80.0
+set sram_places {}
 dict for {inst_name pin_names} $srams {
-  set sram [$block findInst $inst_name]
-  set iterms [lmap pin_name $pin_names {$sram findITerm $pin_name}]
-  lassign [clock_centre [lindex $iterms 0]] x y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf buffer leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 1]} {
-      set best [list $buffer $distance]
+  lassign [clock_centre [[$block findInst $inst_name] findITerm [lindex $pin_names 0]]] x y
+  lappend sram_places [list $inst_name $x $y]
+}
+set groups {}
+foreach place [lsort -real -index 1 $sram_places] {
+  lassign $place inst_name x y
+  set joined 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index 0] - first_x first_y
+    if {abs($x - $first_x) + abs($y - $first_y) <= $sram_group} {
+      lset groups $index [concat [lindex $groups $index] [list $place]]
+      set joined 1
+      break
     }
   }
-  set source [[[lindex $best 0] findITerm A] getNet]
-  set parent [clock_driver $source]
-  if {[regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
-    lassign [clock_centre [$parent getInst]] parent_x parent_y
-    if {abs($parent_x - $x) + abs($parent_y - $y) <= 40.0} {
-      set source [[[$parent getInst] findITerm A] getNet]
+  if {!$joined} {
+    lappend groups [list $place]
+  }
+}
+lassign $mux_location mux_x mux_y
+set sram_root [clock_buffer sram_clock_root BUFx12f_ASAP7_75t_SL $mux_x $mux_y $root]
+set micron [clock_micron]
+set group_index 0
+foreach group $groups {
+  set x 0.0
+  set y 0.0
+  foreach place $group {
+    set x [expr {$x + [lindex $place 1] / [llength $group]}]
+    set y [expr {$y + [lindex $place 2] / [llength $group]}]
+  }
+  set site [free_site [expr {round($x * $micron)}] [expr {round($y * $micron)}] \
+    [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] getWidth]]
+  if {$site ne ""} {
+    set x [expr {[lindex $site 0] / double($micron)}]
+    set y [expr {[lindex $site 1] / double($micron)}]
+  }
+  set net $sram_root
+  set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+  set count [expr {int(ceil($distance / 80.0))}]
+  for {set index 1} {$index < $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set net [clock_buffer sram_clock_${group_index}_repeater_$index BUFx12f_ASAP7_75t_SL \
+      [expr {$mux_x + ($x - $mux_x) * $fraction}] [expr {$mux_y + ($y - $mux_y) * $fraction}] $net]
+  }
+  set net [clock_buffer sram_clock_$group_index BUFx12f_ASAP7_75t_SL $x $y $net]
+  foreach place $group {
+    lassign $place inst_name sram_x sram_y
+    set sram [$block findInst $inst_name]
+    set sram_net [clock_buffer ${inst_name}_clock BUFx4_ASAP7_75t_SL $sram_x $sram_y $net]
+    foreach pin_name [dict get $srams $inst_name] {
+      [$sram findITerm $pin_name] connect $sram_net
     }
   }
-  set net [clock_buffer ${inst_name}_clock BUFx4_ASAP7_75t_SL $x $y $source]
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  puts [format "Clock: %s from %s, its nearest leaf %.1f um away" $inst_name [$source getName] [lindex $best 1]]
+  puts [format "Clock: SRAM group %d at (%.1f, %.1f), %.1f um from the mux through %d repeaters: %s" \
+    $group_index $x $y $distance [expr {max(0, $count - 1)}] [join [lmap place $group {lindex $place 0}] " "]]
+  incr group_index
 }
 estimate_parasitics -placement
 
@@ -483,203 +513,36 @@ for {set round 1} {$round <= 5} {incr round} {
   estimate_parasitics -placement
 }
 
-# Clock the SRAMs ahead of the registers
-# The SRAMs' inputs need 50 ps of hold and had 300 ps or more of setup slack at SS, and
-# their read paths start 218 ps after the clock. Clocked beside their nearest leaf, they came
-# up to 33 ps after the registers' mean at the fast corner, and 1,162 of their inputs were
-# under the 15 ps hold margin before repair, the worst at -65 ps (T17's tree). Each SRAM's
-# buffer climbs its branch, one cell at a time, until the SRAM's clock comes 50 ps before the
-# registers' mean at the fast corner. A climb that makes the SRAM later, or that loads the
-# net above so that its other loads come later (below), is undone, and repeaters then take
-# the buffer further up. Moved to the tap itself, the buffer drove the wire to the SRAM, and
-# the far SRAMs came 70 to 110 ps later than beside their leaf (trial T18b).
+# Delay each SRAM toward 50 ps ahead of the registers' mean at the fast corner
 set sram_lead 50.0
-set sram_reach 100.0
+survey $root
 set fast_mean [lindex [clock_spread [lmap pin $::clock_sinks {get_property [get_pins $pin] arrival_min_rise}]] 0]
 set sram_target [expr {$fast_mean - $sram_lead}]
-
-# Record the balanced arrivals at one register of every leaf and at the partitions' pins
-# A climb adds the SRAM buffer's wire to a net high in the tree. On T19 several SRAMs hung
-# on one delay buffer or trunk net, and the registers below came up to 115 ps later at SS
-# than the balance had left them (skew 146.9 ps). Judged at the net's own loads only, the
-# slower edges still passed down the tree, and the registers' mean at SS moved from 450 to
-# 485 ps (probe on T19's placement). Held to 3 ps at every leaf against the balance, the
-# first five SRAMs' climbs near the root used up the margin, and the rest stayed beside
-# their leaves (T20's first tree stage). A climb is now undone where it would spread the
-# watched arrivals, a register of every leaf and the partition pins, by more than sram_harm
-# at either corner against the balance, or move their mean by more than sram_shift.
-set ::sram_harm 3.0
-set ::sram_shift 10.0
-survey $root
-set watched {}
-foreach leaf $::clock_leaves {
-  lassign [clock_loads [lindex $leaf 0]] - sinks
-  lappend watched [lindex $sinks 0]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "bgs_channel"} {
-    lappend watched [$inst getName]/core_clk
-  }
-}
-set balanced [lmap name $watched {list $name [clock_arrival $name] [get_property [get_pins $name] arrival_min_rise]}]
-
-# The spread of the watched arrivals' shifts since the balance at either corner, and the
-# largest shift of their mean
-proc tree_harm {balanced} {
-  set slow_shifts {}
-  set fast_shifts {}
-  foreach entry $balanced {
-    lassign $entry name slow fast
-    lappend slow_shifts [expr {[clock_arrival $name] - $slow}]
-    lappend fast_shifts [expr {[get_property [get_pins $name] arrival_min_rise] - $fast}]
-  }
-  lassign [clock_spread $slow_shifts] slow_mean slow_least slow_latest
-  lassign [clock_spread $fast_shifts] fast_mean fast_least fast_latest
-  return [list [expr {max($slow_latest - $slow_least, $fast_latest - $fast_least)}] \
-    [expr {max(abs($slow_mean), abs($fast_mean))}]]
-}
-proc harmful {harm} {
-  return [expr {[lindex $harm 0] > $::sram_harm || [lindex $harm 1] > $::sram_shift}]
-}
-puts "Clock: [llength $balanced] leaf registers and partition pins watched during the SRAM climbs"
-
-proc upper_net {net} {
-  set driver [clock_driver $net]
-  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  set upper [[[$driver getInst] findITerm A] getNet]
-  if {[clock_driver $upper] eq ""} {
-    return ""
-  }
-  return $upper
-}
-proc nearest_pin {net x y} {
-  set nearest ""
-  foreach iterm [$net getITerms] {
-    lassign [clock_centre [$iterm getInst]] pin_x pin_y
-    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $pin_x $pin_y]
-    }
-  }
-  return $nearest
-}
-
-# Repeaters from a net's nearest pin toward an SRAM buffer at x y, one each 100 um; returns
-# the cells and, last, the net that the SRAM buffer takes
-set sram_chain_reach 300.0
-proc repeater_chain {name net nearest x y} {
-  lassign $nearest distance pin_x pin_y
-  set count [expr {max(1, int(ceil($distance / 100.0)))}]
-  set chain {}
-  for {set index 0} {$index < $count} {incr index} {
-    set fraction [expr {double($index) / $count}]
-    set cell_x [expr {$pin_x + ($x - $pin_x) * $fraction}]
-    set cell_y [expr {$pin_y + ($y - $pin_y) * $fraction}]
-    set net [clock_buffer ${name}_repeater_$index BUFx4_ASAP7_75t_SL $cell_x $cell_y $net]
-    lappend chain [[ord::get_db_block] findInst ${name}_repeater_$index]
-  }
-  lappend chain $net
-  return $chain
-}
-proc remove_chain {chain} {
-  foreach inst [lrange $chain 0 end-1] {
-    set output [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
-}
 dict for {inst_name pin_names} $srams {
   set buffer [$block findInst ${inst_name}_clock]
   set input [$buffer findITerm A]
   set pin [get_pins $inst_name/[lindex $pin_names 0]]
-  lassign [clock_centre $buffer] x y
   set before [get_property $pin arrival_min_rise]
   set arrival $before
-  set levels 0
-  set stop "on target"
-  while {$arrival > $sram_target} {
-    set upper [upper_net [$input getNet]]
-    if {$upper eq ""} {
-      set stop "below the tree's root"
-      break
-    }
-    lassign [nearest_pin $upper $x $y] nearest
-    if {$nearest > $sram_reach} {
-      set stop [format "%.1f um from %s" $nearest [$upper getName]]
-      break
-    }
-    set net [$input getNet]
-    $input disconnect
-    $input connect $upper
+  # One buffer measures the step, and the rest go in at once
+  set count 0
+  if {$arrival + 6.0 < $sram_target} {
+    clock_chain [$input getNet] [list $input] 1 $master [clock_centre $buffer]
     estimate_parasitics -placement
-    set higher [get_property $pin arrival_min_rise]
-    set harm [tree_harm $balanced]
-    if {$higher >= $arrival || [harmful $harm]} {
-      $input disconnect
-      $input connect $net
+    set later [get_property $pin arrival_min_rise]
+    set fast_step [expr {max(5.0, $later - $arrival)}]
+    set arrival $later
+    incr count
+    set more [expr {min(15, int(floor(($sram_target - $arrival) / $fast_step + 0.5)))}]
+    if {$more > 0} {
+      clock_chain [$input getNet] [list $input] $more $master [clock_centre $buffer]
       estimate_parasitics -placement
-      if {$higher >= $arrival} {
-        set stop [format "where %s came %.1f ps later" [$upper getName] [expr {$higher - $arrival}]]
-      } else {
-        set stop [format "where %s would spread the tree by %.1f ps and move it by %.1f ps" [$upper getName] {*}$harm]
-      }
-      break
+      set arrival [get_property $pin arrival_min_rise]
+      incr count $more
     }
-    set arrival $higher
-    incr levels
   }
-
-  # Go on up through repeaters from each net's nearest pin
-  # Where the buffer's own wire would slow the tree, BUFx4 repeaters from the
-  # net's nearest pin, one each 100 um, drive it instead. They cost about a buffer each, so each
-  # net up the branch is tried, and the repeaters stay on the one that clocks the SRAM earliest.
-  if {$arrival > $sram_target} {
-    set start [$input getNet]
-    set best [list $arrival "" 0]
-    set upper $start
-    set tried 0
-    while {1} {
-      set upper [upper_net $upper]
-      if {$upper eq ""} {
-        break
-      }
-      set nearest [nearest_pin $upper $x $y]
-      if {[lindex $nearest 0] > $sram_chain_reach} {
-        break
-      }
-      set chain [repeater_chain $inst_name $upper $nearest $x $y]
-      $input disconnect
-      $input connect [lindex $chain end]
-      estimate_parasitics -placement
-      incr tried
-      set higher [get_property $pin arrival_min_rise]
-      set harm [tree_harm $balanced]
-      $input disconnect
-      $input connect $start
-      remove_chain $chain
-      if {$higher < [lindex $best 0] && ![harmful $harm]} {
-        set best [list $higher $upper $tried $nearest]
-        if {$higher <= $sram_target} {
-          break
-        }
-      }
-    }
-    if {[lindex $best 1] eq ""} {
-      append stop ", and no repeater up to $tried nets above clocked it earlier"
-    } else {
-      lassign $best - upper repeater_levels nearest
-      set chain [repeater_chain $inst_name $upper $nearest $x $y]
-      $input disconnect
-      $input connect [lindex $chain end]
-      incr levels $repeater_levels
-      set stop [format "through %d repeaters from %s" [expr {[llength $chain] - 1}] [$upper getName]]
-    }
-    estimate_parasitics -placement
-  }
-  puts [format "Clock: %s at %.1f ps at the fast corner, %.1f ps before, %d levels up, target %.1f ps, stopped %s" \
-    $inst_name [get_property $pin arrival_min_rise] $before $levels $sram_target $stop]
+  puts [format "Clock: %s at %.1f ps at the fast corner (%.1f ps at SS), %.1f ps on its trunk, %d delay buffers, target %.1f ps" \
+    $inst_name $arrival [clock_arrival $inst_name/[lindex $pin_names 0]] $before $count $sram_target]
 }
 
 # Forward cfg_clk from beside its registers' leaves, so that the port's edge comes with
