@@ -701,7 +701,16 @@ the clock nets, and it groups the clock gates of the gated branches at most four
 within 20 um, so that each gated branch is driven from beside it. With the builder's own
 cluster diameter, sized to the die (218.6 um in run T14), one leaf ran 176 um to three gates.
 Before the balance, each leaf that legalization left more than 20 um from its registers is
-moved back to them.
+moved back to them. A flop that stands more than 50 um from the leaf that clocks it then goes
+onto the nearest ungated leaf within 25 um, where its branch is ungated, or to a free site
+beside its leaf, so that its data wire carries the distance and not the clock (run T23: 6 and
+27 flops). A clock gate whose registers come later than the balance's target takes its clock
+from the net above its driver, one buffer level at a time, while that makes them earlier and
+leaves at most 60 ps of slew on its clock pin at SS, and only onto nets that a buffer drives.
+Without the climbs, the drain's registers, six levels below its root gate, stayed 50 ps past
+the target (run T23). Once balanced, every clock buffer is locked, so that the legalizations
+after hold and slew repair move data cells only; in run T22 they had spread a delay chain of
+the balance over 25 um, and 205 registers came 186 ps late after routing.
 
 The cfg_clk divider has its own early tap (``u_divider_mux``). Its register and the inverter
 after it stand beside the clock's root cell at their strongest SLVT drive, and the root cell
@@ -725,28 +734,25 @@ SRAM clocks
 """""""""""
 
 The SRAMs are taken off the tree before the builder runs, since it would give them a macro
-tree of their own, clocked well before the registers. Each SRAM is then clocked from a buffer
-of its own (BUFx4, SLVT) beside its clock pins. Before the balance that buffer is fed from the
-net that drives the parent of the SRAM's nearest ungated leaf, or from the leaf's own input
-where that parent stands more than 40 um away.
+tree of their own, clocked well before the registers. They take their clock from a trunk of
+their own off the core clock mux's output, ahead of the root's delay buffers: a BUFx12f beside
+the mux, a BUFx12f for each group of SRAMs whose clock pins lie within 80 um of the group's
+first, BUFx12f repeaters every 80 um from the root to the group, and a BUFx4 of each SRAM's own
+beside its clock pins (all SLVT). After the registers are balanced, each SRAM's buffer is
+delayed by whole BUFx2 buffers until the SRAM's clock comes 50 ps before the registers' mean
+arrival at FF. The SRAMs' inputs need 50 ps of hold, and their read paths start 218 ps after
+the clock (see Memories), so the SRAMs can run ahead; their write inputs had 300 ps or more
+of setup slack at SS. In run T26 the 24 SRAMs came at 189.8 to 198.9 ps at FF against an aim
+of 194.2 ps, and at 354.0 to 375.1 ps at SS, 80 to 100 ps ahead of the registers there.
 
-After the balance each SRAM is clocked ahead of the registers. Its buffer climbs the branch one
-cell at a time until the SRAM's clock comes 50 ps before the registers' mean arrival at FF, or
-until the next net up has no pin within 100 um. A climb is undone where it would spread the
-arrivals at one register of every leaf and at the four partition pins by more than 3 ps at
-either corner, or move their mean by more than 10 ps, since the SRAM buffer loads the net it
-hangs on. Where the direct climb stops, chains of BUFx4 repeaters, one for each 100 um, are
-tried from the upper nets' nearest pins, and the earliest that passes the guard is kept. The SRAMs' inputs need 50 ps of hold, and
-their read paths start 218 ps after the clock (see Memories), so the SRAMs can run ahead.
-Tapped high in the tree after the balance, the SRAMs came 80 to 100 ps after their registers
-at FF, and hold repair put 9,232 buffers on their inputs (trial T16a). Clocked beside their
-nearest leaf before the balance, the worst SRAM write input missed hold at FF by 25.1 ps at
-the activation banks and by 58.3 ps at ``u_obuf0`` before repair (trial T16b). With the
-climbing SRAM clocks, hold repair after the tree put in 2,868 buffers in run T18, against
-4,110 in run T17, but the loaded nets spread the top's registers over 146.9 ps in T19. Under
-the guard, run T21's tree put in 3,238 hold buffers and held the top's registers within
-84.8 ps at SS after routing; only 2 of the 20 SRAMs outside the activation store reach the
-target.
+Earlier trees hung each SRAM on the register tree. Tapped high in the tree after the balance,
+the SRAMs came 80 to 100 ps after their registers at FF, and hold repair put 9,232 buffers on
+their inputs (trial T16a). Beside the nearest leaf, climbing the branch under a guard against
+spreading the registers, only one of 24 reached the aim in run T25, and 927 SRAM inputs were
+under the hold margin before the tree's hold repair (3,333 buffers). With the trunk, 27 SRAM
+inputs were under it (1,812 buffers in run T26), and the rest of the hold cells go to the
+host and AXI inputs (``act_data`` into the activation store's write registers alone, 128
+endpoints), the cfg_clk parameter copies and a few scan steps.
 
 Scan lockup latches
 """""""""""""""""""

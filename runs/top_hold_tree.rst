@@ -883,3 +883,32 @@ margin) counted 927 SRAM inputs (worst -94.7 ps, at a write-data pin of an outpu
 SRAM) and 324 flop inputs (252 D pins, worst -176.6 ps, and 72 SI pins, worst -8.6 ps). The
 climb brought only ``u_obuf9``'s SRAM to its aim of 196.8 ps at FF (187.1 ps); the other 23
 SRAMs are clocked at 205.7 to 289.7 ps, and each of their inputs takes several hold cells.
+
+T26: the SRAMs' own clock trunk
+-------------------------------
+
+T26 (flow at commit ``b1949f4``, T22's placement, twelve threads) clocks the SRAMs from a
+trunk of their own off the core clock mux's output, ahead of the root's four delay buffers:
+a root BUFx12f beside the mux, seven group buffers (the SRAMs within 80 um of each other,
+one to five a group) with up to two BUFx12f repeaters each, and each SRAM's own BUFx4. After
+the balance of the registers each SRAM's buffer is delayed by whole BUFx2 buffers toward 50 ps
+ahead of the registers' mean at FF. The SRAMs came 95.0 to 161.1 ps at FF on the trunk alone,
+took 4 to 12 delay buffers each, and ended at 189.8 to 198.9 ps at FF against the aim of
+194.2 ps (354.0 to 375.1 ps at SS). Four gates climbed, and the balance ended at 436.4 to
+466.6 ps at SS. The tree stage's report:
+
+    Report: core_clk at 6437 top registers 374.9 to 479.4 ps, mean 427.1 ps, skew 39.9 ps
+    Report: core_clk skew across the block 74.5 ps
+    Report: setup at slow worst -110.1 ps, total -1014.0 ps, 21 failing endpoints
+
+with 82.0 ps of block skew at FF, and 1,812 hold buffers from the stage's hold session
+(T25: 3,333). The same probe before the hold session counted 27 SRAM inputs under the
+15 ps margin (worst -11.6 ps; T25: 927), 248 flop D pins (worst -178.1 ps, one divider step
+in ``u_clkrst``) and 78 SI pins. By start and end, the D pins are mostly the top's inputs:
+``act_data`` into the activation store's write registers (128), ``axi_wdata``,
+``axi_awaddr`` and ``axi_araddr`` into ``u_regs`` (56), ``act_addr`` (8), and the cfg_clk
+parameter registers' copies into core_clk in ``u_regs`` (about 45, worst -51.9 ps). Those
+inputs and copies now carry most of the hold cells.
+
+T26 went on to routing in place of T25, whose detailed routing was stopped after its first
+pass; T25's global routes had taken 763 hold cells in the hold sessions.
