@@ -53,12 +53,14 @@ miss stands with its figure in [signoff/pending](signoff/pending).
 - Top with the unit clock gates: T22 (merge `2dc5e70`, route stage of commit `1daa334`) is
   routed to GDS with one short on M6 left by the router, and misses the block's clock limits
   (205 activation-store registers at 678.9 ps at SS behind a spread delay chain). Its ECO,
-  T22E, was not finished and is superseded. T23 to T25 run the tree stage again on T22's
-  placement: flops far from their leaf move, the tree's buffers are locked once balanced, and
-  late clock gates climb the tree before the balance. T25 (flow at commit `85f60f7`) ends
-  the tree stage with the top's registers at 382.1 to 480.2 ps and 74.5 ps of block skew at
-  SS (78.4 ps at FF; T22: 177.0 and 140.1 ps), and was being routed when these figures were
-  written ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), section T23 and T24).
+  T22E, was not finished and is superseded. T23 to T26 run the tree stage again on T22's
+  placement: flops far from their leaf move, the tree's buffers are locked once balanced,
+  late clock gates climb the tree before the balance, and the SRAMs take their clock from a
+  trunk of their own. T26 (flow at commit `b1949f4`) ends the tree stage with the top's
+  registers at 374.9 to 479.4 ps and 74.5 ps of block skew at SS (82.0 ps at FF; T22: 177.0
+  and 140.1 ps), the 24 SRAMs within 5 ps of their aim at FF, and 1,812 hold buffers (T22:
+  3,251). It was being routed when these figures were written
+  ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), sections T23 and T24, and T26).
 - Block figures: flat timing F5 and the block figures run P5, both on T21E and C17H at commit
   `c56f793`, give most block-level figures below. The power ratio also comes from P6 on T22
   and C17H at commit `9ae97f1`, and F5's functional SS session was run again with the
@@ -138,18 +140,16 @@ Open, in the order of the next work:
   None of that has been signed off on a routed top yet.
 - The top with its unit clock gates: T22 missed the block's clock limits (skew 247.3 ps,
   setup -132.1 ps at SS) behind a delay chain that legalization spread and four drain
-  registers 190 um from their leaf. T25's tree stage meets them on its estimate (block skew
-  74.5 ps at SS, 78.4 ps at FF), but it still misses setup by 111.3 ps on `res_ready` into
+  registers 190 um from their leaf. T26's tree stage meets them on its estimate (block skew
+  74.5 ps at SS, 82.0 ps at FF), but it still misses setup by 110.1 ps on `res_ready` into
   the drain's `res_data` registers (an HB4 hold cell on the input and seven slew buffers in
-  series on its 128-register enable), which the ECO's setup session met on T21E. T25's
+  series on its 128-register enable), which the ECO's setup session met on T21E. T26's
   routing, ECO and sign-off are next; the routed clock has not been measured yet.
-- The top's hold cells are still counted in thousands: 3,333 buffers and 1,081 lockup latches
-  after T25's tree (T21: 3,238 and 817). Before the stage's hold session, 927 SRAM inputs were
-  under the 15 ps margin at FF (worst -94.7 ps) against 324 flop inputs, so the SRAM clocks
-  are the cause: under the climb's guard only `u_obuf9`'s SRAM reaches the aim of 50 ps
-  ahead of the registers' mean at FF (196.8 ps), and the other 23 stay at 205.7 to 289.7 ps.
-  Clocking the SRAMs from a branch of their own, ahead of the root's delay buffers, is the
-  next change to try.
+- The top's hold cells are still counted in thousands, though fewer: 1,812 buffers after
+  T26's tree, with the SRAMs on a trunk of their own (T25, on the register tree: 3,333, with
+  927 SRAM inputs under the 15 ps margin before repair against T26's 27). Most of T26's go to
+  the top's inputs (`act_data` into the activation store's 128 write registers, the AXI
+  address and data inputs) and to the cfg_clk parameter copies in `u_regs`.
 - Flat timing F5 ([runs/flat_timing.rst](runs/flat_timing.rst)): hold -15.9 ps at SS at the
   command outputs, the command window after ck_out 6.0 to 15.9 ps short on all four channels,
   and the shift-mode hold at `cfg_clk_out`. F5's setup miss inside the partitions came from
