@@ -704,7 +704,18 @@ puts "Clock: [llength $moved] leaves moved, $displaced leaves more than 20 um fr
 # routed against estimated). Every buffer that drives a clock net is locked from here on, so
 # that the legalizations after repair move only data cells. Clock gates stay free, since
 # timing repair may size them. The ECO unlocks what it resizes.
+# A leaf moved to its registers is held through this script's legalization and keeps the
+# orientation it was created with. Once locked, no later legalization flips it to its row's,
+# and on T26 the final report found 31 such leaves with their VDD pins off the rails
+# (PSM-0069). Each locked cell takes its row's orientation here, and one off every row
+# stops the stage; on T26's tree-stage database the same steps turned those 31 and left
+# check_placement clean.
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
 set locked 0
+set turned 0
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
   if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]] ||
@@ -713,8 +724,22 @@ foreach inst [$block getInsts] {
   }
   set net [$output getNet]
   if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    set location [$inst getLocation]
+    set y [lindex $location 1]
+    if {![dict exists $row_orients $y]} {
+      error "Clock: [$inst getName] stands off every row (y = $y)"
+    }
+    # A row takes a cell as it stands or mirrored about the vertical axis. setOrient keeps
+    # the origin, so the lower left corner is put back.
+    set row [dict get $row_orients $y]
+    if {[lsearch -exact [dict get {R0 {R0 MY} MX {MX R180} MY {MY R0} R180 {R180 MX}} $row] [$inst getOrient]] < 0} {
+      $inst setOrient $row
+      $inst setLocation {*}$location
+      incr turned
+    }
     $inst setPlacementStatus LOCKED
     incr locked
   }
 }
-puts "Clock: $locked clock buffers locked"
+puts "Clock: $locked clock buffers locked, $turned of them turned to their row's orientation"
+check_placement -verbose
