@@ -59,7 +59,11 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   trunk of their own. T26 (flow at commit `b1949f4`) ends the tree stage with the top's
   registers at 374.9 to 479.4 ps and 74.5 ps of block skew at SS (82.0 ps at FF; T22: 177.0
   and 140.1 ps), the 24 SRAMs within 5 ps of their aim at FF, and 1,812 hold buffers (T22:
-  3,251). It was being routed when these figures were written
+  3,251). T26 routed to 0 violations in 16 passes, and the flow's report on its own
+  extraction gives block skew 95.2 ps at SS and 76.1 ps at FF, the top's registers within
+  73.3 ps, setup -40.4 ps on 6 endpoints and hold -2.7 ps on 1. Its final stage stopped on
+  31 moved clock leaves left in the wrong orientation under the lock (VDD off the rails);
+  the tree stage is fixed (commit `be36066`) and T27 repeats it
   ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), sections T23 and T24, and T26).
 - Block figures: flat timing F5 and the block figures run P5, both on T21E and C17H at commit
   `c56f793`, give most block-level figures below. The power ratio also comes from P6 on T22
@@ -143,8 +147,11 @@ Open, in the order of the next work:
   registers 190 um from their leaf. T26's tree stage meets them on its estimate (block skew
   74.5 ps at SS, 82.0 ps at FF), but it still misses setup by 110.1 ps on `res_ready` into
   the drain's `res_data` registers (an HB4 hold cell on the input and seven slew buffers in
-  series on its 128-register enable), which the ECO's setup session met on T21E. T26's
-  routing, ECO and sign-off are next; the routed clock has not been measured yet.
+  series on its 128-register enable), which route repair met on T26's global routes
+  (+10.8 ps). Routed, T26 meets the clock plan's limits on the flow's extraction (block skew
+  95.2 ps at SS) with setup -40.4 ps and hold -2.7 ps left for the ECO, but its database has
+  31 clock leaves in the wrong orientation. T27 (the tree stage with the orientation fix),
+  its routing, ECO and sign-off are next.
 - The top's hold cells are still counted in thousands, though fewer: 1,812 buffers after
   T26's tree, with the SRAMs on a trunk of their own (T25, on the register tree: 3,333, with
   927 SRAM inputs under the 15 ps margin before repair against T26's 27). Most of T26's go to
@@ -174,7 +181,7 @@ Open, in the order of the next work:
   equal to sign-off's at every mode and corner). The top's Liberty carries no arcs for the
   AXI ports or cfg_clk_out.
 - `make signoff` from a clean checkout has not been run to its end. It now builds the top of
-  T25's flow, which has not been routed to its end.
+  T27's flow, which has not been routed to its end.
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
   `STAGE_ELEMS` stays at 48 because at 40 the R = 4 run falls to 270 cycles a row
   ([runs/stage_elems.rst](runs/stage_elems.rst)). The partition's growth from synthesis to
