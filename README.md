@@ -132,16 +132,6 @@ the core_clk skew across the block (84.8 ps at SS in F5).
 
 Open, in the order of the next work:
 
-- T21E's sign-off misses ([signoff/pending](signoff/pending)): hold at FF by 11.9 ps on 2
-  endpoints (`u_obuf4` into an SI pin of `u_obuf5`, and `u_obuf5`'s SRAM input), which moved
-  when the ECO routed the touched nets; the shift-mode output hold at `cfg_clk_out`
-  (-15.3 ps at FF); one slew pin at SS; 15 register clock pins over 60 ps at TT at the ends
-  of long clock leaves. Trial T21G ([runs/top_hold_tree.rst](runs/top_hold_tree.rst)) met the
-  output hold with three HB1 cells and brought the clock pins from 15 to 4, but its split
-  copies, fed from the leaf's output, made the hold misses worse (-26.4 ps on 5 endpoints).
-  The ECO now feeds the copies from the leaf's input, repairs slew and hold a second time on
-  its own extraction, and routes the nets of the route stage's remaining violations again.
-  None of that has been signed off on a routed top yet.
 - The top with its unit clock gates: T22 missed the block's clock limits (skew 247.3 ps,
   setup -132.1 ps at SS) behind a delay chain that legalization spread and four drain
   registers 190 um from their leaf. T26's tree stage meets them on its estimate (block skew
@@ -152,6 +142,16 @@ Open, in the order of the next work:
   95.2 ps at SS) with setup -40.4 ps and hold -2.7 ps left for the ECO, but its database has
   31 clock leaves in the wrong orientation. T27 (the tree stage with the orientation fix),
   its routing, ECO and sign-off are next.
+- T21E's sign-off misses ([signoff/pending](signoff/pending)): hold at FF by 11.9 ps on 2
+  endpoints (`u_obuf4` into an SI pin of `u_obuf5`, and `u_obuf5`'s SRAM input), which moved
+  when the ECO routed the touched nets; the shift-mode output hold at `cfg_clk_out`
+  (-15.3 ps at FF); one slew pin at SS; 15 register clock pins over 60 ps at TT at the ends
+  of long clock leaves. Trial T21G ([runs/top_hold_tree.rst](runs/top_hold_tree.rst)) met the
+  output hold with three HB1 cells and brought the clock pins from 15 to 4, but its split
+  copies, fed from the leaf's output, made the hold misses worse (-26.4 ps on 5 endpoints).
+  The ECO now feeds the copies from the leaf's input, repairs slew and hold a second time on
+  its own extraction, and routes the nets of the route stage's remaining violations again.
+  None of that has been signed off on a routed top yet.
 - The top's hold cells are still counted in thousands, though fewer: 1,812 buffers after
   T26's tree, with the SRAMs on a trunk of their own (T25, on the register tree: 3,333, with
   927 SRAM inputs under the 15 ps margin before repair against T26's 27). Most of T26's go to
