@@ -31,8 +31,10 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   endpoints), was closed by 110 delay cells on boundary inputs, whose nets alone were routed
   again while every other net kept its wires (230 nets, 0 violations, 12 minutes). The
   partition has no row left in [signoff/pending](signoff/pending). `signoff run
-  signoff/bgs_channel.toml --release` on C17H was run again at commit `42a97b4`, after the
-  top's RTL had changed, and ended `SIGNOFF PASS bgs_channel: 28 passed` with the same figures.
+  signoff/bgs_channel.toml --release` on C17H was run again at commit `42a97b4` (with the
+  first edits of the top's tree stage not yet committed; the partition's databases and
+  settings were those of C17H), after the top's RTL had changed, and ended `SIGNOFF PASS
+  bgs_channel: 28 passed` with the same figures.
 - Top: T21E is the routed top. T21 was built from synthesis on the flow of commit `934e987`
   (twelve threads): the synthesis keeps the activation store's arrays as one register an entry
   with their RTL names, and the tree stage guards the SRAM clock climbs and puts lockup latches
