@@ -62,6 +62,7 @@ module bgs_sched (
   // Reset recovery
   recovery_t   recovery;
   logic        running;
+  logic        run_seen;
   logic [6:0]  recovery_count;
   logic [6:0]  longest_bank;
   logic [6:0]  longest_lane;
@@ -158,7 +159,7 @@ module bgs_sched (
       settled <= 1'b0;
     else
       settled <= recovery == HOLD
-              || (running && current_valid == '0 && bank_pending == '0 && banks_ready && read_quiet);
+              || (run_seen && current_valid == '0 && bank_pending == '0 && banks_ready && read_quiet);
   end
 
   // Find the recovery length
@@ -194,6 +195,16 @@ module bgs_sched (
 
   assign running = recovery == RUN;
   assign prea_fire = recovery == PRECHARGE;
+
+  // Mark the second cycle of RUN and after
+  // banks_ready shows the recovery's PREA only from then, so the idle status and new timings
+  // wait for it.
+  always_ff @(posedge clk) begin
+    if (reset)
+      run_seen <= 1'b0;
+    else
+      run_seen <= running;
+  end
 
   // Count the slots of the next command
   always_ff @(posedge clk) begin
@@ -450,7 +461,7 @@ module bgs_sched (
     if (reset)
       stat_idle <= 1'b0;
     else
-      stat_idle <= running && !par_enable && current_valid == '0 && bank_pending == '0 && banks_ready;
+      stat_idle <= run_seen && !par_enable && current_valid == '0 && bank_pending == '0 && banks_ready;
   end
 
   // Command flops at the pins
