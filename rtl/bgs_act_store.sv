@@ -3,6 +3,7 @@
 module bgs_act_store (
   input  logic          clk,
   input  logic          reset,
+  input  logic          reset_early,
   input  logic          test_enable,
   input  logic          act_valid,
   output logic          act_ready,
@@ -17,6 +18,7 @@ module bgs_act_store (
 );
 
   logic         unit_reset;
+  logic         store_ready;
 
   // Host write stage
   logic         write_clk;
@@ -53,12 +55,15 @@ module bgs_act_store (
     end
   endfunction
 
-  // Register the reset beside the store, and act_ready beside its port. act_ready is high in
-  // exactly the cycles in which the store is out of reset.
+  // Register the reset beside the store, and the ready beside its port
   always_ff @(posedge clk) begin
     unit_reset <= reset;
-    act_ready <= !reset;
+    store_ready <= !reset;
   end
+
+  // Drop act_ready as soon as rst_n falls. The registered reset reaches the store a few cycles
+  // later, and a beat taken in between would be lost with the reset.
+  assign act_ready = store_ready && !reset_early;
 
   // Register the host beat
   bgs_clock_gate u_write_gate (
@@ -72,7 +77,7 @@ module bgs_act_store (
     if (unit_reset) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= act_valid;
+      write_valid <= act_valid && act_ready;
     end
   end
 

@@ -11,7 +11,9 @@ module bgs_clkrst (
   output logic cfg_clk_out,
   output logic cfg_phase,
   output logic reset,
+  output logic reset_early,
   output logic cfg_reset,
+  output logic cfg_reset_early,
   output logic partition_rst_n
 );
 
@@ -67,9 +69,10 @@ module bgs_clkrst (
     both_asserted <= {both_asserted[4:0], 1'b1} & {6{!core_rst_n_sync && !cfg_rst_n_core_sync}};
   end
 
-  // Stop it only once cfg_reset is high, too. At power-up the wait register can start full, and
-  // cfg_clk would then stop before cfg_reset has held the AXI outputs low.
-  assign hold = both_asserted[5] && cfg_reset;
+  // Stop it only once both cfg reset registers are high, too. At power-up the wait register can
+  // start full, and cfg_clk would then stop before the cfg reset registers hold the reset, which
+  // the slave would then leave after one cfg_clk edge of the restart.
+  assign hold = both_asserted[5] && cfg_reset_stage && cfg_reset;
 
   // Divide by two. The toggle is written as an if so that a four-state simulation leaves the
   // unknown start on the first edge, since every start value is valid in silicon.
@@ -120,14 +123,20 @@ module bgs_clkrst (
     reset <= reset_stage;
   end
 
+  // Flag the core reset from the port's edge, ahead of the registered reset
+  assign reset_early = !core_rst_n_sync;
+
   // Assert the partitions' reset with the port and release it one cycle after the units' own
-  // reset stages. In test mode it follows the port so that scan controls it.
+  // reset stages. Each stage of the chain overlaps the next, so a short pulse cannot let the
+  // partitions out of reset before the chain asserts again. In test mode it follows the port
+  // through the synchronizer's bypass so that scan controls it.
   always_ff @(posedge clk) begin
     partition_stage <= reset;
     partition_hold <= partition_stage;
   end
 
-  assign partition_rst_n = rst_n && (scan_mode || !partition_hold);
+  assign partition_rst_n = core_rst_n_sync
+                        && (scan_mode || !(reset_stage || reset || partition_stage || partition_hold));
 
   // Synchronize the configuration reset and register it twice
   bgs_reset_sync u_cfg_reset_sync (
@@ -141,5 +150,8 @@ module bgs_clkrst (
     cfg_reset_stage <= !cfg_rst_n_sync || !restart_done;
     cfg_reset <= cfg_reset_stage;
   end
+
+  // Flag the configuration reset from the port's edge, ahead of the registered reset
+  assign cfg_reset_early = !cfg_rst_n_sync;
 
 endmodule

@@ -3,8 +3,10 @@
 module bgs_regs (
   input  logic        cfg_clk,
   input  logic        cfg_reset,
+  input  logic        cfg_reset_early,
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_early,
   input  logic        cfg_phase,
   input  logic        test_enable,
 
@@ -104,6 +106,9 @@ module bgs_regs (
   logic        read_listed;
   logic [31:0] read_value;
 
+  // Slave reset
+  logic        slave_open;
+
   // Core-domain views
   logic        unit_reset;
   logic [3:0]  stat_idle_q;
@@ -128,11 +133,14 @@ module bgs_regs (
   logic [6:0]  tfaw_used;
 
   // Hold the ready and valid outputs low in reset
-  assign axi_awready = !cfg_reset && !aw_held;
-  assign axi_wready = !cfg_reset && !w_held;
-  assign axi_arready = !cfg_reset && !ar_held;
-  assign axi_bvalid = !cfg_reset && b_pending;
-  assign axi_rvalid = !cfg_reset && r_pending;
+  // They drop as soon as cfg_rst_n falls, because cfg_reset follows two cfg_clk edges later and
+  // would discard an access taken in between.
+  assign slave_open = !cfg_reset && !cfg_reset_early;
+  assign axi_awready = slave_open && !aw_held;
+  assign axi_wready = slave_open && !w_held;
+  assign axi_arready = slave_open && !ar_held;
+  assign axi_bvalid = slave_open && b_pending;
+  assign axi_rvalid = slave_open && r_pending;
   assign axi_bresp = b_response;
   assign axi_rresp = r_response;
   assign axi_rdata = r_data;
@@ -369,7 +377,7 @@ module bgs_regs (
     if (cfg_phase) begin
       idle_view <= stat_idle_q;
       level_view <= level;
-      reset_view <= unit_reset;
+      reset_view <= unit_reset || reset_early;
     end
   end
 

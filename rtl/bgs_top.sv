@@ -85,7 +85,9 @@ module bgs_top (
   logic          cfg_clk;
   logic          cfg_phase;
   logic          reset;
+  logic          reset_early;
   logic          cfg_reset;
+  logic          cfg_reset_early;
   logic          partition_rst_n;
 
   // Descriptors
@@ -145,7 +147,9 @@ module bgs_top (
     .cfg_clk_out     (cfg_clk_out),
     .cfg_phase       (cfg_phase),
     .reset           (reset),
+    .reset_early     (reset_early),
     .cfg_reset       (cfg_reset),
+    .cfg_reset_early (cfg_reset_early),
     .partition_rst_n (partition_rst_n)
   );
 
@@ -153,8 +157,10 @@ module bgs_top (
   bgs_regs u_regs (
     .cfg_clk      (cfg_clk),
     .cfg_reset    (cfg_reset),
+    .cfg_reset_early (cfg_reset_early),
     .clk          (clk),
     .reset        (reset),
+    .reset_early  (reset_early),
     .cfg_phase    (cfg_phase),
     .test_enable  (scan_en),
     .axi_awvalid  (axi_awvalid),
@@ -260,6 +266,7 @@ module bgs_top (
   bgs_act_store u_act_store (
     .clk          (clk),
     .reset        (reset),
+    .reset_early  (reset_early),
     .test_enable  (scan_en),
     .act_valid    (act_valid),
     .act_ready    (act_ready),
