@@ -33,10 +33,14 @@ ANNOTATED_MINIMUM = 95.0
 PARTITIONS = ["u_ch0", "u_ch1", "u_ch2", "u_ch3"]
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
 PHYSICAL_NAMES = ("TAPCELL", "FILLER", "DECAP")
+CELL_FAMILIES = (("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"), ("SEQ", "220123.lib"),
+                 ("SIMPLE", "211120.lib.gz"))
 TYPICAL_LIBS = [f"asap7sc7p5t_{family}_{flavour}_TT_nldm_{stamp}"
-                for flavour in ("LVT", "RVT", "SLVT")
-                for family, stamp in (("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
-                                      ("SEQ", "220123.lib"), ("SIMPLE", "211120.lib.gz"))]
+                for flavour in ("LVT", "RVT", "SLVT") for family, stamp in CELL_FAMILIES]
+# The power ratio's corner is the specification's target corner
+POWER_LIBS = [f"asap7sc7p5t_{family}_{flavour}_SS_nldm_{stamp}"
+              for flavour in ("LVT", "RVT", "SLVT") for family, stamp in CELL_FAMILIES]
+POWER_CORNER = "SS (Liberty of LVT, RVT and SLVT at 0.63 V and 100 C)"
 SRAMS = ["fakeram_256x64", "fakeregfile_64x64", "fakeregfile_32x46"]
 THREADS = 3
 
@@ -622,8 +626,8 @@ def dump_window(program, folder, window, start, end):
     return vcd, counts
 
 
-def liberty_files(abstract):
-    files = [os.path.join(NLDM, name) for name in TYPICAL_LIBS] + [os.path.join(NLDM, f"{name}.lib") for name in SRAMS]
+def liberty_files(abstract, libraries=TYPICAL_LIBS):
+    files = [os.path.join(NLDM, name) for name in libraries] + [os.path.join(NLDM, f"{name}.lib") for name in SRAMS]
     if abstract:
         files.append(os.path.join(ROOT, "build", "bgs_channel", "abstract", "bgs_channel_typical.lib"))
     return [need(path, "Liberty file") for path in files]
@@ -633,9 +637,9 @@ def window_power(folder, window, vcd, saif, netlists, spefs, period_ns):
     base = os.path.splitext(vcd)[0]
     if os.path.dirname(saif) != folder:
         base += "." + hashlib.sha1(saif.encode()).hexdigest()[:8]
-    out, cells = base + ".power.json", base + ".cells.tsv"
+    out, cells = base + ".ss.power.json", base + ".ss.cells.tsv"
     environment = {
-        "FIGURES_LIBS": " ".join(liberty_files(False)),
+        "FIGURES_LIBS": " ".join(liberty_files(False, POWER_LIBS)),
         "FIGURES_NETLISTS": " ".join(netlists), "FIGURES_TOP_SPEF": spefs["bgs_top"],
         "FIGURES_CHANNEL_SPEF": spefs["bgs_channel"], "FIGURES_PARTITIONS": " ".join(PARTITIONS),
         "FIGURES_VCD": vcd, "FIGURES_SAIF": saif, "FIGURES_SCOPE": "bgs_tb/dut", "FIGURES_OUT": out, "FIGURES_CELLS": cells,
@@ -739,7 +743,7 @@ def window_ratio(args, verdict, folder, channel_odb, top_odb, channel, top):
                 for span, first in spans.items()}
         results = {window: jobs[span].result() for window, span in windows.items()}
 
-    say("corner: typical (TT Liberty of LVT, RVT and SLVT at 0.7 V and 25 C); SRAM macros left out, partitions counted from their own netlist")
+    say(f"corner: {POWER_CORNER}; SRAM macros left out, partitions counted from their own netlist")
     totals = {}
     expected = {"top": len(top.cells()), **{name: len(channel.cells()) for name in PARTITIONS}}
     for window, (figures, _) in results.items():

@@ -531,6 +531,17 @@ def judge_session(session, result, args, verdicts):
                                f">= {LIMITS['command_window']:.0f}", worst >= 0,
                                detail=f"{check} slack {worst:.1f} against the constraints' window")
 
+        # Find the duty-cycle error of core_clk that the window still takes
+        # The constraints give core_clk an ideal 50% waveform. An error of d moves ca_ck's rising
+        # edge, which comes from the falling edge, by d against the bits, so the window takes as
+        # much error as its worse side has slack.
+        if "setup_slack" in row and "hold_slack" in row:
+            row["duty_tolerance"] = min(row["setup_slack"], row["hold_slack"])
+            verdicts.check(f"command/{tag}/duty_tolerance/{corner}", row["duty_tolerance"],
+                           f">= {LIMITS['command_duty']}", row["duty_tolerance"] >= LIMITS["command_duty"],
+                           detail=f"{row['setup_slack']:.1f} for a short high phase, "
+                                  f"{row['hold_slack']:.1f} for a long one")
+
         # Bit delays from core_clk's rising edge, late and early
         delays = {}
         for chan, port, transition, side, clock, source, delay in records.get("command_bit", []):
@@ -623,11 +634,13 @@ def write_tables(out, results):
             lines.append(f"{'cfg_clk':16} {stats['count']:6d} {stats['min']:8.1f} {stats['mean']:8.1f} "
                          f"{stats['max']:8.1f} {stats['skew']:8.1f}")
         if figures.get("command_lanes"):
-            lines.append(f"{'command lane':13} {'before':>8} {'after':>8} {'skew':>8} {'at ports':>9} {'duty':>8}")
+            lines.append(f"{'command lane':13} {'before':>8} {'after':>8} {'skew':>8} {'at ports':>9} {'duty':>8} "
+                         f"{'duty tolerance':>15}")
             for row in figures["command_lanes"]:
                 lines.append(f"ca{row['channel']:<11} {fmt(row.get('valid_before')):>8} "
                              f"{fmt(row.get('valid_after')):>8} {fmt(row.get('skew')):>8} "
-                             f"{fmt(row.get('skew_at_ports')):>9} {fmt(row.get('duty_error')):>8}")
+                             f"{fmt(row.get('skew_at_ports')):>9} {fmt(row.get('duty_error')):>8} "
+                             f"{fmt(row.get('duty_tolerance')):>15}")
         lines.append("")
     lines.append(f"{'check':44} {'status':6} {'value':>10} limit")
     for check in results["checks"]:
