@@ -264,8 +264,9 @@ its limit. Every lane has at least 118.6 ps of setup slack at SS.
 
 ``cfg_clk_out`` is cfg_clk, forwarded to the AXI fabric from beside a cfg_clk leaf so that its
 edge comes with those of the cfg_clk registers. It rises on every second rising edge of
-core_clk, follows scan_clk in shift mode and stops low while both resets are asserted. The
-insertion of ``cfg_clk_out`` and of ``ca<C>_ck`` from ``core_clk`` has not been recorded.
+core_clk, follows scan_clk in shift mode and stops low while both resets hold it (Resets,
+step 3). The insertion of ``cfg_clk_out`` and of ``ca<C>_ck`` from ``core_clk`` has not been
+recorded.
 
 Port budgets
 ------------
@@ -317,24 +318,28 @@ Resets
 ------
 
 Both resets are active low and may be asserted and released asynchronously. Either one alone
-leaves the other domain running. Assertion and release both reach the logic through clocked
-stages, so core_clk must run for a reset to take effect. The repository fixes no least pulse
+leaves the other domain running. The synchronizers drop ``act_ready``, the AXI valid and
+ready outputs and the partitions' ``rst_n`` at once, with no clock. Everything else is reached
+through clocked stages, so core_clk must run for a reset to take effect. The repository fixes no least pulse
 width, and the bench asserts ``rst_n`` for as little as one core cycle (``+test=core_reset``).
 What each reset clears is given in the Bulkhead-BGS interface, section Resets. The block goes
 through these steps:
 
-#. ``rst_n`` low clears the core synchronizer at once, and two plain registers take the reset
-   to the units on the next core_clk edges. ``act_ready`` and ``res_valid`` go low, and the
-   command lanes send NOP while ``ca<C>_ck`` keeps running. The partitions' ``rst_n`` falls
-   with the port, and each partition resets through its synchronizer and two registers.
-#. ``cfg_rst_n`` low resets the cfg_clk registers the same way, and the AXI valid and ready
-   outputs go low.
-#. With both low for six core cycles and cfg_reset high, the divider stops and
-   ``cfg_clk_out`` stays low.
-#. At release each synchronizer lets go on its second edge. After both resets, both internal
-   resets stay asserted until cfg_clk has given four rising edges.
-#. Each partition's ``rst_n`` rises two core cycles after the top's core reset register
-   releases, and the partition leaves reset four core cycles after the top.
+#. ``rst_n`` low clears the core synchronizer at once, which drops ``act_ready``, and two
+   plain registers take the reset to the units on the next core_clk edges. ``res_valid``
+   goes low, and the command lanes send NOP while ``ca<C>_ck`` keeps running. The
+   partitions' ``rst_n`` falls with the port, and each partition resets through its
+   synchronizer and two registers.
+#. ``cfg_rst_n`` low resets the cfg_clk registers the same way. Its synchronizer drops the
+   AXI valid and ready outputs at once.
+#. With both low for six core cycles and both cfg reset registers (``cfg_reset_stage`` and
+   ``cfg_reset``) asserted, the divider stops and ``cfg_clk_out`` stays low.
+#. At release each synchronizer lets go on its second edge. After a reset that stopped
+   cfg_clk, both internal resets stay asserted until cfg_clk has given four rising edges.
+   When the ports become ready again is given in the Bulkhead-BGS interface, section Resets.
+#. Each partition's ``rst_n`` stays low, with no release in between, until one core cycle
+   after the top's units leave reset. The partition leaves reset four core cycles after its
+   ``rst_n`` rises.
 #. Each scheduler sends NOP and keeps its lane write pointers cleared for max(tRAS, tRC,
    tFAW, RL + 12) cycles, then sends PREA and waits tRP. At the register file's reset values
    the first ACT comes about 191 cycles after release.
@@ -380,12 +385,8 @@ To shift, follow these steps:
 #. Raise ``scan_en``, which opens the clock gates, and shift at scan_clk's 10 ns period with
    ``scan_in`` and ``scan_out`` inside the shift budgets above.
 #. To return to func, assert ``rst_n`` and ``cfg_rst_n``, drop ``scan_en`` and ``scan_mode``,
-   start core_clk and release both resets. The scheduler runs its reset recovery before its
-   first ACT.
-
-The Bulkhead-BGS interface asks for a core reset alone (section Clocks and modes). Shift leaves
-the register file in an arbitrary state, however, and only ``cfg_rst_n`` restores its reset
-values, as the bench's ``+test=both_resets`` does on its way out of shift.
+   start core_clk and release both resets, as the Bulkhead-BGS interface gives (section
+   Clocks and modes). The scheduler runs its reset recovery before its first ACT.
 
 Test modes
 ----------

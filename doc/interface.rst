@@ -171,9 +171,11 @@ Clocks and modes
 
 There are two modes. In ``func`` you hold ``scan_mode`` and ``scan_en`` low. In ``shift``
 you hold ``scan_mode`` high, which selects scan_clk at every clock root, and shift with
-``scan_en`` high. During shift ``ca<C>_ck`` stays low and ``ca<C>_cmd`` stays at NOP. To
-return to ``func``, drop ``scan_mode`` with ``rst_n`` low and then release ``rst_n``. The
-scheduler then runs the reset recovery below.
+``scan_en`` high. During shift ``ca<C>_ck`` stays low and ``ca<C>_cmd`` stays at NOP. Shift
+leaves the scan flops in an arbitrary state, those of the register file included, and only
+``cfg_rst_n`` restores the register file. To return to ``func``, assert ``rst_n`` and
+``cfg_rst_n``, drop ``scan_en`` and ``scan_mode``, and release both resets with core_clk
+running. The scheduler then runs the reset recovery below.
 
 cfg_clk rises on every second rising edge of core_clk. The cfg domain and the core domain
 are timed together as synchronous clocks. A cfg-domain strobe is taken by the core domain
@@ -193,38 +195,59 @@ Resets
      - every core_clk register: units, schedulers, descriptor rings, output buffer
        pointers, drain, activation store control, lane write pointers (through
        ``lane_clear``). SRAM contents are not cleared.
-     - ``act_ready`` and ``res_valid`` low. Descriptor pushes answered SLVERR and dropped.
-       Command lanes send NOP. ``ca<C>_ck`` keeps toggling.
+     - ``act_ready`` and ``res_valid`` low. Descriptor pushes answered SLVERR and never
+       run. Command lanes send NOP. ``ca<C>_ck`` keeps toggling.
    * - ``cfg_rst_n``
-     - every cfg_clk register: AXI slave and register file to their defaults
+     - every cfg_clk register: AXI slave and register file to their defaults. An AXI access
+       that the slave has taken and not answered is lost.
      - every AXI valid and ready output low
 
 Both resets are asserted and released asynchronously at the ports. Inside, each passes a
 reset synchronizer and then two more plain registers, so both assertion and release
-reach the logic on a clock edge and are timed. The first active core edge after a reset is
-released is called the first cycle after release.
+reach the logic on a clock edge and are timed. ``act_ready`` and the AXI valid and ready
+outputs are also held low by the synchronizer's output, so they fall as soon as the port
+falls and stay low until the registered reset lets go. The activation store and the AXI
+slave therefore take no transfer that the reset would then discard.
 
-A reset of one domain alone leaves the other running. cfg_clk keeps running unless both
-resets are asserted at once. After both are released, each internal reset stays asserted
-until cfg_clk has given at least four rising edges, so neither domain takes a transfer
-before the other is running. The register file is in the cfg domain, so a core reset alone
-keeps the programmed timings, enables and error bits. The descriptor rings are in the core
-domain and are emptied by ``rst_n``.
+The first cycle after release is the first active edge at which the domain's internal reset
+has let go. ``act_ready`` and the AXI ready outputs rise in the cycle before it. After a
+reset of its own this is the sixth core_clk edge after ``rst_n`` rises, and the fifth
+cfg_clk edge after ``cfg_rst_n`` rises.
+
+A reset of one domain alone leaves the other running. cfg_clk stops once both resets have
+been asserted together for six core cycles. After such a reset, each internal reset stays
+asserted until cfg_clk has given at least four rising edges after its restart, so neither
+domain takes a transfer before the other is running. After a shorter overlap, each domain
+leaves reset as after a reset of its own. The register file is in the cfg domain, so a core
+reset alone keeps the programmed timings, enables and error bits. The descriptor rings are
+in the core domain and are emptied by ``rst_n``.
+
+A cfg reset loses every AXI access that the slave has taken and not yet answered. A write
+whose address is taken before the reset and whose data comes after it, or the reverse,
+pairs its later half with a later write. Assert ``cfg_rst_n`` only while no AXI access is
+partly done, or reset the AXI fabric with it.
 
 The reset values of the register file are the longest supported DRAM timings and read
 latency, with every channel disabled. A scheduler takes new timings from the register
 file only while its channel has no open row and no read outstanding, so a configuration
-reset in mid-traffic never shortens a timing that an open row still needs.
+reset in mid-traffic never shortens a timing that an open row still needs. To change the
+timings of a channel in use, clear its enable, wait until ``STATUS`` shows it idle, write
+the timings, and set the enable again no sooner than RL + 12 core cycles later.
 
 After ``rst_n`` is released the scheduler of each channel sends only NOP, and keeps the lane
 write pointers cleared, for ``max(tRAS, tRC, tFAW, RL + 12)`` cycles taken from the register
-file. It then sends PREA and waits tRP before its first ACT. This covers rows that were open
-and reads that were in flight when the reset came.
+file as it stands during the wait. It then sends PREA and waits tRP before its first ACT.
+This covers rows that were open and reads that were in flight when the reset came. The
+channel's ``idle`` bit stays clear until tRP and tRC have passed after the PREA, and from
+the PREA until then the scheduler takes no new timings.
 
-In the first cycle after ``rst_n`` is released, ``act_ready`` is high and a beat offered then
-is written. A descriptor push that completes on AXI in that cycle or later is accepted. In
-the first cycle after ``cfg_rst_n`` is released, the AXI slave may raise ``axi_awready``,
-``axi_wready`` and ``axi_arready``, and an access offered then completes normally.
+In the first cycle after ``rst_n`` is released, a beat offered on the activation stream is
+written. The register file samples the core's reset for a descriptor push at the core_clk
+edge one core cycle before the cfg_clk edge at which the push raises ``axi_bvalid``. If
+``rst_n`` has fallen by that edge, the push is answered SLVERR and its descriptor never
+runs. If that edge is the first cycle after release or later, the reset does not refuse the
+push. In the first cycle after ``cfg_rst_n`` is released, an AXI access offered then, or one
+that waited at the release, completes normally.
 
 Activation stream
 -----------------
@@ -232,9 +255,10 @@ Activation stream
 A beat writes words ``2a`` and ``2a+1`` into banks ``2a mod 4`` and ``2a+1 mod 4``.
 ``act_ready`` is low only during core reset, so a beat is never refused otherwise. When a
 host write and a fetch read need the same bank in one cycle, the write goes first and the
-read is served in a later cycle. If you overwrite a word that a running descriptor still
-needs, the unit may take the old or the new value. Write the activations of a layer before
-you push its descriptors.
+read is served in a later cycle. A descriptor is running from when it leaves its ring for
+the unit, that is once ``LEVEL`` no longer counts it. If you overwrite a word that a running
+descriptor still needs, the unit may take the old or the new value. Write the activations of
+a layer before you push its descriptors.
 
 Descriptors and rows
 --------------------
@@ -279,10 +303,10 @@ sums of a set start at zero.
 
 A row needs ``128 / R`` words (16, 32, 64 or 128). A unit refuses a descriptor whose
 words run past word 1023 (``base + 128/R > 1024``), or whose burst needs more words than
-its staging holds. A refused descriptor is dropped whole, its error bit in ``ERROR`` is
-set and the unit goes on with the next one. If the dropped descriptor carried ``last``,
-the set stays open. With the planned staging size of 48 elements, no size is refused for
-staging.
+its staging holds. A unit checks each descriptor as it takes it from the ring and drops a
+refused one at once, setting its bit in ``ERROR``, while the descriptors ahead of it may
+still be waiting to run. If the dropped descriptor carried ``last``, the set stays open.
+With the planned staging size of 48 elements, no size is refused for staging.
 
 A unit executes its descriptors in push order. Each unit reads its row in 32 bursts of
 32 bytes and consumes its rows strictly in order. At R = 8 and R = 4 a unit streams a
@@ -315,13 +339,13 @@ buffer. The drain sends every set on the result stream as beats of four sums:
      - 1
      - sum 0, sums 1 to 3 zero, ``res_last``
 
-The beats of one set are sent back to back, with no other set between them. Sets of one
-unit leave in the order they completed. Between units the drain goes round robin over the
-units that have a complete set, starting after the unit it served last. While
-``res_valid`` is high and ``res_ready`` low, the beat is held unchanged. A stalled result
-stream fills each unit's 16 output slots. A unit then issues no reads for a row that closes
-a set until a slot is free, and its other rows and the other units go on until their own
-slots are full.
+The second beat of a set is offered in the cycle after the first is taken, and no other set
+comes between them. Sets of one unit leave in the order they completed. Between units the
+drain goes round robin over the units that have a complete set, starting after the unit it
+served last. While ``res_valid`` is high and ``res_ready`` low, the beat is held unchanged.
+A stalled result stream fills each unit's 16 output slots. A unit then issues no reads for a
+row that closes a set until a slot is free, and its other rows and the other units go on
+until their own slots are full.
 
 Command lane
 ------------
@@ -398,10 +422,12 @@ arbiter. Each group owns one RD slot in every 8 cycles, so its lane streams with
 The rows of one unit are read in push order, and each row's bursts in order 0 to 31.
 
 When you clear a channel's enable, its scheduler issues no new ACT. It finishes every
-row that it has activated, precharges the banks, waits tRP and then sets the channel's
-``idle`` bit in ``STATUS``. Rows that close a set have their output slot reserved before
-their ACT, so these rows always finish. While ``idle`` is set the device's memory controller
-may refresh the channel. Setting enable again resumes with the next descriptor.
+row that it has activated, precharges the banks, waits until tRP and tRC have passed and
+then sets the channel's ``idle`` bit in ``STATUS``. Rows that close a set have their output
+slot reserved before their ACT, so these rows always finish. While ``idle`` is set the
+device's memory controller may refresh the channel. Setting enable again resumes with the
+next descriptor. A core reset clears ``idle`` and its recovery sends PREA on every channel,
+so assert ``rst_n`` only while the memory controller is refreshing no channel.
 
 Read lanes
 ----------
@@ -494,7 +520,8 @@ cycles, so at other times a field may show an older value.
    * - ``stat_idle``
      - out
      - 1
-     - disabled, every bank precharged and tRP elapsed
+     - disabled, and every bank precharged with tRP and tRC elapsed, the reset recovery's
+       PREA included
    * - ``stat_refused[3:0]``
      - out
      - 4
@@ -523,9 +550,11 @@ crosses the partition edge.
      - 16
      - the partition holds sixteen for each group
 
-The top releases a partition's reset after its own, so the top side of every path is
-running before the partition sends on it. A group writes its slots in order 0 to 15 and
-then wraps. It writes the four words of a set in order 0 to 3 in consecutive cycles.
+The top holds a partition's reset from the fall of ``rst_n`` until one core cycle after its
+own units leave reset, with no release in between. The top side of every path is thus
+running before the partition sends on it, and each group returns its four descriptor
+credits once for each reset. A group writes its slots in order 0 to 15 and then wraps. It
+writes the four words of a set in order 0 to 3 in consecutive cycles.
 
 Activation broadcast
 ~~~~~~~~~~~~~~~~~~~~
@@ -595,10 +624,10 @@ Writes to read-only registers are ignored and answered OKAY.
 
 RL must lie between 8 and 16. Timings of zero act as one. A reserved bit reads as zero.
 
-A push gets SLVERR, and nothing is queued, while the core domain is in reset or when the
-ring is full. A full ring also sets its bit in ``ERROR``. Back-to-back pushes are each
-queued exactly once, in either divider phase. ``LEVEL`` and ``STATUS`` show the state of
-at most two core cycles before the read. Because the top sends descriptors on at once,
+A push gets SLVERR, and its descriptor never runs, when the core domain is in reset (see
+Resets) or the ring is full. A full ring also sets its bit in ``ERROR``. Back-to-back pushes
+are each queued exactly once, in either divider phase. ``LEVEL`` and ``STATUS`` show the
+state of at most two core cycles before the read. Because the top sends descriptors on at once,
 ``LEVEL`` counts only descriptors that wait in the ring, not those in the unit.
 
 Requests on one resource
@@ -619,11 +648,14 @@ Requests on one resource
    * - push to a full ring
      - SLVERR, dropped, ``ERROR[16+U]`` set
    * - push during core reset
-     - SLVERR, dropped
+     - SLVERR, never run, as in Resets
    * - two AXI writes to one register in consecutive cycles
-     - applied in order; AXI4-Lite has one outstanding write
+     - applied in order. While a write's response waits, the slave takes the next write's
+       address and data and applies it once that response is taken.
    * - AXI write and read in one cycle
-     - the write is applied first, and the read returns the new value
+     - the write is applied first, and the read returns the new value. A write that waits
+       behind an earlier write's response is applied after that response, and a read taken
+       meanwhile may return the old value.
    * - W1C write to ``ERROR`` in the cycle an error bit is set
      - the new error wins and the bit stays set
    * - result stream stalled

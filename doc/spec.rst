@@ -584,9 +584,12 @@ Scheduler
 
 The scheduler holds the 16 bank timers, the open-bank state, the activate window and the tRRD
 counter, the fair slot arbiter, the fixed RD slots, the reset recovery and the disable
-sequence. It works from copies of the timings, which it loads from ``par_*`` only while the
-channel has no open row and no read outstanding, and every bank has passed tRP and tRC, so a
-shorter new value never cuts short a bank that is still timing out.
+sequence. It works from copies of the timings. During the reset wait it loads them from
+``par_*`` in every cycle. Afterwards it loads them only while the channel has no open row
+and no read outstanding, and every bank has passed tRP and tRC, so a shorter new value never
+cuts short a bank that is still timing out. The bank-ready flag shows the recovery's PREA
+only from the second cycle of the run state, so both these loads and the idle bit wait for
+that cycle.
 
 The command lane runs in frames of eight cycles. Slots 0 to 3 are the RD slots of groups 0 to 3.
 Slots 4 to 7 go to the slot arbiter, and the first word of an ACT may start only in slots 4, 5
@@ -905,10 +908,12 @@ Timing exceptions
    * - ``lane_clear`` to the write-pointer clears
      - no recovery or removal check against rdqs
      - ``lane_clear`` is released only after the strobe has been quiet for RL + 12 cycles
-   * - ``rst_n`` and ``cfg_rst_n`` to their synchronizers
-     - false path
-     - asynchronous by design. Release is synchronized, and assertion is timed after the
-       plain flops.
+   * - ``rst_n`` and ``cfg_rst_n`` to their synchronizers, and through the synchronizers'
+       clear to the logic that they hold at once
+     - maximum delay of one core period, no hold check
+     - asynchronous by design. Release is synchronized. The bound keeps the assertion's
+       paths to ``act_ready``, the AXI outputs, the push refusal and the partitions' ``rst_n``
+       short.
 
    * - ``scan_in`` ports to the chains, chain ends to ``scan_out``, in the functional mode
      - maximum delay of one core period from ``scan_in``, no hold check, false path to
@@ -1122,11 +1127,18 @@ Each of ``rst_n`` and ``cfg_rst_n`` passes ``bgs_reset_sync`` and then two plain
 give the domain's synchronous reset. The plain flops make the assertion reach the logic on a
 clock edge as well. It is then timed like any other path, and a command word is never cut in
 mid-cycle. A first ACT word whose second word is lost to the reset is ignored by the DRAM.
-Each partition synchronizes its ``rst_n`` again in the same way. The top drives that input
-from its own internal core reset, and a partition leaves reset four core cycles after the
-top. The reset synchronizers and the lane write pointers are the only flops outside the scan
-chains, because the kit has no scan flop with an asynchronous reset. All other flops use a
-synchronous reset.
+The AXI ready and valid outputs and ``act_ready`` are also gated by the synchronizer's
+output, which asserts with the port, and so is the core reset that the register file
+samples for a descriptor push. No access or beat is then taken between the port's fall and
+the registered reset, which would discard it. The reset synchronizers and the lane write
+pointers are the only flops outside the scan chains, because the kit has no scan flop with
+an asynchronous reset. All other flops use a synchronous reset.
+
+Each partition synchronizes its ``rst_n`` again in the same way. The top holds that input
+low from the fall of its own ``rst_n`` until one core cycle after its units leave reset,
+because the synchronizer's output and every stage of the top's reset chain overlap. A short
+pulse thus cannot release a partition early, and its groups send their descriptor credits
+once for each reset. A partition leaves reset four core cycles after its ``rst_n`` rises.
 
 Core reset
 ~~~~~~~~~~
@@ -1157,10 +1169,13 @@ Both resets
 ~~~~~~~~~~~
 
 The divider is held only while both resets are asserted. Either reset alone leaves cfg_clk
-running. While both are asserted cfg_clk and ``cfg_clk_out`` stop. After both are released,
-each internal reset stays asserted until cfg_clk has given four rising edges (two for the
-synchronizer and two for the plain flops). Neither domain takes a transfer before the other
-runs. An AXI write that waits at release completes normally once the slave leaves reset.
+running. Once both have been asserted together for six core cycles, and both flops of the
+configuration reset hold it, cfg_clk and ``cfg_clk_out`` stop. The flops must hold it first,
+since a divider that stopped before them would let the slave out of reset on the first
+cfg_clk edge of the restart. After such a reset, each internal reset stays asserted until
+cfg_clk has given four rising edges, which a counter in the core domain counts from the restart.
+Neither domain takes a transfer before the other runs. An AXI write that waits at release
+completes normally once the slave leaves reset.
 
 Shift mode
 ~~~~~~~~~~
@@ -1168,7 +1183,7 @@ Shift mode
 In shift mode ``bgs_clock_mux`` selects scan_clk at each clock root, the clock gates pass the
 clock, and the command lanes stay quiet (ca_ck low, ca_cmd at NOP). Falling-edge flops stand
 at the head of their chain, which makes each chain move one bit per scan_clk cycle. Shift
-leaves the flops in an arbitrary state. You return to ``func`` through a core reset as the
+leaves the flops in an arbitrary state. You return to ``func`` through both resets as the
 interface document describes, and the scheduler runs the reset recovery. Each partition has 4
 chains and the top has 4.
 
@@ -1176,12 +1191,12 @@ Disabling a channel
 ~~~~~~~~~~~~~~~~~~~
 
 When you clear a channel's enable, its scheduler issues no new ACT, finishes the rows it has
-activated, precharges the banks, waits tRP and then sets ``idle``. Rows that close a set have
-their output slot reserved before their ACT, and they finish even when the result stream is
-stalled. A group has at most two activated rows. At R = 8 and R = 4 the channel becomes idle
-within about 64 bursts of 8 cycles plus tRP, or about 600 cycles at the longest timings.
-R = 2 and R = 1 rows take longer. While ``idle`` is set, the lane carries only NOP and the
-device's memory controller may refresh the channel.
+activated, precharges the banks, waits until tRP and tRC have passed and then sets ``idle``.
+Rows that close a set have their output slot reserved before their ACT, and they finish even
+when the result stream is stalled. A group has at most two activated rows. At R = 8 and
+R = 4 the channel becomes idle within about 64 bursts of 8 cycles plus tRP, or about 600
+cycles at the longest timings. R = 2 and R = 1 rows take longer. While ``idle`` is set, the
+lane carries only NOP and the device's memory controller may refresh the channel.
 
 Verification
 ------------
