@@ -40,6 +40,8 @@ step model python3 -m pytest -q model
 step cases python3 model/gen_cases.py --check
 step xcheck tests/xcheck/run.sh
 step xcheck_bad_input tests/xcheck/run.sh --bad
+step powerup tests/powerup/run.sh
+step powerup_bad_input tests/powerup/run.sh --bad
 step function_top verdict "$out/function_top.txt" signoff run signoff/bgs_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top
 step function_channel verdict "$out/function_channel.txt" signoff run signoff/bgs_channel.toml --only lock,design,bench --out build/signoff/ci_channel
 step coverage_top verdict "$out/coverage_top.txt" signoff run signoff/bgs_top.toml --only coverage --out build/signoff/ci_coverage_top

@@ -41,6 +41,7 @@ check signoff_top verdict "$out/signoff_top.txt" signoff run signoff/bgs_top.tom
 
 # Own checks on the routed databases
 check xcheck tests/xcheck/run.sh
+check powerup tests/powerup/run.sh
 check scan_channel tests/scan/run.sh bgs_channel --odb build/bgs_channel_eco/6_final.odb
 check scan_top tests/scan/run.sh bgs_top --odb build/bgs_top_eco/6_final.odb --channel-odb build/bgs_channel_eco/6_final.odb
 check scan_inputs_channel tests/scan/inputs.sh build/bgs_channel_eco/6_final.odb
