@@ -8,8 +8,11 @@ set micron [$block getDbUnitsPerMicron]
 set failures {}
 puts "Check: $::env(CHECK_ODB) in mode $::env(CHECK_MODE)"
 
-# Read the mode's constraints as sign-off reads them. A pattern that matches nothing is
-# reported by the timer as a warning, which the log check turns into a failure.
+# Read the mode's constraints as sign-off reads them, with scan_en held, since the flow's
+# setting of a free scan_en leaves every SE pin of a stitched chain unconstrained. A pattern
+# that matches nothing is reported by the timer as a warning, which the log check turns into a
+# failure.
+unset -nocomplain ::env(SCAN_ENABLE_FREE)
 read_sdc $::env(CHECK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
