@@ -182,7 +182,9 @@ def build_slow_group(rng):
 def build_core_reset(rng):
     case = Case("core_reset", "A core reset cuts phase 0, in which units 2, 7 and 12 end with a set open. "
                 "A second reset cuts phase 2, whose rows are all on bank 0. Phase 3 starts every unit on "
-                "bank 0. Phases 1 and 3 are expected.", random_activations(rng), reset_after=(0, 2), checked=(1, 3))
+                "bank 0. Phases 4 and 5 each fill unit 5 with rows 100 to 111 after a core reset pulse "
+                "of one edge or less, R = 8 on banks 0 to 3 in turn, one row a set. Phases 1, 3, 4 and 5 "
+                "are expected.", random_activations(rng), reset_after=(0, 2), checked=(1, 3, 4, 5))
     first = {}
     for u in range(UNITS):
         rows = unit_rows(rng, [(8, 3), (8, 3)])
@@ -196,6 +198,10 @@ def build_core_reset(rng):
     cut = {u: [make_row(rng, 8, last=k % 2 == 1, bank=0) for k in range(6)] for u in range(UNITS)}
     after = {u: [make_row(rng, 8, last=True, bank=0), make_row(rng, 4, last=True, bank=1)] for u in range(UNITS)}
     case.pushes += round_robin(2, cut) + round_robin(3, after)
+
+    # One unit filled to its 12 descriptors, once for each short pulse
+    filled = [Descriptor(row=100 + k, bank=k % 4, size=SIZES[8], base=16 * k, last=True) for k in range(QUEUE_DEPTH)]
+    case.pushes += [(phase, 5, row) for phase in (4, 5) for row in filled]
     return case
 
 
@@ -522,7 +528,8 @@ Tests
 In ``refused`` the expected ``ERROR[15:0]`` is ``{error_mask}``. In ``slow_group`` and
 ``axi`` the ring-filling unit's 12 descriptors come first in ``desc.hex``. Further pushes
 that the ``axi`` test makes to a full ring or during reset are refused by the block, so
-they are not in ``desc.hex``.
+they are not in ``desc.hex``. Neither are rows 112 and 113, which ``core_reset`` pushes to
+unit 5 after each of phases 4 and 5 and which the block refuses.
 """
 
 

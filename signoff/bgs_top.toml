@@ -162,3 +162,15 @@ fails = "bench:run/test=disable"
 [[fault]]
 patch = "tests/cases/read_age_bad.patch"
 fails = "bench:run/test=disable"
+
+[[fault]]
+patch = "tests/cases/partition_release_bad.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/reset_edge_bad.patch"
+fails = "bench:run/test=cfg_reset"
+
+[[fault]]
+patch = "tests/cases/idle_prea_bad.patch"
+fails = "bench:run/test=disable"

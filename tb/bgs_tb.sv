@@ -40,6 +40,10 @@ module bgs_tb;
   int channels = 4;
   int polls = 200;
   int ring_pushes = 12;
+  int divider_phases = 2;
+  int short_cfg_pulse = 3;
+  int long_cfg_pulse = 8;
+  int prea_pulses = 8;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -49,6 +53,8 @@ module bgs_tb;
   int   core_reset_cycles = 0;
   int   cfg_reset_cycles = 0;
   int   core_run_cycles = 0;
+  bit   reset_fell = 0;
+  bit   ready_check_from_fall = 0;
 
   // DUT ports
   logic         cfg_clk_out;
@@ -116,6 +122,12 @@ module bgs_tb;
   int       pushes = 0;
   bit       waiting_write_done = 0;
   bit       line_done [0:4095];
+
+  // STATUS reads, and those near the recovery PREA with one bit per cycle after it
+  event        status_read;
+  logic [31:0] status_data;
+  real         status_ns;
+  logic [31:0] prea_read_offsets [4] = '{default: '0};
 
   bgs_top dut (
     .core_clk    (core_clk),
@@ -336,12 +348,19 @@ module bgs_tb;
     $display("[%10.3f ns] %s: %s", $realtime, test, message);
   endfunction
 
+  // Note a core reset pulse that falls and rises between two samples
+  always @(negedge rst_n)
+    reset_fell = 1;
+
   // Check the ports of a domain in reset, and count cycles
   always @(posedge sample_clk) begin
     cycle++;
     core_reset_cycles = rst_n ? 0 : core_reset_cycles + 1;
     cfg_reset_cycles = cfg_rst_n ? 0 : cfg_reset_cycles + 1;
-    core_run_cycles = rst_n ? core_run_cycles + 1 : 0;
+    core_run_cycles = rst_n && !reset_fell ? core_run_cycles + 1 : 0;
+    reset_fell = 0;
+    if (ready_check_from_fall && !rst_n && act_ready)
+      fail($sformatf("act_ready high at core_clk edge %0d of a core reset", core_reset_cycles));
     if (core_reset_cycles > RESET_GRACE && act_ready)
       fail($sformatf("act_ready high %0d cycles into core reset", core_reset_cycles));
     if (core_reset_cycles > RESET_GRACE && res_valid)
@@ -432,6 +451,24 @@ module bgs_tb;
     endcase
   endfunction
 
+  function automatic string model_status_idle_fault(int channel, real edge_ns);
+    case (channel)
+      0: return u_dram0.status_idle_fault(edge_ns);
+      1: return u_dram1.status_idle_fault(edge_ns);
+      2: return u_dram2.status_idle_fault(edge_ns);
+      default: return u_dram3.status_idle_fault(edge_ns);
+    endcase
+  endfunction
+
+  function automatic int model_prea_offset(int channel, real edge_ns);
+    case (channel)
+      0: return u_dram0.prea_offset(edge_ns);
+      1: return u_dram1.prea_offset(edge_ns);
+      2: return u_dram2.prea_offset(edge_ns);
+      default: return u_dram3.prea_offset(edge_ns);
+    endcase
+  endfunction
+
   function automatic void models_grant_check(bit value);
     u_dram0.set_grant_check(value);
     u_dram1.set_grant_check(value);
@@ -495,6 +532,11 @@ module bgs_tb;
 
   function automatic bit is_refused(logic [31:0] descriptor);
     return int'(descriptor[27:18]) + (128 >> descriptor[17:16]) > 1024;
+  endfunction
+
+  // Row 100 + k of the ring-filling rows: bank k mod 4, R = 8, base 16k, last
+  function automatic logic [31:0] fill_row(int k);
+    return {3'd0, 1'b1, 10'(16 * k), 2'd3, 2'(k % 4), 14'(100 + k)};
   endfunction
 
   // Weight hash of the case generator
@@ -597,13 +639,44 @@ module bgs_tb;
     end
   endtask
 
+  function automatic string response_name(logic [1:0] response);
+    case (response)
+      OKAY: return "OKAY";
+      SLVERR: return "SLVERR";
+      default: return $sformatf("response %0d", response);
+    endcase
+  endfunction
+
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, input logic [1:0] expected);
     logic [1:0] response;
     int         taken_edge;
-    u_axi.read(address, data, response, taken_edge);
+    real        taken_ns;
+    u_axi.read(address, data, response, taken_edge, taken_ns);
     if (response != expected)
       fail($sformatf("read of 0x%03x answered %0d, expected %0d", address, response, expected));
+    if (address == ADDR_STATUS && response == OKAY) begin
+      status_data = data;
+      status_ns = taken_ns;
+      -> status_read;
+    end
   endtask
+
+  // STATUS idle stays clear until tRP and tRC after the recovery PREA
+  // The check runs here, once, rather than inside every inlined read.
+  always @(status_read) begin
+    int    offset;
+    string fault;
+    for (int channel = 0; channel < 4; channel++) begin
+      offset = model_prea_offset(channel, status_ns);
+      if (offset >= 0 && offset < 32)
+        prea_read_offsets[channel][offset] = 1'b1;
+      if (!status_data[channel])
+        continue;
+      fault = model_status_idle_fault(channel, status_ns);
+      if (fault != "")
+        fail($sformatf("STATUS %08x shows channel %0d idle, but %s", status_data, channel, fault));
+    end
+  end
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string what);
     logic [31:0] data;
@@ -654,6 +727,26 @@ module bgs_tb;
     end
     note($sformatf("act_ready high %0d cycles after %s", waited + 1, after));
   endtask
+
+  // Poll STATUS until every channel is idle
+  task automatic wait_idle(input string after);
+    logic [31:0] data;
+    for (int poll = 0; poll < polls; poll++) begin
+      axi_read(ADDR_STATUS, data, OKAY);
+      if (data[3:0] == 4'hf)
+        return;
+    end
+    fail($sformatf("STATUS reads %08x %0d reads after %s, expected every channel idle", data, polls, after));
+  endtask
+
+  // Set the register mirror and the DRAM models to the register file's reset values
+  function automatic void cfg_defaults();
+    for (int channel = 0; channel < 4; channel++)
+      model_set_enable(channel, 0);
+    reg_ctrl = 32'd0;
+    reg_timing0 = TIMING0_RESET;
+    reg_timing1 = TIMING1_RESET;
+  endfunction
 
   // Enter shift mode under reset and leave it through both resets
   // scan_clk is held low because the design states no period for it. Every clock root then
@@ -1156,12 +1249,92 @@ module bgs_tb;
     end
     note($sformatf("PREA on every channel by %0d cycles after release, recovery %0d from tRAS",
                    cycle - release_at, recovery_bound()));
+
+    // Pulses across exactly one core edge and between two edges
+    fill_after_short_reset(4, 1);
+    fill_after_short_reset(5, 0);
     finish(refused_pushed == 16'd0);
+  endtask
+
+  // Fill unit 5 after a core reset pulse of one edge or less
+  // The partition gives four descriptor credits per group after any reset, so unit 5 holds
+  // exactly 12 descriptors (8 in its ring, 4 in its FIFO) and must refuse the 13th and 14th.
+  task automatic fill_after_short_reset(input int phase, input bit across_edge);
+    logic [1:0] response;
+    int         taken_edge;
+    int         count;
+    int         beats;
+    string      pulse;
+    if (across_edge)
+      pulse = "across one core edge";
+    else
+      pulse = "between two core edges";
+    set_ctrl(4'h0);
+    wait_idle("disabling every channel");
+
+    // Pulse rst_n
+    @(posedge core_clk);
+    #(0.1 * period_ns);
+    rst_n = 1'b0;
+    models_reset_assert();
+    if (across_edge) begin
+      @(posedge core_clk);
+      #(SAMPLE_LEAD_NS);
+    end else begin
+      #(0.7 * period_ns);
+    end
+    rst_n = 1'b1;
+    models_reset_release();
+    for (int unit = 0; unit < 16; unit++) begin
+      pushed[unit] = 0;
+      room[unit] = 0;
+    end
+    note($sformatf("rst_n pulsed %s", pulse));
+    wait_cycles(300);
+
+    // Push rows 100 to 113 to unit 5
+    count = 0;
+    for (int line = 0; line < desc_count; line++) begin
+      if (int'(desc_line[line][39:36]) != phase)
+        continue;
+      if (desc_line[line][35:0] != {4'd5, fill_row(count)})
+        fail($sformatf("desc.hex line %0d is not row %0d of unit 5", line + 1, 100 + count));
+      push_line(line, OKAY);
+      count++;
+    end
+    for (int extra = count; extra < count + 2; extra++) begin
+      u_axi.write(ADDR_DESC + 12'h014, fill_row(extra), 4'hf, response, taken_edge);
+      if (response != SLVERR)
+        fail($sformatf("push %0d to DESC[5] after a core reset pulse %s answered %s, expected SLVERR with 12 descriptors held",
+                       extra + 1, pulse, response_name(response)));
+    end
+    expect_register(ADDR_ERROR, 32'h0020_0000, "ERROR after pushes 13 and 14 to unit 5");
+    expect_register(ADDR_LEVEL + 12'h004, 32'h0000_0080, "LEVEL[1] with unit 5 full");
+    axi_write(ADDR_ERROR, 32'h0020_0000, OKAY);
+    note($sformatf("unit 5 took %0d descriptors after the pulse and refused the next two", count));
+
+    // Run the rows in push order
+    beats = load_expected(phase);
+    note($sformatf("phase %0d: %0d descriptors, %0d result beats expected", phase, count, beats));
+    set_ctrl(4'hf);
+    wait_results($sformatf("phase %0d", phase));
   endtask
 
   task automatic test_cfg_reset();
     int beats;
+    int pulses;
     watchdog = 30000;
+
+    // Short pulses, with the write waiting across the release or offered at it
+    pulses = 4 * short_cfg_pulse;
+    for (int pulse = 0; pulse < pulses; pulse++)
+      cfg_pulse_write(pulse / 4 + 1, pulse % 4 >= 2, pulse % 2 == 1, 4'(pulse % 15 + 1));
+
+    // Longer pulses, with the write offered in the cycle after the fall
+    for (int pulse = pulses; pulse < pulses + 2 * (long_cfg_pulse - short_cfg_pulse); pulse++)
+      cfg_pulse_write(short_cfg_pulse + 1 + (pulse - pulses) / 2, pulse % 2 == 1, 0, 4'(pulse % 15 + 1));
+    note($sformatf("cfg_rst_n pulses of 1 to %0d core cycles, each CTRL write answered OKAY and applied", long_cfg_pulse));
+
     start(5, 14, 33, 4, 47, 30, 16);
     beats = load_expected(0);
     note($sformatf("phase 0: %0d descriptors, %0d result beats expected", phase_pushes(0), beats));
@@ -1171,11 +1344,7 @@ module bgs_tb;
     @(negedge core_clk);
     #(0.3 * period_ns);
     cfg_rst_n = 1'b0;
-    for (int channel = 0; channel < channels; channel++)
-      model_set_enable(channel, 0);
-    reg_ctrl = 32'd0;
-    reg_timing0 = TIMING0_RESET;
-    reg_timing1 = TIMING1_RESET;
+    cfg_defaults();
     note("cfg_rst_n asserted");
     repeat (40) @(negedge core_clk);
     #(0.3 * period_ns);
@@ -1187,6 +1356,59 @@ module bgs_tb;
     resume_pusher();
     wait_results("phase 0");
     finish(refused_pushed == 16'd0);
+  endtask
+
+  // Write CTRL across a cfg_rst_n pulse
+  // cfg_rst_n falls just before a core edge, which is a cfg_clk edge or the core edge between two,
+  // and stays low for the given core cycles. The write is offered from the cycle after the fall,
+  // or first at the release. The slave must take it only after it has left reset.
+  task automatic cfg_pulse_write(input int cycles, input bit on_edge, input bit at_release, input logic [3:0] enables);
+    int    ticket;
+    int    released_at;
+    string pulse;
+    string offer;
+    pulse = $sformatf("a %0d-cycle cfg_rst_n pulse that falls before the core edge between two cfg_clk edges", cycles);
+    if (on_edge)
+      pulse = $sformatf("a %0d-cycle cfg_rst_n pulse that falls before a cfg_clk edge", cycles);
+    offer = "from the cycle after the fall of";
+    if (at_release)
+      offer = "at the release of";
+
+    // Fall just before the chosen edge
+    do
+      @(negedge core_clk);
+    while (cfg_clk_out !== !on_edge);
+    #(0.3 * period_ns);
+    cfg_rst_n = 1'b0;
+    cfg_defaults();
+
+    // Offer the write and release
+    ticket = -1;
+    for (int each = 0; each < cycles; each++) begin
+      @(negedge core_clk);
+      if (each == 0 && !at_release)
+        ticket = u_axi.post_write(ADDR_CTRL, {28'd0, enables}, 4'hf, 0, 0, 0, 1);
+    end
+    #(0.3 * period_ns);
+    if (ticket >= 0 && u_axi.write_finished > ticket)
+      fail($sformatf("CTRL write answered during %s", pulse));
+    cfg_rst_n = 1'b1;
+    if (at_release)
+      ticket = u_axi.post_write(ADDR_CTRL, {28'd0, enables}, 4'hf, 0, 0, 0, 1);
+    released_at = cycle;
+
+    // Wait for the response and read CTRL back
+    while (u_axi.write_finished <= ticket) begin
+      @(posedge sample_clk);
+      if (cycle - released_at > 64)
+        fail($sformatf("CTRL write offered %s %s not answered 64 cycles after the release", offer, pulse));
+    end
+    if (u_axi.write_response[ticket] != OKAY)
+      fail($sformatf("CTRL write across %s answered %s, expected OKAY", pulse, response_name(u_axi.write_response[ticket])));
+    reg_ctrl = {28'd0, enables};
+    for (int channel = 0; channel < 4; channel++)
+      model_set_enable(channel, enables[channel]);
+    expect_register(ADDR_CTRL, {28'd0, enables}, $sformatf("CTRL written across %s", pulse));
   endtask
 
   task automatic test_refused();
@@ -1344,8 +1566,68 @@ module bgs_tb;
     resume_pusher();
     wait_results("phase 0");
     shorten_in_flight();
+    idle_across_prea();
     finish(1);
   endtask
+
+  // Read STATUS across the recovery PREA with every channel disabled
+  // tRP is shorter than the recovery. rst_n falls before a cfg_clk edge or between two, and the
+  // reads start 0, 2 or 4 cycles later, since a read takes three cfg_clk cycles. Together they
+  // fall on each of the first eight cycles after the PREA. The STATUS monitor judges each read.
+  task automatic idle_across_prea();
+    logic [31:0] data;
+    int          prea_before [4];
+    int          release_at;
+    int          reads;
+    bit          all_seen;
+    program_timing(13, 49, 33, 4, 60, 30, 12);
+    set_ctrl(4'h0);
+    wait_idle("disabling every channel");
+    for (int channel = 0; channel < channels; channel++)
+      prea_read_offsets[channel] = 32'd0;
+    for (int pulse = 0; pulse < prea_pulses && !offsets_covered(); pulse++) begin
+      do
+        @(posedge sample_clk);
+      while (cfg_clk_out !== 1'(pulse % 2));
+      for (int channel = 0; channel < channels; channel++)
+        prea_before[channel] = model_prea_cycle(channel);
+      core_reset(2);
+      u_result.ignore = 0;
+      release_at = cycle;
+
+      // Read from before the PREA until every channel is idle again
+      wait_cycles(recovery_bound() - 16 + 2 * (pulse / 2 % 3));
+      reads = 0;
+      do begin
+        axi_read(ADDR_STATUS, data, OKAY);
+        reads++;
+        all_seen = 1;
+        for (int channel = 0; channel < channels; channel++)
+          if (model_prea_cycle(channel) == prea_before[channel])
+            all_seen = 0;
+        if (cycle - release_at > recovery_bound() + int'(reg_timing0[13:8]) + 128)
+          fail($sformatf("STATUS reads %08x %0d cycles after release, expected every channel idle after PREA and tRP",
+                         data, cycle - release_at));
+      end while (!all_seen || data[3:0] != 4'hf);
+      note($sformatf("pulse %0d: %0d STATUS reads, PREA %0d cycles after release, idle %0d cycles after PREA, reads on cycles %08b after it",
+                     pulse, reads, u_dram0.prea_cycle - u_dram0.release_cycle, u_dram0.cycle - u_dram0.prea_cycle,
+                     prea_read_offsets[0][7:0]));
+    end
+
+    // Check that the reads covered the first cycles after each PREA
+    if (!offsets_covered())
+      fail($sformatf("STATUS reads after %0d pulses fell only on cycles %08b %08b %08b %08b (bit k: k cycles) after the PREA of channels 3 to 0",
+                     prea_pulses, prea_read_offsets[3][7:0], prea_read_offsets[2][7:0], prea_read_offsets[1][7:0],
+                     prea_read_offsets[0][7:0]));
+    note("STATUS idle clear from the recovery PREA until tRP on every channel, read at every cycle 0 to 7 after it");
+  endtask
+
+  function automatic bit offsets_covered();
+    for (int channel = 0; channel < 4; channel++)
+      if (prea_read_offsets[channel][7:0] != 8'hff)
+        return 0;
+    return 1;
+  endfunction
 
   // Shorten tRCD while the last burst of a row is still in flight
   // Unit 5 runs alone, two rows a phase on bank 0. Channel 1 is disabled after the first ACT
@@ -1400,6 +1682,7 @@ module bgs_tb;
     int          pushes_before;
     int          beats;
     watchdog = 30000;
+    ready_check_from_fall = 1;
     start(13, 14, 33, 4, 47, 30, 15);
     if (phase_pushes(0) != 0)
       run_phase(0);
@@ -1473,6 +1756,7 @@ module bgs_tb;
     logic [1:0]  read_response;
     int          write_edge;
     int          read_edge;
+    real         read_ns;
     int          count [16];
     int          line;
     int          unit;
@@ -1482,6 +1766,11 @@ module bgs_tb;
     int          w_lag;
     logic [31:0] timing0;
     logic [31:0] timing1;
+    int          ticket;
+    int          lead;
+    int          fell_at;
+    int          fell_edges;
+    int          late_answers;
     watchdog = 30000;
 
     // Reset values
@@ -1537,7 +1826,7 @@ module bgs_tb;
     // Write and read in one cycle
     fork
       u_axi.write(ADDR_TIMING1, 32'h0010_3c4b, 4'hf, write_response, write_edge);
-      u_axi.read(ADDR_TIMING1, read_data, read_response, read_edge);
+      u_axi.read(ADDR_TIMING1, read_data, read_response, read_edge, read_ns);
     join
     if (write_response != OKAY || read_response != OKAY)
       fail("write and read in one cycle not answered OKAY");
@@ -1679,6 +1968,54 @@ module bgs_tb;
     for (int channel = 0; channel < channels; channel++)
       expect_register(ADDR_LEVEL + 12'(4*channel), 32'd0, "LEVEL after core reset");
     note("pushes during core reset answered SLVERR, rings emptied by the reset");
+
+    // Refuse pushes answered after rst_n falls, and drop act_ready at its first edge
+    // rst_n falls before a cfg_clk edge or between two. The push is offered in the cycle after
+    // the fall or up to three cycles before it. One answered after the fall must be SLVERR,
+    // since the reset empties the rings.
+    ready_check_from_fall = 1;
+    late_answers = 0;
+    for (int pulse = 0; pulse < 5 * divider_phases; pulse++) begin
+      lead = pulse / 2 - 1;
+      do
+        @(negedge core_clk);
+      while (cfg_clk_out !== (!pulse[0] ^ (lead > 0 && lead % 2 == 1)));
+      if (lead >= 0) begin
+        ticket = u_axi.post_write(ADDR_DESC + 12'h00c, 32'h1000_0000 | 32'(pulse), 4'hf, 0, 0, 0, 1);
+        repeat (lead) @(negedge core_clk);
+      end
+      #(0.3 * period_ns);
+      rst_n = 1'b0;
+      models_reset_assert();
+      fell_at = cycle;
+      fell_edges = u_axi.edges;
+      @(negedge core_clk);
+      if (lead < 0)
+        ticket = u_axi.post_write(ADDR_DESC + 12'h00c, 32'h1000_0000 | 32'(pulse), 4'hf, 0, 0, 0, 1);
+      while (u_axi.write_finished <= ticket) begin
+        @(posedge sample_clk);
+        if (cycle - fell_at > 64)
+          fail("push offered at the fall of rst_n not answered in 64 cycles");
+      end
+      if (u_axi.answer_edge[ticket] > fell_edges) begin
+        late_answers++;
+        if (u_axi.write_response[ticket] != SLVERR)
+          fail($sformatf("push taken at cfg_clk edge %0d and answered at edge %0d after rst_n fell got %s, expected SLVERR",
+                         u_axi.write_edge[ticket] - fell_edges, u_axi.answer_edge[ticket] - fell_edges,
+                         response_name(u_axi.write_response[ticket])));
+      end
+      @(negedge core_clk);
+      #(0.3 * period_ns);
+      rst_n = 1'b1;
+      models_reset_release();
+      wait_act_ready("core reset release");
+    end
+    if (late_answers == 0)
+      fail("no push was answered after rst_n fell");
+    wait_cycles(8);
+    expect_register(ADDR_ERROR, 32'd0, "ERROR after pushes around the fall of rst_n");
+    expect_register(ADDR_LEVEL, 32'd0, "LEVEL[0] after pushes around the fall of rst_n");
+    note($sformatf("%0d pushes answered after rst_n fell, each SLVERR, and LEVEL empty after the resets", late_answers));
 
     // Enable again: nothing may run
     set_ctrl(4'hf);

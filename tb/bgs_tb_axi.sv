@@ -46,10 +46,13 @@ module bgs_tb_axi (
   int          read_finished = 0;
   logic [1:0]  write_response [int];
   int          write_edge [int];
+  int          answer_edge [int];
   logic [31:0] read_data [int];
   logic [1:0]  read_response [int];
   int          read_edge [int];
+  real         read_ns [int];
   int  edges = 0;
+  real edge_ns = 0.0;
   real drive_ns = -1.0;
   bit  write_taken = 0;
   bit  read_taken = 0;
@@ -73,6 +76,7 @@ module bgs_tb_axi (
   logic [31:0] pre_rdata = 32'd0;
   logic [1:0]  pre_rresp = 2'b00;
   logic        pre_rst_n = 0;
+  bit          released = 0;
 
   initial begin
     awvalid = 1'b0;
@@ -106,12 +110,20 @@ module bgs_tb_axi (
     pre_rdata = rdata;
     pre_rresp = rresp;
     pre_rst_n = cfg_rst_n;
+    if (cfg_rst_n)
+      released = 1;
   end
 
-  // Check the slave's responses at each edge out of reset
+  // Check the slave's outputs at each edge
+  // In a reset after power-up every valid and ready output must be low from the first edge
+  // after the fall. Power-up itself may start from any state and is not judged.
   always @(posedge cfg_clk) begin
     edges++;
+    edge_ns = $realtime;
     if (!pre_rst_n) begin
+      if (released && (pre_awready || pre_wready || pre_arready || pre_bvalid || pre_rvalid))
+        fail($sformatf("valid or ready output high at a cfg_clk edge with cfg_rst_n low (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                       pre_awready, pre_wready, pre_arready, pre_bvalid, pre_rvalid));
       hold_b = 0;
       hold_r = 0;
     end else begin
@@ -196,7 +208,7 @@ module bgs_tb_axi (
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
-                      output int taken_edge, input int ar_lag = 0, input int r_lag = 0);
+                      output int taken_edge, output real taken_ns, input int ar_lag = 0, input int r_lag = 0);
     int ticket;
     ticket = post_read(address, ar_lag, r_lag);
     while (read_finished <= ticket)
@@ -204,6 +216,7 @@ module bgs_tb_axi (
     data = read_data[ticket];
     response = read_response[ticket];
     taken_edge = read_edge[ticket];
+    taken_ns = read_ns[ticket];
   endtask
 
   // Carry out writes in order
@@ -252,6 +265,7 @@ module bgs_tb_axi (
         end
         if (pre_bvalid && pre_bready) begin
           write_response[write_finished] = pre_bresp;
+          answer_edge[write_finished] = edges;
           break;
         end
         if (step > TIMEOUT)
@@ -292,6 +306,7 @@ module bgs_tb_axi (
           ar_done = 1;
           taken_step = step;
           read_edge[read_finished] = edges;
+          read_ns[read_finished] = edge_ns;
           read_taken = 1;
         end
         if (pre_rvalid && pre_rready) begin

@@ -41,6 +41,7 @@ module bgs_tb_dram #(
   localparam int PUSH_SETTLE = 48;
   localparam int TAKE_CYCLES = 8;
   localparam int PROMPT_LEAD = 4;
+  localparam int STATUS_SETTLE = 8;
   localparam int NEVER = -1000000;
 
   localparam int BANK_UNKNOWN = 0;
@@ -140,6 +141,7 @@ module bgs_tb_dram #(
   bit  ck_arm = 0;
   int  ck_edges = 0;
   real core_rise_ns = 0.0;
+  real word_ns = 0.0;
   int  acts = 0;
   int  reads = 0;
   int  precharges = 0;
@@ -387,6 +389,38 @@ module bgs_tb_dram #(
       end
     end
     return "";
+  endfunction
+
+  // Command cycle of the word launched by the core edge at edge_ns
+  function automatic int cycle_at(real edge_ns);
+    return cycle - $rtoi((word_ns - edge_ns) / period_ns + 0.5);
+  endfunction
+
+  function automatic int prea_offset(real edge_ns);
+    return cycle_at(edge_ns) - prea_cycle;
+  endfunction
+
+  // Report why a STATUS read taken at edge_ns may not show the channel idle, or an empty string
+  // Idle stays clear through the reset recovery, and from its PREA until tRP and tRC have
+  // passed. Reads in the first cycles after release may still show the state before the reset.
+  function automatic string status_idle_fault(real edge_ns);
+    int at;
+    int free_at;
+    at = cycle_at(edge_ns);
+    if (at >= release_cycle + STATUS_SETTLE && (prea_cycle < release_cycle || at < prea_cycle))
+      return $sformatf("the read was taken %0d cycles after core reset release, during the recovery before PREA",
+                       at - release_cycle);
+    if (at < prea_cycle || at - prea_cycle >= (t_rp > t_rc ? t_rp : t_rc))
+      return "";
+    free_at = prea_cycle + t_rp;
+    for (int group = 0; group < 4; group++)
+      for (int bank = 0; bank < 4; bank++)
+        if (act_cycle[group][bank] + t_rc > free_at)
+          free_at = act_cycle[group][bank] + t_rc;
+    if (at >= free_at - 1)
+      return "";
+    return $sformatf("the read was taken %0d cycles after PREA, before tRP (%0d) and tRC (%0d) had passed",
+                     at - prea_cycle, t_rp, t_rc);
   endfunction
 
   function automatic void post_burst(int group, real start_ns, logic [255:0] data, bit row_start);
@@ -667,6 +701,7 @@ module bgs_tb_dram #(
     opcode = word[11:9];
     group = int'(word[8:7]);
     bank = int'(word[6:5]);
+    word_ns = core_rise_ns;
     if (mode == MODE_START && cycle >= GRACE)
       mode = MODE_QUIET;
     if (mode == MODE_FLIGHT && cycle >= quiet_cycle)
