@@ -236,13 +236,16 @@ eco-channel: ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_H
 # C17's flavour swaps left shift-mode hold 4.3 ps short at fetch_credit[3], so the default
 # is hold.
 eco-channel: ECO_SCOPE ?= hold
+# C18's 255 delay cells at the full 25 ps margin stopped the router, so C18H takes 10 ps
+eco-channel: ECO_HOLD_MARGIN ?= 10
 eco-channel: flow/bgs_channel/eco.tcl flow/lib/eco_lib.tcl flow/lib/eco_route.tcl flow/bgs_channel/views.tcl
 	test -f $(CHANNEL)/6_final.odb && test -f $(CHANNEL)/6_final.spef
 	mkdir -p $(ECO)
 	cp $(CHANNEL)/6_final.sdc $(ECO)/6_1_fill.sdc
 	cp $(CHANNEL)/scan_chains.txt $(ECO)/scan_chains.txt
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_channel/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_SOURCE=$(CHANNEL)/6_final.odb ECO_SPEF=$(CHANNEL)/6_final.spef ECO_SCOPE=$(ECO_SCOPE)
+		ECO_SOURCE=$(CHANNEL)/6_final.odb ECO_SPEF=$(CHANNEL)/6_final.spef ECO_SCOPE=$(ECO_SCOPE) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc
 	$(foreach corner,slow typical fast,\

@@ -40,8 +40,10 @@ if {$scope ne "flavors"} {
 set setup_margin 10e-12
 # Shift mode reads hold about 13 ps tighter at the boundary inputs than the functional mode,
 # because its budgets count from scan_clk's mean arrival, which lies earlier. Keep 25 ps at
-# FF here, so that shift keeps about 12.
-set hold_margin 25e-12
+# FF here, so that shift keeps about 12. ECO_HOLD_MARGIN (ps) sets a smaller margin where the
+# delay cells of the full margin cannot be routed (C18: 255 cells, stopped on DRT-0218).
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) * 1e-12 : 25e-12}]
+puts [format "ECO: hold margin %.1f ps at FF" [expr {$hold_margin * 1e12}]]
 set boundary_inputs [get_ports {desc_valid desc_group* desc_data* fetch_credit* bcast_* obuf_credit* par_*}]
 
 # Speed up boundary inputs that miss setup at SS
