@@ -237,9 +237,11 @@ a rising-edge and a falling-edge toggle flop joined by an XOR, so it runs from a
 and keeps running through a core reset. ``ca<C>_cmd`` changes after the rising edge of
 core_clk, and the DRAM samples it on the rising edge of ``ca<C>_ck`` in the middle of the word.
 In shift mode ``ca<C>_ck`` stays low and ``ca<C>_cmd`` at NOP. The PHY receives the windows
-below (run F5). The specification leaves 80.5 ps of the command window for the duty-cycle error
-of core_clk at the command cluster (section Command lane timing), and your clock must stay
-within it.
+below (run F5). The plan leaves 80.5 ps of the command window for the duty-cycle error of
+core_clk at the command cluster (specification, section Command lane timing), but the built
+design takes only 3.1 ps of it at SS (run F6), because the window is closed with an ideal
+core_clk. Your core_clk must reach the block within 3.1 ps of a 50% duty cycle at SS, or the
+DRAM's command window is broken. This shortfall is open.
 
 +---------------------------------------+-------------------+-------------------+-----------------+
 | Figure at the pins                    | SS                | FF                | Specification's |
