@@ -192,10 +192,7 @@ if {[info exists ::env(ECO_STOP)]} {
 }
 
 # Route the touched nets only, every other net keeping its wires
-# Four passes an attempt, then the held nets that the violations name are released. On C18's
-# 255 delay cells the first attempt went from 2,761 to 1,462 violations in five passes, most of
-# them shorts against held wires that no later pass of that attempt could move.
 destroy_changed_wires
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-eco_route_changed 4 6
+eco_route_changed
 write_eco
