@@ -127,6 +127,10 @@ foreach inst [$block getInsts] {
   puts [format "ECO: clock leaf %s moves %.1f um to its %d registers with %d more cells" \
     [$inst getName] [distance $inst $x $y] [llength $registers] [expr {[llength $cells] - 1}]]
   foreach cell $cells {
+    # The tree stage locks its buffers once balanced, and ODB moves no locked cell
+    if {[$cell getPlacementStatus] eq "LOCKED"} {
+      $cell setPlacementStatus PLACED
+    }
     $cell setLocation [expr {int($x)}] [expr {int($y)}]
     mark_changed $cell
   }
