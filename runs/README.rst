@@ -683,3 +683,33 @@ core.
      -
      - 8.51 of 70.75 mW, 12.03%
      - Idle to full-load power on the routed levels
+   * - C18
+     - bgs_channel
+     - routed from synthesis on the mended RTL (twelve threads); 8 detailed-routing passes
+     - 0
+     -
+     - -4.2 ps (FF, shift, sign-off's slack check)
+     - 0
+     - 0
+     -
+     - Both levels rebuilt on the mended resets
+   * - C18H
+     - bgs_channel
+     - ECO on C18, hold scope at a 10 ps margin: 68 swaps, 48 delay cells, 96 nets routed again
+     - 0
+     -
+     - met
+     - 0
+     - 0
+     -
+     - Both levels rebuilt on the mended resets
+   * - T28
+     - bgs_top
+     - routed from synthesis on the mended RTL and C18's tree-stage views, final stage on C18H's views; block skew 166.5 ps at SS; sign-off run before its ECO
+     - -222.0 ps
+     - -6,727 ps
+     - -16.0 ps (SS, shift), -12.9 ps (FF, shift)
+     - 0
+     - 0
+     -
+     - Both levels rebuilt on the mended resets

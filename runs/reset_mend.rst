@@ -1,0 +1,127 @@
+Both levels rebuilt on the mended resets: C18, C18H and T28
+===========================================================
+
+The RTL took four mends, each for a failing case that the bench now reproduces: the
+partitions' reset, which a core reset pulse of one cycle or less released for one cycle
+between two assertions (a fifth descriptor credit per group); the AXI slave, act_ready and
+the push refusal, which followed only the registered resets and so took accesses between the
+port's fall and the internal reset; the divider's stop, which could come before both cfg reset
+registers held the reset at power-up; and STATUS idle, set for one cycle three cycles after
+the recovery's PREA (commits ``3e519fd`` and ``938dc3b``). The machine had also been replaced,
+so both levels were built again from synthesis, each from a checkout of its own commit, at
+twelve threads. C18 is the partition, C18H its ECO, and T28 the top on C18's tree-stage views
+(``TOP_VIEWS=cts``).
+
+Bench and proofs of the mends
+-----------------------------
+
+Each mend has a check in the bench that fails on the RTL before it (checkout of
+``1a57a23``) and passes after it. The bench stays at twelve runs, 17.0 s in all, with 100% of
+lines and branches covered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Message on the RTL before the mends
+   * - ``core_reset``
+     - push 13 to DESC[5] after a core reset pulse across one core edge answered OKAY,
+       expected SLVERR with 12 descriptors held
+   * - ``cfg_reset``
+     - CTRL write offered from the cycle after the fall of a 1-cycle cfg_rst_n pulse ... not
+       answered 64 cycles after the release
+   * - ``axi``, ``both_resets``
+     - act_ready high at core_clk edge 1 of a core reset
+   * - ``disable``
+     - STATUS 0000000f shows channel 0 idle, but the read was taken 3 cycles after PREA,
+       before tRP (49) and tRC (60) had passed
+
+The power-up state of the divider's stop cannot be reached from the ports, so
+``tests/powerup/run.sh`` forces it in an Icarus simulation of the top, from four start
+states. On the old RTL the start with the wait register full, cfg_reset high and
+cfg_reset_stage low raised the AXI readies after one cfg_clk edge and never answered the
+waiting write; the mended RTL passes all four, and a sweep of all 256 start states of the
+three registers (not kept in the test) passed too. Three new project faults
+(``tests/cases/partition_release_bad.patch``, ``reset_edge_bad.patch`` and
+``idle_prea_bad.patch``) restore each old behaviour alone, and sign-off's faults group
+caught all eight faults (523 s).
+
+Not tested on their own: the partition's fetch credits and result slots after a short core
+reset (the rows of the new phases use them, but no test overfills them), and the part of the
+STATUS mend that also holds back new timings (``settled``).
+
+C18: the partition
+------------------
+
+Synthesis, placement, the tree and global routing ran as in C17. Detailed routing took
+eight passes (16,048, 2,583, 2,042, 67, 37, 22, 22 and 0 violations) in 1 h 6 min on twelve
+threads, beside the top's placement. Sign-off's slack check on the routed C18 (with a
+configuration pointed at ``build/bgs_channel``, not committed) missed shift-mode hold at FF
+by 4.2 ps on 25 boundary inputs, as C17 did; functional hold at FF was +1.2 ps::
+
+    fail hold/shift/FF: -0.004177 ns (at least 0), fetch_credit[3] to fetch_credit_q[3]$_DFF_P_/D; 25 of 15789 endpoints miss
+
+C18H: the partition's ECO
+-------------------------
+
+The hold scope at its 25 ps margin (functional mode, FF) swapped 289 input buffers and put
+255 delay cells on boundary inputs, against 110 on C17H. Routing their 510 nets with every
+other net held went from 2,761 to 1,462 violations in five passes of about six minutes,
+mostly shorts against held wires. With attempts of four passes (commit ``62042e9``), the
+second attempt released 169 held nets named in the violations, and the router then refused
+the guides of released clock nets::
+
+    [ERROR DRT-0218] Guide is not connected to design for net delaynet_18_core_clk
+    Error: eco.tcl, 198 ECO: detailed routing stopped: DRT-0218
+
+The flavour swaps alone (``ECO_SCOPE=flavors``, no routing) left shift-mode hold at FF 2.2 ps
+short on 3 endpoints (``fetch_credit[3]`` the worst). The hold margin is now a setting,
+``ECO_HOLD_MARGIN``, 10 ps by default: 68 swaps and 48 delay cells on 96 touched nets.
+Attempts are back at sixteen passes (commit ``20fa474``). C18H routed its 96 nets to
+0 violations in the first attempt, in 13 min on three threads (passes of 202, 43, 36, 13, 13 and
+0 violations), with every other net's wires unchanged.
+
+T28: the top
+------------
+
+Synthesis gave 19,758 cells (9,601 um2). The tree stage on T28's placement, with the flow
+of T27 (``be36066``) and the stage check of ``bfb8023``, reported at SS on the placement
+estimate::
+
+    Report: core_clk at 6265 top registers 389.6 to 516.8 ps, mean 441.4 ps, skew 61.0 ps
+    Report: core_clk at the partition registers 396.1 to 491.7 ps, mean 443.9 ps (view 200.7 to 267.6 ps inside)
+    Report: core_clk skew across the block 92.0 ps
+    Report: setup at slow worst -125.3 ps, total -1231.6 ps, 22 failing endpoints
+
+and 67.8 ps of block skew at FF, 1,973 hold buffers (T26: 1,812). The setup misses are
+``res_ready`` into the drain's ``res_data`` registers, as on T26. Global routing had no
+overflow, and its repair sessions took setup from -173.0 to +71.1 ps and put in 571 hold
+buffers (452 functional, 118 shift mode at FF, 1 more). Detailed routing took 14 passes to
+0 violations (20,670, 4,781, 4,518, 608, 197, 86, 58, 51, 51, 5, 5, 1, 1 and 0).
+
+The final stage, on C18H's views, reported on its own extraction::
+
+    Report: core_clk at 6265 top registers 401.1 to 623.9 ps, mean 475.1 ps, skew 161.7 ps
+    Report: core_clk skew across the block 166.5 ps
+    Report: setup at slow worst -205.5 ps, total -5666.7 ps, 66 failing endpoints
+    Report: hold at fast worst -2.8 ps, total -2.8 ps, 1 failing endpoints
+
+A walk of the latest register's clock path (a probe script, not committed) found all of
+the top's registers over 600 ps behind channel 1's returned-word gate in the drain. The
+drain's gated clock buffer drives 65.0 fF, and the routed wire to that gate's clock pin adds
+72.7 ps with 220.7 ps of slew at SS::
+
+      4   65.0   36.7   24.5 1005.2 v clkbuf_1_0_0_u_drain/gated_clk/Y (BUFx12f_ASAP7_75t_SL)
+               220.7   72.7 1077.9 v u_drain/g_channel[1].u_returned_gate/CLK (ICGx3_ASAP7_75t_SL)
+
+The tree stage bounds the slew at a climbing gate's clock pin on its estimate (60 ps), but
+not the routed wire of a gate that stays. T28 therefore misses the block's skew limit, and a
+new tree stage comes before any sign-off of the top on this RTL.
+
+The top's ECO stopped at its first clock leaf move, since the tree stage now locks its
+buffers::
+
+    [ERROR ODB-0359] Attempt to change the origin of LOCKED instance clkbuf_3_4__f_u_obuf13\/write_clk
+
+Commit ``8eacb8d`` unlocks the cell first. Its run (T28E) passed that point and had not
+ended when this record was written.
