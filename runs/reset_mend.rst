@@ -77,6 +77,13 @@ the guides of released clock nets::
 The flavour swaps alone (``ECO_SCOPE=flavors``, no routing) left shift-mode hold at FF 2.2 ps
 short on 3 endpoints (``fetch_credit[3]`` the worst). The hold margin is now a setting,
 ``ECO_HOLD_MARGIN``, 10 ps by default: 68 swaps and 48 delay cells on 96 touched nets.
+A make run of the partition's ECO from a checkout of a later commit found the RTL's stamp
+changed (the top's RTL had changed since C18's synthesis) and began synthesis again, which
+removed C18's synthesis files before it was stopped. The synthesis was repeated from a
+checkout of ``3e519fd``, whose partition RTL is C18's, and sign-off's equivalence check
+proved the routed C18H equal to it. The partition's later steps were run as ``make
+eco-channel``, which reads no stamp.
+
 Attempts are back at sixteen passes (commit ``20fa474``). C18H routed its 96 nets to
 0 violations in the first attempt, in 13 min on three threads (passes of 202, 43, 36, 13, 13 and
 0 violations), with every other net's wires unchanged.
@@ -125,3 +132,36 @@ buffers::
 
 Commit ``8eacb8d`` unlocks the cell first. Its run (T28E) passed that point and had not
 ended when this record was written.
+
+Sign-off of C18H
+----------------
+
+``signoff run signoff/bgs_channel.toml --release`` (four jobs, at commit ``20fa474``)::
+
+    SIGNOFF PASS bgs_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Setup met, hold +1.0 ps at FF in both modes, IR drop 0.26% (1.84 mV), bench 20 of 20,
+gatesim 24 of 24, coverage, mutants, equivalence, crossings, DRC, LVS and routing passed.
+
+Sign-off of T28 before its ECO
+------------------------------
+
+``signoff run`` on T28 with a configuration that reads ``build/bgs_top/6_final`` instead of
+the ECO's folder (not committed; three jobs, at commit ``20fa474``, before the narrowed
+pending rows). Passed: lock, design, size, structure, crossings, LVS, placement, the grid,
+power, parasitics, corners, routing, equivalence, IR drop, coverage, the rtl check, bench
+(32 of 32), the constraints and gatesim (24 of 24). Missed::
+
+    fail setup/func/SS: -0.22202 ns (at least 0), res_ready to u_drain/res_data[127]$_SDFFE_PP0P_/D; 66 of 15762 endpoints miss
+    fail hold/func/SS: -0.012834 ns (at least 0), u_obuf3/u_buffer/u_mem/rdata_out[35] to u_drain/g_channel[0].word[35]$_DFF_P_/D; 31 of 15735 endpoints miss
+    fail hold/shift/FF: -0.012867 ns (at least 0), scan_in[19] to u_obuf2/write_data[4]$_DFF_P_/SI; 110 of 15739 endpoints miss
+    fail output_hold/shift/SS: -0.03352 ns (at least 0), scan_clk to cfg_clk_out
+    fail slew/func/SS: 33 pins over; worst u_act_store/g_bank[1].g_column[0].u_column_gate/SE 0.3932 ns (at most 0.32)
+    fail port_skew/func/FF/core_clk: 0.057442 ns (at most 0.05555), u_drain/res_data[0]$_DFFE_PP_/CLK at 0.3682
+    fail slew/func/TT: 169.67 ps (at most 60), u_clkrst/divider$_SDFF_PP0_/CLK; 4 of 6515 pins over
+    fail lef/bgs_channel: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+
+and hold at TT and SS in shift mode and at FF in the functional mode (signoff/pending has
+each figure). The macro check compares the partition's master in T28's database, read from
+C18's tree-stage LEF (``TOP_VIEWS=cts``), with C18H's LEF. DRC, mutants and the faults group
+had not ended when this record was written.

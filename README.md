@@ -14,76 +14,77 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/).
 
-![bgs_top routed (run T21E): the four partitions along the south edge, the SRAM band above them, the activation store, drain, command queues and register file in the band under the north pin field](doc/images/bgs_top_routed.png)
+![bgs_top routed (run T28, before its ECO): the four partitions along the south edge, the SRAM band above them, the activation store, drain, command queues and register file in the band under the north pin field](doc/images/bgs_top_t28_routed.png)
 
 ## Status
 
 The design is not signed off, and release 1.0 has not been made (see Release below). Every
 miss stands with its figure in [signoff/pending](signoff/pending).
 
-- Partition: signed off. Run C17H (C17's routed partition through the ECO's hold scope, flow
-  at commit `a7d1a37`, [runs/channel_hold_eco.rst](runs/channel_hold_eco.rst)) gives
-  `SIGNOFF PASS bgs_channel: 28 passed` under `signoff run --release`, with DRC, LVS,
-  routing, equivalence, crossings, IR drop, bench (20 of 20), gatesim (24 of 24), coverage,
-  mutants and the outline goal among them. C17 (flow at commit `8b91160`,
-  [runs/channel_c16_c17.rst](runs/channel_c16_c17.rst)) routed clean in seven passes with no
-  pin over the slew limit. Its one miss, hold at FF in shift mode (-4.3 ps on 22 input
-  endpoints), was closed by 110 delay cells on boundary inputs, whose nets alone were routed
-  again while every other net kept its wires (230 nets, 0 violations, 12 minutes). The
-  partition has no row left in [signoff/pending](signoff/pending). `signoff run
-  signoff/bgs_channel.toml --release` on C17H was run again at commit `42a97b4` (with the
-  first edits of the top's tree stage not yet committed; the partition's databases and
-  settings were those of C17H), after the top's RTL had changed, and ended `SIGNOFF PASS
-  bgs_channel: 28 passed` with the same figures.
-- Top: T21E is the routed top. T21 was built from synthesis on the flow of commit `934e987`
-  (twelve threads): the synthesis keeps the activation store's arrays as one register an entry
-  with their RTL names, and the tree stage guards the SRAM clock climbs and puts lockup latches
-  on scan steps that miss hold. It routed to 0 violations in 16 passes, and `make eco-top` on
-  the same flow made T21E from it, with 190 nets routed again
-  ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), section T21).
-  `signoff run signoff/bgs_top.toml --record` on T21E (at commit `c56f793`) ended `SIGNOFF FAIL
-  bgs_top: 26 passed`. Setup at SS (+17.0 ps), the rtl check and the port skew of the port
-  registers now pass, beside DRC, LVS, routing, the grid, IR drop (1.23% on VDD, 1.08% on VSS
-  against the top's 1.5% share), equivalence with synthesis, bench (32 of 32), gatesim (24 of
-  24), mutants, crossings and placement. The misses stand in
-  [signoff/pending](signoff/pending): hold at FF by 11.9 ps on 2 endpoints in both modes, the
-  shift-mode output hold at `cfg_clk_out` (-15.3 ps at FF), one pin over the slew limit at SS,
-  and 15 register clock pins over 60 ps at TT, at the far ends of clock leaves that stretch
-  over 56 to 108 um. Trial T21G, an ECO that splits those leaves and delays `cfg_clk_out`,
-  met the output hold and left 4 clock pins, but made hold worse; the ECO has been changed
-  since and not yet signed off on a routed top.
-- Top with the unit clock gates: T22 (merge `2dc5e70`, route stage of commit `1daa334`) is
-  routed to GDS with one short on M6 left by the router, and misses the block's clock limits
-  (205 activation-store registers at 678.9 ps at SS behind a spread delay chain). Its ECO,
-  T22E, was not finished and is superseded. T23 to T26 run the tree stage again on T22's
-  placement: flops far from their leaf move, the tree's buffers are locked once balanced,
-  late clock gates climb the tree before the balance, and the SRAMs take their clock from a
-  trunk of their own. T26 (flow at commit `b1949f4`) ends the tree stage with the top's
-  registers at 374.9 to 479.4 ps and 74.5 ps of block skew at SS (82.0 ps at FF; T22: 177.0
-  and 140.1 ps), the 24 SRAMs within 5 ps of their aim at FF, and 1,812 hold buffers (T22:
-  3,251). T26 routed to 0 violations in 16 passes, and the flow's report on its own
-  extraction gives block skew 95.2 ps at SS and 76.1 ps at FF, the top's registers within
-  73.3 ps, setup -40.4 ps on 6 endpoints and hold -2.7 ps on 1. Its final stage stopped on
-  31 moved clock leaves left in the wrong orientation under the lock (VDD off the rails);
-  the tree stage is fixed (commit `be36066`) and T27 repeats it
-  ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), sections T23 and T24, and T26).
+- Reset mends: the RTL took four mends after its freeze, each for a failing case that the
+  bench now reproduces (commits `3e519fd` and `938dc3b`, with the bench at `c7a4a98` and the
+  power-up test `tests/powerup/run.sh` at `c6ed05c`): a core reset pulse of one cycle or less
+  gave each bank group a fifth descriptor credit; the AXI slave took accesses between
+  `cfg_rst_n`'s fall and its internal reset and never answered them; at power-up cfg_clk
+  could stop before both cfg reset registers held the reset; and STATUS showed a channel idle
+  for one cycle three cycles after the recovery PREA. Both levels were built again on that
+  RTL ([runs/reset_mend.rst](runs/reset_mend.rst)).
+- Partition: C18H is the partition of the current RTL: C18 built from synthesis (flow at
+  commit `3e519fd`, eight routing passes to 0 violations), then the ECO's hold scope at a
+  10 ps margin (commit `20fa474`: 68 flavour swaps and 48 delay cells, 96 nets routed again to
+  0 violations in 13 minutes). `signoff run signoff/bgs_channel.toml --release` on C18H (at
+  commit `20fa474`) ended `SIGNOFF PASS bgs_channel: 28 passed`, with DRC, LVS, routing,
+  equivalence with a synthesis repeated from the same RTL (the first was removed by a make
+  run, see the record), crossings, IR drop (0.26%), bench (20 of 20), gatesim (24 of 24),
+  coverage and mutants among them, setup met and hold +1.0 ps at FF in both modes. The
+  partition has no row in [signoff/pending](signoff/pending). The routed C18 alone missed
+  shift-mode hold at FF by 4.2 ps on 25 boundary inputs.
+- Top: T28 is the top of the current RTL, built from synthesis on C18's tree-stage views
+  (flow at commit `bfb8023`, twelve threads) and routed to 0 violations in 14 passes, with its
+  final stage on C18H's views. It misses the block's clock limits: the flow's report on its
+  own extraction gives the top's registers at 401.1 to 623.9 ps at SS and block skew 166.5 ps
+  (limit 100; 92.0 ps on the tree stage's estimate). The latest registers are channel 1's
+  returned words in the drain, whose clock gate came to 72.7 ps of wire and 220.7 ps of slew
+  behind the drain's gated clock buffer (65.0 fF) once routed. `signoff run` on T28 before its ECO (a
+  configuration pointed at `build/bgs_top`, not committed, at commit `20fa474`) passed LVS,
+  routing, the grid, IR drop, equivalence with synthesis, crossings, bench (32 of 32), gatesim
+  (24 of 24), coverage, the rtl check and the constraints, and missed setup at SS (-222.0 ps on
+  66 endpoints), hold at SS and FF, the shift-mode output hold at `cfg_clk_out` (-33.5 ps), 33
+  pins over the slew limit at SS, 4 register clock pins over 60 ps at TT, the port skew of the
+  core_clk port registers at FF (57.4 against 55.6 ps) and the macro check of the partition's
+  LEF (T28 was placed on C18's tree-stage LEF, whose obstructions differ from C18H's). Each
+  miss has its row in [signoff/pending](signoff/pending). DRC, mutants and the faults group of
+  that run had not ended when these figures were written. Its ECO, T28E, was
+  started on the flow of commit `8eacb8d`, which unlocks a locked clock buffer before the ECO
+  moves it (the first attempt stopped on ODB-0359); it had not ended when these figures were
+  written, and T28E is not signed off.
+- T21E, built on the RTL before the reset mends, is the last top with a recorded sign-off:
+  `signoff run signoff/bgs_top.toml --record` at commit `c56f793` ended `SIGNOFF FAIL bgs_top:
+  26 passed`, with hold at FF -11.9 ps on 2 endpoints in both modes, the shift-mode output hold
+  at `cfg_clk_out` (-15.3 ps at FF), one pin over the slew limit at SS and 15 register clock
+  pins over 60 ps at TT ([runs/top_hold_tree.rst](runs/top_hold_tree.rst), section T21). The
+  rows of [signoff/pending](signoff/pending) still name T21E's figures. T22 to T27 worked on
+  the tree of the top with its unit clock gates (same record, sections T23 and T24, and T26).
 - Block figures: flat timing F5 and the block figures run P5, both on T21E and C17H at commit
-  `c56f793`, give most block-level figures below. The power ratio also comes from P6 on T22
-  and C17H at commit `9ae97f1`, and F5's functional SS session was run again with the
-  partition's strobe crossing exceptions at commit `a5b310f`.
+  `c56f793`, give most block-level figures below; they rest on the RTL before the reset mends.
+  The power ratio also comes from P6 on T22 and C17H at commit `9ae97f1`. P5 and P6 timed
+  power with the typical Liberty (TT, 0.7 V, 25 C); `scripts/block_figures.py` now takes the
+  specification's corner, SS at 0.63 V and 100 C (commit `5688dca`). Its run on C18H and T28 (P7) was started and had not ended when these
+  figures were written, so the ratio has not yet been measured at SS.
 
 Bench, mutant and coverage figures come from sign-off runs on the commits named in
 [runs/](runs/). The SRAMs have typical views only, so every figure that rests on them is an
 estimate.
 
-RTL freeze: the RTL was frozen at commit `7948752`. Three changes have been made since, each
+RTL freeze: the RTL was frozen at commit `7948752`. Four changes have been made since, each
 with its reason: commit `c496156` makes the divider wait for cfg_reset before it stops, after
 sign-off's gate-level simulation of the top's layout netlist failed every test from one random
 start state; commit `0e4ac54` gates the partition's wide boundary registers on their valid
 bits, as the specification's clock tree plan states, after run P2 measured the idle power at
 24.94% against 15%; and the merge `2dc5e70` (commits `21d23d1` to `86a2060`) gates the top's
 units at root clock gates on their own valid, credit and busy registers, after run P4 found
-the top keeping 7.34 of its 11.05 mW when idle. Bench (32 of 32), coverage (100%) and mutants
+the top keeping 7.34 of its 11.05 mW when idle; and commits `3e519fd` and `938dc3b` mend the
+resets and STATUS idle after the four failing cases under Status. Bench (32 of 32), coverage (100%) and mutants
 (26 of 30 at the bar) were run again on that RTL, and `tests/equiv/top_gates.py` proves each
 gated unit's ports equal to the ungated unit's. A later change to `rtl/` needs a reason from a report, a review or a failing test,
 named in its commit.
@@ -101,22 +102,23 @@ named in its commit.
 | Channels between partitions | at most 12 um | 11.664, 11.880, 11.664 um | P5 (T21E) |
 | Outline | about 3:1 | die 486.216 x 161.46 um (78,504 um2, 3.01:1), routed; partition 109.296 x 98.28 um (10,742 um2) | T21E, C17H |
 | SLVT share | at most 32% | 20.16% partition, 21.83% top, 20.38% block (T21E); 19.87% top, 20.12% block (T22) | P5 (C17H, T21E), P6 (C17H, T22) |
-| Partition setup, routed (SS) | no violation | none (worst slack 0, a latch) | C17H |
-| Partition hold, routed | no violation | +4.1 ps at FF in both modes | C17H |
-| Top setup and hold, routed | no violation | setup +17.0 ps (SS); hold -11.9 ps on 2 endpoints (FF, both modes), shift-mode output hold at `cfg_clk_out` -15.3 ps (FF) | T21E |
+| Partition setup, routed (SS) | no violation | none (worst slack 0, a latch) | C18H, C17H |
+| Partition hold, routed | no violation | +1.0 ps at FF in both modes | C18H |
+| Top setup and hold, routed | no violation | setup -222.0 ps on 66 endpoints (SS, `res_ready` into the drain), hold -16.0 ps (SS, shift), output hold at `cfg_clk_out` -33.5 ps (shift), before the ECO (T28); setup +17.0 ps, hold -11.9 ps on 2 endpoints, output hold -15.3 ps (T21E, RTL before the reset mends) | T28, T21E |
 | Top IR drop | 1.5% of the 2.5% budget | 1.23% (VDD), 1.08% (VSS), at `u_cmdq1`'s SRAM | T21E |
 | DRC, LVS, routing of the top | clean | DRC, LVS and routing clean | T21E |
 | Strobe insertion and spread at the capture flops, 16 lanes | 120 ps, 25 ps | at most 103.2 ps, spread at most 11.3 ps (SS); at most 56.8 ps, spread at most 4.6 ps (FF) | F5 |
 | core_clk insertion to partition flops, skew in a partition (SS) | 595 ps, 80 ps | 455.4 to 527.5 ps, 61.2 ps | F5 |
-| core_clk skew across the block | 100 ps | 84.8 ps at SS (top flops 447.6 to 532.4 ps), 86.9 ps at FF | F5 |
+| core_clk skew across the block | 100 ps | 166.5 ps at SS and 156.1 ps at FF on T28, the flow's report (top flops 401.1 to 623.9 ps at SS); 84.8 ps at SS (top flops 447.6 to 532.4 ps), 86.9 ps at FF on T21E | T28, F5 |
 | cfg_clk insertion (SS) | 420 ps | 339.5 to 360.5 ps | F5 |
 | Lane data-to-strobe slack, 16 lanes ([doc/lane_table.rst](doc/lane_table.rst)) | no violation with data valid 150 ps either side of each strobe edge | setup +118.6 ps, hold +56.9 ps worst (SS); +118.8 and +94.4 ps (FF) | F5 |
 | Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 384.0 and 383.1 ps at worst with the HB1 cell added at the top, skew 11.9 to 14.4 ps (T22); 414.5 and 364.1 ps on T21E | F6 (T22, C17H), F5 |
-| Partition IR drop | 1.0% of the 2.5% budget | 0.28% (VSS), 0.24% (VDD) | C17H |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 28 groups | C17H |
+| Duty-cycle error of core_clk that the command window takes (SS) | 80.5 ps (the plan's command lane table) | 3.1 ps, a miss: the window is closed with an ideal core_clk | F6 (T22, C17H) |
+| Partition IR drop | 1.0% of the 2.5% budget | 0.26% (1.84 mV) | C18H |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 28 groups | C18H |
 | Partition power, full-load window | | 15.75 mW (TT) | C17H |
-| Idle to full-load standard-cell power | at most 15% | 12.03% with the top's unit clock gates (8.51 of 70.75 mW; the top 2.50 of 7.73 mW, each partition 1.50 of 15.75 mW), on T22, which misses its clock limits; 18.34% on the signed-off T21E | P6 (C17H, T22), P5 (C17H, T21E) |
-| DRC, LVS, routing of the partition | clean | clean, and no pin over the slew limit | C17H |
+| Idle to full-load standard-cell power (SS, 0.63 V, 100 C) | at most 15% | not yet measured at SS (P7 on C18H and T28 not ended); at TT: 12.03% with the top's unit clock gates (8.51 of 70.75 mW) on T22, which misses its clock limits, and 18.34% on T21E without them | P6 (C17H, T22), P5 (C17H, T21E) |
+| DRC, LVS, routing of the partition | clean | clean, and no pin over the slew limit | C18H |
 
 Closed: the specification, interface and review table; the Murphi models (`make model`); the
 reference model and bench cases; the RTL at full size, frozen; the testbench with its twelve
@@ -134,17 +136,15 @@ the core_clk skew across the block (84.8 ps at SS in F5).
 
 Open, in the order of the next work:
 
-- The top with its unit clock gates: T22 missed the block's clock limits (skew 247.3 ps,
-  setup -132.1 ps at SS) behind a delay chain that legalization spread and four drain
-  registers 190 um from their leaf. T26's tree stage meets them on its estimate (block skew
-  74.5 ps at SS, 82.0 ps at FF), but it still misses setup by 110.1 ps on `res_ready` into
-  the drain's `res_data` registers (an HB4 hold cell on the input and seven slew buffers in
-  series on its 128-register enable), which route repair met on T26's global routes
-  (+10.8 ps). Routed, T26 meets the clock plan's limits on the flow's extraction (block skew
-  95.2 ps at SS) with setup -40.4 ps and hold -2.7 ps left for the ECO, but its database has
-  31 clock leaves in the wrong orientation. T27 (the tree stage with the orientation fix),
-  its routing, ECO and sign-off are next.
-- T21E's sign-off misses ([signoff/pending](signoff/pending)): hold at FF by 11.9 ps on 2
+- The top of the current RTL: T28 misses the block's core_clk skew (166.5 ps at SS on the
+  flow's extraction, 92.0 ps on the tree stage's estimate) behind the long routed wire from
+  the drain's gated clock buffer to channel 1's returned-word gate, and setup by 205.5 ps on
+  `res_ready` into the drain's `res_data` registers, which the route stage's repair met on the
+  global routes (+71.1 ps) and detailed routing lost. The tree stage (a gate's input wire
+  bounded like its output) and the `res_ready` enable come first, then a new route, its ECO
+  and sign-off at both levels. T28E, the ECO of T28 on the flow of commit `8eacb8d`, was not
+  finished.
+- T21E's sign-off misses, on the RTL before the reset mends ([signoff/pending](signoff/pending)): hold at FF by 11.9 ps on 2
   endpoints (`u_obuf4` into an SI pin of `u_obuf5`, and `u_obuf5`'s SRAM input), which moved
   when the ECO routed the touched nets; the shift-mode output hold at `cfg_clk_out`
   (-15.3 ps at FF); one slew pin at SS; 15 register clock pins over 60 ps at TT at the ends
@@ -177,13 +177,18 @@ Open, in the order of the next work:
   a granted read) ([runs/survivor16.rst](runs/survivor16.rst)). Those rules are not proven
   for the top's command queue and DRAM model, and sign-off's proof, which allows any input at
   the partition's pins, cannot settle the mutant, so it stays a survivor.
-- The idle power ratio: 12.03% on T22 with the top's unit clock gates (P6, against 15%), and
-  18.34% on T21E without them (P5). It stays open until a top with the gates is signed off.
+- The idle power ratio at the specification's corner (SS, 0.63 V, 100 C) has not been
+  measured. At TT it was 12.03% on T22 with the top's unit clock gates (P6) and 18.34% on T21E
+  without them (P5); leakage, which weighs most in the idle window, is larger at SS and 100 C.
 - Hand-off views: the views and their read-back pass on both levels, C17H and T21E (slack
   equal to sign-off's at every mode and corner). The top's Liberty carries no arcs for the
   AXI ports or cfg_clk_out.
-- `make signoff` from a clean checkout has not been run to its end. It now builds the top of
-  T27's flow, which has not been routed to its end.
+- `make signoff` from a clean checkout has not been run to its end. It builds the partition
+  of C18H and the top of T28, which misses its clock limits.
+- The command window takes 3.1 ps of core_clk duty-cycle error at SS (F6), against the 80.5 ps
+  of the plan; the specification and the integration notes say so, and
+  `scripts/flat_timing.py` checks each lane's tolerance against 80.5 ps. It has not been
+  measured on T28.
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
   `STAGE_ELEMS` stays at 48 because at 40 the R = 4 run falls to 270 cycles a row
   ([runs/stage_elems.rst](runs/stage_elems.rst)). The partition's growth from synthesis to
