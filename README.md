@@ -93,7 +93,7 @@ named in its commit.
 |---|---|---|---|
 | Cycles per 1 KB row, worst unit, R = 8 | at most 256 | 256.0 | bench `+test=workload` |
 | R = 4 at read latency 16 | full rate | 256.1 | bench `+test=r4_rl16` |
-| Bench runs | all pass | sign-off's bench 32 of 32 items and gatesim 24 of 24 on the routed top (T21E), 20 of 20 and 24 of 24 on the routed partition (C17H) | T19E, C17H |
+| Bench runs | all pass | sign-off's bench 32 of 32 items and gatesim 24 of 24 on the routed top (T28, before its ECO), 20 of 20 and 24 of 24 on the routed partition (C18H) | T28, C18H |
 | Coverage | 90% of lines and branches | 100% of lines and branches, both levels | coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (partition, bench at commit `6f2f473`); 28 of 30, 18 of 20 on C14's bench | [runs/bench_mutants.rst](runs/bench_mutants.rst), C14 |
 | Partition cells | 52,000 bar (26,000 planned) | 47,300 at synthesis | C14 |
@@ -121,7 +121,8 @@ named in its commit.
 | DRC, LVS, routing of the partition | clean | clean, and no pin over the slew limit | C18H |
 
 Closed: the specification, interface and review table; the Murphi models (`make model`); the
-reference model and bench cases; the RTL at full size, frozen; the testbench with its twelve
+reference model and bench cases; the RTL at full size, frozen, with its reset mends and
+their tests (the bench, `tests/powerup/`); the testbench with its twelve
 runs, the mutant bar and full coverage, both in CI, with better tests for three of the four scheduler mutants that survived C14's draw; the four-state reset check; the
 constraints of both levels and modes; the partition from synthesis to GDS with scan chains,
 the planned strobe branches (listed under `[[timing.offset]]`), the command-lane cluster,
@@ -130,7 +131,8 @@ both levels and the scan-input fan-out check (`tests/scan/`); the flat timing, l
 and command-lane script (`scripts/flat_timing.py`) and the block figures script
 (`scripts/block_figures.py`), each seen to fail on its bad input; the power ratio
 measurement, which now covers the top's own cells; the partition's slew limit (C17); the
-hand-off views target and their read-back; on the routed top T21E, the rtl check (the
+hand-off views target and their read-back; on the routed top T21E, built on the RTL before
+the reset mends, the rtl check (the
 synthesis keeps the arrays' RTL names), setup at SS, the port skew of the port registers and
 the core_clk skew across the block (84.8 ps at SS in F5).
 
@@ -180,8 +182,8 @@ Open, in the order of the next work:
 - The idle power ratio at the specification's corner (SS, 0.63 V, 100 C) has not been
   measured. At TT it was 12.03% on T22 with the top's unit clock gates (P6) and 18.34% on T21E
   without them (P5); leakage, which weighs most in the idle window, is larger at SS and 100 C.
-- Hand-off views: the views and their read-back pass on both levels, C17H and T21E (slack
-  equal to sign-off's at every mode and corner). The top's Liberty carries no arcs for the
+- Hand-off views: the views and their read-back passed on both levels for C17H and T21E (slack
+  equal to sign-off's at every mode and corner); they have not been built for C18H and T28. The top's Liberty carries no arcs for the
   AXI ports or cfg_clk_out.
 - `make signoff` from a clean checkout has not been run to its end. It builds the partition
   of C18H and the top of T28, which misses its clock limits.
