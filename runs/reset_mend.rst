@@ -163,5 +163,10 @@ power, parasitics, corners, routing, equivalence, IR drop, coverage, the rtl che
 
 and hold at TT and SS in shift mode and at FF in the functional mode (signoff/pending has
 each figure). The macro check compares the partition's master in T28's database, read from
-C18's tree-stage LEF (``TOP_VIEWS=cts``), with C18H's LEF. DRC, mutants and the faults group
-had not ended when this record was written.
+C18's tree-stage LEF (``TOP_VIEWS=cts``), with C18H's LEF. DRC (4,783 s) and mutants
+passed. The levels check failed, since no recorded run of the partition has judged C18H's
+GDS::
+
+    fail bgs_channel: no run of its own has judged this GDS; see 'signoff help levels'
+
+The faults group had not ended when this record was written.

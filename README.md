@@ -48,13 +48,15 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   behind the drain's gated clock buffer (65.0 fF) once routed. `signoff run` on T28 before its ECO (a
   configuration pointed at `build/bgs_top`, not committed, at commit `20fa474`) passed LVS,
   routing, the grid, IR drop, equivalence with synthesis, crossings, bench (32 of 32), gatesim
-  (24 of 24), coverage, the rtl check and the constraints, and missed setup at SS (-222.0 ps on
+  (24 of 24), coverage, the rtl check, the constraints, DRC and mutants, and missed setup at SS (-222.0 ps on
   66 endpoints), hold at SS and FF, the shift-mode output hold at `cfg_clk_out` (-33.5 ps), 33
   pins over the slew limit at SS, 4 register clock pins over 60 ps at TT, the port skew of the
   core_clk port registers at FF (57.4 against 55.6 ps) and the macro check of the partition's
-  LEF (T28 was placed on C18's tree-stage LEF, whose obstructions differ from C18H's). Each
-  miss has its row in [signoff/pending](signoff/pending). DRC, mutants and the faults group of
-  that run had not ended when these figures were written. Its ECO, T28E, was
+  LEF (T28 was placed on C18's tree-stage LEF, whose obstructions differ from C18H's). Its
+  levels check failed because no recorded run of the partition has judged C18H's GDS (the
+  partition's run was made under `--release`, which records nothing). Each miss has its row in
+  [signoff/pending](signoff/pending). The faults group of that run had not ended when these
+  figures were written. Its ECO, T28E, was
   started on the flow of commit `8eacb8d`, which unlocks a locked clock buffer before the ECO
   moves it (the first attempt stopped on ODB-0359); it had not ended when these figures were
   written, and T28E is not signed off.
