@@ -713,3 +713,13 @@ core.
      - 0
      -
      - Both levels rebuilt on the mended resets
+   * - P7
+     - bgs_top with bgs_channel
+     - idle to full-load power at SS, 0.63 V, 100 C (``scripts/block_figures.py power``) on the routed C18H and T28 before its ECO
+     -
+     -
+     -
+     -
+     -
+     - 15.45 of 66.29 mW, 23.31%
+     - Both levels rebuilt on the mended resets

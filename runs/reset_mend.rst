@@ -170,3 +170,18 @@ GDS::
     fail bgs_channel: no run of its own has judged this GDS; see 'signoff help levels'
 
 The faults group had not ended when this record was written.
+
+P7: the power ratio at SS
+-------------------------
+
+``python3 scripts/block_figures.py power --top-odb build/bgs_top/6_final.odb --channel-odb
+build/bgs_channel_eco/6_final.odb`` (at commit ``8f6eb2b``), the first run at SS, 0.63 V and
+100 C::
+
+    full (1826 to 3974 ns): 66.29 mW (top 7.633 mW, u_ch0 14.66 mW, u_ch1 14.67 mW, u_ch2 14.65 mW, u_ch3 14.68 mW)
+    idle (4656 to 5767 ns): 15.45 mW (top 3.468 mW, u_ch0 2.997 mW, u_ch1 2.991 mW, u_ch2 2.999 mW, u_ch3 2.999 mW)
+    FAIL  idle over full load: 15.45 / 66.29 mW = 23.31% (at most 15%), parasitics extracted
+
+Idle leakage is 8.8 mW of the idle window's 15.45 mW, 4.65 mW of it in the partitions'
+combinational cells, against 12.03% at TT on T22 (P6). The ratio misses at the required
+corner.

@@ -71,8 +71,8 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   `c56f793`, give most block-level figures below; they rest on the RTL before the reset mends.
   The power ratio also comes from P6 on T22 and C17H at commit `9ae97f1`. P5 and P6 timed
   power with the typical Liberty (TT, 0.7 V, 25 C); `scripts/block_figures.py` now takes the
-  specification's corner, SS at 0.63 V and 100 C (commit `5688dca`). Its run on C18H and T28 (P7) was started and had not ended when these
-  figures were written, so the ratio has not yet been measured at SS.
+  specification's corner, SS at 0.63 V and 100 C (commit `5688dca`). Run P7 on the routed C18H and T28 (before its ECO), at SS, gives 23.31%:
+  15.45 of 66.29 mW, of which 8.8 mW is leakage when idle.
 
 Bench, mutant and coverage figures come from sign-off runs on the commits named in
 [runs/](runs/). The SRAMs have typical views only, so every figure that rests on them is an
@@ -119,7 +119,7 @@ named in its commit.
 | Partition IR drop | 1.0% of the 2.5% budget | 0.26% (1.84 mV) | C18H |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 28 groups | C18H |
 | Partition power, full-load window | | 15.75 mW (TT) | C17H |
-| Idle to full-load standard-cell power (SS, 0.63 V, 100 C) | at most 15% | not yet measured at SS (P7 on C18H and T28 not ended); at TT: 12.03% with the top's unit clock gates (8.51 of 70.75 mW) on T22, which misses its clock limits, and 18.34% on T21E without them | P6 (C17H, T22), P5 (C17H, T21E) |
+| Idle to full-load standard-cell power (SS, 0.63 V, 100 C) | at most 15% | 23.31% at SS, a miss (15.45 of 66.29 mW; the top 3.47 of 7.63 mW, each partition about 3.0 of 14.7 mW) on C18H and T28 (P7); at TT: 12.03% with the top's unit clock gates (8.51 of 70.75 mW) on T22, which misses its clock limits, and 18.34% on T21E without them | P7 (C18H, T28), P6 (C17H, T22), P5 (C17H, T21E) |
 | DRC, LVS, routing of the partition | clean | clean, and no pin over the slew limit | C18H |
 
 Closed: the specification, interface and review table; the Murphi models (`make model`); the
@@ -181,9 +181,9 @@ Open, in the order of the next work:
   a granted read) ([runs/survivor16.rst](runs/survivor16.rst)). Those rules are not proven
   for the top's command queue and DRAM model, and sign-off's proof, which allows any input at
   the partition's pins, cannot settle the mutant, so it stays a survivor.
-- The idle power ratio at the specification's corner (SS, 0.63 V, 100 C) has not been
-  measured. At TT it was 12.03% on T22 with the top's unit clock gates (P6) and 18.34% on T21E
-  without them (P5); leakage, which weighs most in the idle window, is larger at SS and 100 C.
+- The idle power ratio misses at the specification's corner: 23.31% at SS, 0.63 V, 100 C on
+  C18H and T28 (P7), where idle leakage is 8.8 of the idle window's 15.45 mW (mostly the
+  partitions' combinational cells, 4.65 mW). At TT it was 12.03% on T22 (P6).
 - Hand-off views: the views and their read-back passed on both levels for C17H and T21E (slack
   equal to sign-off's at every mode and corner); they have not been built for C18H and T28. The top's Liberty carries no arcs for the
   AXI ports or cfg_clk_out.
