@@ -268,11 +268,12 @@ TOP_ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Make
 eco-top: $(TOP_ECO)/6_final.gds
 
 # Setup and the edits at SS in one session, shift-mode hold at SS and at FF, then functional
-# hold at FF and routing. A second pass repairs slew at SS and hold at FF on the first pass's
-# routes and extraction, since the nets that the first pass moved, split or routed again are
-# only estimated before routing (T21E: hold +10.5 ps estimated, -11.9 ps routed). Where the
-# second pass cannot route its changes clean, the first pass's database stands, and the
-# file eco_second_pass_failed.txt says so.
+# hold at SS and at FF, and routing. T28 missed functional hold at SS by 12.8 ps, which the
+# FF session alone does not see. A second pass repairs slew at SS and hold at SS and FF on the
+# first pass's routes and extraction, since the nets that the first pass moved, split or
+# routed again are only estimated before routing (T21E: hold +10.5 ps estimated, -11.9 ps
+# routed). Where the second pass cannot route its changes clean, the first pass's database
+# stands, and the file eco_second_pass_failed.txt says so.
 $(TOP_ECO)/6_final.gds: $(call inputs,top_eco,$(TOP)/6_final.gds $(TOP)/6_final.spef flow/bgs_top/eco.tcl \
 		flow/bgs_top/eco_hold.tcl flow/bgs_top/eco_shift.tcl flow/bgs_top/eco_slew.tcl flow/lib/eco_lib.tcl \
 		flow/lib/eco_route.tcl flow/bgs_top/layers.tcl)
@@ -285,16 +286,20 @@ $(TOP_ECO)/6_final.gds: $(call inputs,top_eco,$(TOP)/6_final.gds $(TOP)/6_final.
 		ECO_SPEF=$(TOP)/6_final.spef ECO_INPUT=6_1_eco_setup ECO_OUTPUT=6_1_eco_shift_slow
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco_shift.tcl RUN_LOG_NAME_STEM=eco_shift_fast CORNERS=fast \
 		ECO_SPEF=$(TOP)/6_final.spef ECO_INPUT=6_1_eco_shift_slow ECO_OUTPUT=6_1_eco_shift
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_slow CORNERS=slow \
+		ECO_SPEF=$(TOP)/6_final.spef ECO_INPUT=6_1_eco_shift ECO_OUTPUT=6_1_eco_hold_slow
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold CORNERS=fast \
-		ECO_SPEF=$(TOP)/6_final.spef ECO_INPUT=6_1_eco_shift
+		ECO_SPEF=$(TOP)/6_final.spef ECO_INPUT=6_1_eco_hold_slow
 	$(TOP_ECO_ORFS) do-6_report
 	mv $(TOP_ECO)/eco_changed.txt $(TOP_ECO)/eco_changed_first.txt
 	touch $(TOP_ECO)/eco_changed.txt
 	cp $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_1_fill_first.odb
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew_routed CORNERS=slow \
 		ECO_SPEF=$(TOP_ECO)/6_final.spef ECO_INPUT=6_final ECO_OUTPUT=6_1_eco_slew_routed
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_slow_routed \
+		CORNERS=slow ECO_SPEF=$(TOP_ECO)/6_final.spef ECO_INPUT=6_1_eco_slew_routed ECO_OUTPUT=6_1_eco_hold_slow_routed
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/bgs_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold_routed CORNERS=fast \
-		ECO_SPEF=$(TOP_ECO)/6_final.spef ECO_INPUT=6_1_eco_slew_routed || \
+		ECO_SPEF=$(TOP_ECO)/6_final.spef ECO_INPUT=6_1_eco_hold_slow_routed || \
 		{ echo "ECO: the second pass did not route clean, the first pass's database stands" | \
 		tee $(TOP_ECO)/eco_second_pass_failed.txt; cp $(TOP_ECO)/6_1_fill_first.odb $(TOP_ECO)/6_1_fill.odb; }
 	$(TOP_ECO_ORFS) do-6_report do-gds

@@ -11,6 +11,34 @@ set micron [$block getDbUnitsPerMicron]
 set ::eco_flavors_only 0
 puts "ECO: [llength [$block getInsts]] instances in $::env(ECO_SOURCE)"
 
+# Take the abstract of the partition that the top's views come from
+# A top placed on the partition's tree-stage views (TOP_VIEWS=cts) carries that abstract, and
+# sign-off judges the layout against the abstract of the routed partition: T28's came 37 nm
+# short of C18H's at the right edge of each obstruction. The routed partition's abstract is
+# read as a library of its own, each partition takes its master, and the old master goes.
+set channel_lef $::env(RESULTS_DIR)/bgs_channel_final.lef
+file copy -force $::env(CHANNEL_VIEWS)/bgs_channel.lef $channel_lef
+set old_master [$db findMaster bgs_channel]
+read_lef -library $channel_lef
+set new_master [[$db findLib bgs_channel_final] findMaster bgs_channel]
+if {$old_master eq "NULL" || $new_master eq "NULL"} {
+  error "ECO: no partition master to take $channel_lef"
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $old_master} {
+    if {![$inst swapMaster $new_master]} {
+      error "ECO: [$inst getName] does not take the master of $channel_lef"
+    }
+    incr swapped
+  }
+}
+odb::dbMaster_destroy $old_master
+if {[[$db findMaster bgs_channel] getLib] ne [$db findLib bgs_channel_final]} {
+  error "ECO: the old partition master is still found first"
+}
+puts "ECO: $swapped partitions take the abstract of $::env(CHANNEL_VIEWS)"
+
 # Route again the nets of the route stage's remaining violations
 # T22's detailed routing kept one short on M6 through its late passes. A cell on each signal
 # net named in the stage's report, its driver or else a load, counts as changed, so that the
@@ -52,6 +80,30 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Register clock pins over 58 ps of slew at SS
+# Sign-off bounds a register clock pin's slew at 60 ps at TT. On T28 four pins missed it, at
+# the end of a long wire from a leaf buffer or, at the cfg_clk divider, 140 um from its clock
+# mux (169.7 ps), and the slews of those wires at TT were 0.90 to 0.93 of those at SS. These
+# pins are taken from their leaves below, before any edit changes the parasitics.
+set slow_limit [sta::time_sta_ui 58e-12]
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq ""} {
+    error "ECO: no slew at [get_full_name $pin]"
+  }
+  if {$slew > $slow_limit} {
+    dict lappend slow_pins [$iterm getNet] $iterm
+    puts [format "ECO: clock pin %s at %.1f ps of slew" [get_full_name $pin] \
+      [expr {[sta::time_ui_sta $slew] * 1e12}]]
+  }
+}
+puts "ECO: [llength [concat {*}[dict values $slow_pins]]] register clock pins over 58 ps of slew at SS"
 
 # Move displaced clock leaves to their registers
 # Legalization left some leaf buffers of the gated branches 40 to 60 um from their
@@ -138,14 +190,19 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: $leaf_moves clock leaves moved"
 
-# Split the clock leaves whose registers stretch far
+# Split the clock leaves whose registers stretch far, or that hold a slow pin
 # The tree builder clustered some leaves over 56 to 108 um, such as the descriptor registers
 # of u_cmdq2 and u_cmdq3 on one BUFx8, and on T21E 15 register clock pins at the far ends
-# came to 68 to 164 ps of slew at TT against sign-off's 60 ps. The half of such a leaf's
-# registers farther from its buffer along the leaf's length gets a copy of the leaf buffer at
-# its centre, fed from the leaf's own input. Fed from the leaf's output instead (trial T21G),
-# the copy put a buffer more in front of those registers, and the top's latest register at SS
-# came 22 ps later, which took the block skew over 100 ps.
+# came to 68 to 164 ps of slew at TT against sign-off's 60 ps. The registers nearer to the
+# leaf's far end (its slowest pin, or else its farthest register) than to its buffer get a
+# copy of the leaf buffer at their centre, fed from the leaf's own input. Fed from the leaf's
+# output instead (trial T21G), the copy put a buffer more in front of those registers, and
+# the top's latest register at SS came 22 ps later, which took the block skew over 100 ps.
+# Taking the farther half by distance along the leaf instead (T28E's trial) put registers
+# from both sides of the buffer on one copy, which left u_cmdq2/phase_before 58 um from it.
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
 set leaf_splits 0
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
@@ -157,23 +214,34 @@ foreach inst [$block getInsts] {
     continue
   }
   set registers [leaf_registers $net $output]
-  if {[llength $registers] < 4} {
+  set slow [expr {[dict exists $slow_pins $net] ? [dict get $slow_pins $net] : {}}]
+  if {[llength $registers] < ([llength $slow] ? 2 : 4)} {
     continue
   }
   set xs [lmap pin $registers {lindex [pin_centre $pin] 0}]
   set ys [lmap pin $registers {lindex [pin_centre $pin] 1}]
-  lassign [$inst getLocation] driver_x driver_y
+  set driver [$inst getLocation]
+  lassign $driver driver_x driver_y
   set width [expr {max([tcl::mathfunc::max {*}$xs], $driver_x) - min([tcl::mathfunc::min {*}$xs], $driver_x)}]
   set height [expr {max([tcl::mathfunc::max {*}$ys], $driver_y) - min([tcl::mathfunc::min {*}$ys], $driver_y)}]
-  if {($width + $height) / double($micron) < 60} {
+  if {[llength $slow] == 0 && ($width + $height) / double($micron) < 60} {
     continue
   }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set origin [expr {$axis == 0 ? $driver_x : $driver_y}]
-  set ranked [lsort -real -index 1 [lmap pin $registers {
-    list $pin [expr {abs([lindex [pin_centre $pin] $axis] - $origin)}]
-  }]]
-  set far [lmap item [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $item 0}]
+  set end {}
+  foreach pin [expr {[llength $slow] ? $slow : $registers}] {
+    set distance [manhattan [pin_centre $pin] $driver]
+    if {$end eq "" || $distance > [lindex $end 1]} {
+      set end [list [pin_centre $pin] $distance]
+    }
+  }
+  set far [lmap pin $registers {
+    if {[manhattan [pin_centre $pin] [lindex $end 0]] >= [manhattan [pin_centre $pin] $driver]} continue
+    set pin
+  }]
+  if {[llength $far] == 0 || [llength $far] == [llength $registers]} {
+    puts "ECO: clock leaf [$inst getName] not split, [llength $far] of its [llength $registers] registers nearer its far end"
+    continue
+  }
   set x 0
   set y 0
   foreach pin $far {
@@ -191,8 +259,40 @@ foreach inst [$block getInsts] {
     [$inst getName] [expr {$width / double($micron)}] [expr {$height / double($micron)}] [llength $far] \
     [llength $registers]]
   incr leaf_splits
+  dict unset slow_pins $net
 }
 puts "ECO: $leaf_splits clock leaves split"
+
+# Buffer the slow clock pins behind a cell other than a leaf buffer
+# The cfg_clk divider's clock comes from its clock mux, an AO22 cell 140 um away on T28. A
+# buffer half-way splits the wire, whose delay and slew grow with the square of its length.
+set clock_buffers 0
+dict for {net pins} $slow_pins {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "ECO: slow clock pin [[lindex $pins 0] getName] has no driver"
+  }
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts "ECO: slow clock pins of leaf [[$driver getInst] getName] left as they are"
+    continue
+  }
+  lassign [pin_centre $driver] driver_x driver_y
+  foreach pin $pins {
+    lassign [pin_centre $pin] pin_x pin_y
+    set name "[[$pin getInst] getName]_clock_buffer"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType [$net getSigType]
+    new_cell BUFx4_ASAP7_75t_SL $name $net $branch [expr {($driver_x + $pin_x) / 2}] \
+      [expr {($driver_y + $pin_y) / 2}]
+    move_pins [list $pin] $branch
+    puts [format "ECO: clock pin %s buffered half-way along %.1f um from %s" [[$pin getInst] getName] \
+      [expr {[manhattan [list $driver_x $driver_y] [list $pin_x $pin_y]] / double($micron)}] \
+      [[$driver getInst] getName]]
+    incr clock_buffers
+  }
+}
+puts "ECO: $clock_buffers clock buffers on slow pins"
 
 # Repair slew and load, then setup at SS with 10 ps to spare. The layers' resistance above
 # serves the wire length limit only. Nets that the repair makes have no parasitics until

@@ -12,8 +12,9 @@ set micron [$block getDbUnitsPerMicron]
 set ::eco_flavors_only 0
 puts "ECO: [load_changed $::env(RESULTS_DIR)/eco_changed.txt] cells changed by the earlier sessions"
 
-# Time the top at FF on the routed parasitics. Nets that the setup session made or split
-# have none until extraction. The second pass reads the first pass's own extraction.
+# Time the top at the session's corner, SS or FF, on the routed parasitics. Nets that the
+# setup session made or split have none until extraction. The second pass reads the first
+# pass's own extraction.
 read_spef $::env(ECO_SPEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -25,7 +26,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Keep hold repair off the nets whose delay cells the setup session removed
 set held_nets [hold_setup_nets $::env(RESULTS_DIR)/eco_setup_nets.txt]
 
-# Repair hold at FF with 10 ps to spare
+# Repair hold at the session's corner with 10 ps to spare
 set before [cell_snapshot]
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
   puts "ECO: hold repair stopped: $message"
@@ -34,6 +35,14 @@ puts "ECO: [mark_changed_since $before] cells added or resized by hold repair"
 report_worst_slack -min
 report_tns -min
 release_nets $held_nets
+
+# A session that names its output hands the edits on unplaced, for the FF session to route
+if {[info exists ::env(ECO_OUTPUT)]} {
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  save_changed $::env(RESULTS_DIR)/eco_changed.txt
+  puts "ECO: [llength [lsort -unique $::eco_changed]] cells changed, written to $::env(ECO_OUTPUT).odb"
+  return
+}
 
 # Legalize the changes, route every net globally, and route in detail only the touched nets,
 # every other net keeping its wires

@@ -273,6 +273,19 @@ proc eco_route_changed {{passes 16} {attempts 4}} {
     dict set touched $net $terms
   }
 
+  # Route the touched nets at the default width and spacing
+  # The tree's root nets carry a rule of double spacing. On T28E the drain's gate root, which
+  # a leaf split touched, took part in 20 of the 30 violations left after 16 passes, among the
+  # partitions' outputs beside the drain, and another root with a split leaf in 6 more.
+  set default_rule 0
+  foreach net [dict keys $touched] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr default_rule
+    }
+  }
+  puts "ECO: $default_rule touched nets routed without their non-default rule"
+
   clear_pin_access
   set released [nets_over_changed $touched $tech]
   puts "ECO: [dict size $touched] touched nets, [dict size $released] nets over changed cells released"
