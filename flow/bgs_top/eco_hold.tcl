@@ -36,24 +36,23 @@ report_worst_slack -min
 report_tns -min
 release_nets $held_nets
 
-# A session that names its output hands the edits on unplaced, for the FF session to route
+# A session that names its output hands the edits on unplaced, for the FF session to route.
+# The FF session legalizes the changes, routes every net globally, and routes in detail only
+# the touched nets, every other net keeping its wires.
 if {[info exists ::env(ECO_OUTPUT)]} {
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   save_changed $::env(RESULTS_DIR)/eco_changed.txt
   puts "ECO: [llength [lsort -unique $::eco_changed]] cells changed, written to $::env(ECO_OUTPUT).odb"
-  return
-}
-
-# Legalize the changes, route every net globally, and route in detail only the touched nets,
-# every other net keeping its wires
-remove_fillers
-if {[llength $::eco_changed] > 0} {
-  legalize_changed
-  destroy_changed_wires
-  source $::env(BLOCK_DIR)/layers.tcl
-  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-  eco_route_changed
 } else {
-  puts "ECO: no cell changed, nothing to route"
+  remove_fillers
+  if {[llength $::eco_changed] > 0} {
+    legalize_changed
+    destroy_changed_wires
+    source $::env(BLOCK_DIR)/layers.tcl
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+    eco_route_changed
+  } else {
+    puts "ECO: no cell changed, nothing to route"
+  }
+  write_eco
 }
-write_eco
