@@ -16,6 +16,10 @@ puts "ECO: [llength [$block getInsts]] instances in $::env(ECO_SOURCE)"
 # sign-off judges the layout against the abstract of the routed partition: T28's came 37 nm
 # short of C18H's at the right edge of each obstruction. The routed partition's abstract is
 # read as a library of its own, each partition takes its master, and the old master goes.
+# The old master's access points are cleared first, since the router's catalogue would keep
+# pointers into it (a crash in dbAccessPoint::destroy on T28F's first attempt).
+source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
+clear_pin_access
 set channel_lef $::env(RESULTS_DIR)/bgs_channel_final.lef
 file copy -force $::env(CHANNEL_VIEWS)/bgs_channel.lef $channel_lef
 set old_master [$db findMaster bgs_channel]
@@ -43,7 +47,6 @@ puts "ECO: $swapped partitions take the abstract of $::env(CHANNEL_VIEWS)"
 # T22's detailed routing kept one short on M6 through its late passes. A cell on each signal
 # net named in the stage's report, its driver or else a load, counts as changed, so that the
 # hold session routes the net again from a new global route.
-source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
 set route_report [file dirname $::env(ECO_SOURCE)]/reports/5_route_drc.rpt
 if {![file exists $route_report]} {
   error "ECO: no report of the route stage's violations at $route_report"
