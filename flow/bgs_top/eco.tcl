@@ -16,6 +16,8 @@ puts "ECO: [llength [$block getInsts]] instances in $::env(ECO_SOURCE)"
 # sign-off judges the layout against the abstract of the routed partition: T28's came 37 nm
 # short of C18H's at the right edge of each obstruction. The routed partition's abstract is
 # read as a library of its own, each partition takes its master, and the old master goes.
+# The nets that come within spacing of where an obstruction grew are routed again: on T28F's
+# first run the router spent 26 minutes a pass on one worker with such wires held.
 # The old master's access points are cleared first, since the router's catalogue would keep
 # pointers into it (a crash in dbAccessPoint::destroy on T28F's first attempt).
 source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
@@ -28,14 +30,130 @@ set new_master [[$db findLib bgs_channel_final] findMaster bgs_channel]
 if {$old_master eq "NULL" || $new_master eq "NULL"} {
   error "ECO: no partition master to take $channel_lef"
 }
-set swapped 0
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $old_master} {
-    if {![$inst swapMaster $new_master]} {
-      error "ECO: [$inst getName] does not take the master of $channel_lef"
-    }
-    incr swapped
+
+# A box of a master in the die's coordinates, for the orientations that the floorplan uses
+proc die_box {inst x1 y1 x2 y2} {
+  set bbox [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 { set xs [list [expr {[$bbox xMin] + $x1}] [expr {[$bbox xMin] + $x2}]]
+         set ys [list [expr {[$bbox yMin] + $y1}] [expr {[$bbox yMin] + $y2}]] }
+    MY { set xs [list [expr {[$bbox xMax] - $x1}] [expr {[$bbox xMax] - $x2}]]
+         set ys [list [expr {[$bbox yMin] + $y1}] [expr {[$bbox yMin] + $y2}]] }
+    MX { set xs [list [expr {[$bbox xMin] + $x1}] [expr {[$bbox xMin] + $x2}]]
+         set ys [list [expr {[$bbox yMax] - $y1}] [expr {[$bbox yMax] - $y2}]] }
+    R180 { set xs [list [expr {[$bbox xMax] - $x1}] [expr {[$bbox xMax] - $x2}]]
+           set ys [list [expr {[$bbox yMax] - $y1}] [expr {[$bbox yMax] - $y2}]] }
+    default { error "ECO: [$inst getName] stands in orientation [$inst getOrient]" }
   }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys]]
+}
+
+# Obstructions that grew, in the die's coordinates: each as the new box and the old one,
+# both widened by the layer's spacing
+set grown {}
+set partitions [lmap inst [$block getInsts] {
+  if {[$inst getMaster] ne $old_master} continue
+  set inst
+}]
+foreach new_box [$new_master getObstructions] {
+  set layer [$new_box getTechLayer]
+  if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} {
+    continue
+  }
+  set old_box ""
+  foreach box [$old_master getObstructions] {
+    if {[$box getTechLayer] eq $layer} {
+      set old_box $box
+    }
+  }
+  if {$old_box eq ""} {
+    error "ECO: the tree-stage partition has no obstruction on [$layer getName]"
+  }
+  if {[$old_box xMin] == [$new_box xMin] && [$old_box yMin] == [$new_box yMin] &&
+      [$old_box xMax] == [$new_box xMax] && [$old_box yMax] == [$new_box yMax]} {
+    continue
+  }
+  set spacing [$layer getSpacing]
+  foreach inst $partitions {
+    set pair {}
+    foreach box [list $new_box $old_box] {
+      lappend pair [die_box $inst [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+        [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+    }
+    dict lappend grown $layer $pair
+  }
+}
+
+# Route again the nets whose wires come within spacing of a grown obstruction only
+proc overlaps {rect box} {
+  lassign $rect a1 b1 a2 b2
+  lassign $box x1 y1 x2 y2
+  return [expr {$a1 < $x2 && $a2 > $x1 && $b1 < $y2 && $b2 > $y1}]
+}
+set obstructed {}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set item [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[dict size $grown] == 0 || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  $paths begin [$net getWire]
+  while {![dict exists $obstructed $net] && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        set rects [lmap box [$via getBoxes] {
+          list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+        }]
+      } else {
+        set rects [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+      }
+      foreach rect $rects {
+        set layer [lindex $rect 0]
+        if {![dict exists $grown $layer]} {
+          continue
+        }
+        foreach pair [dict get $grown $layer] {
+          if {[overlaps [lrange $rect 1 4] [lindex $pair 0]] && ![overlaps [lrange $rect 1 4] [lindex $pair 1]]} {
+            dict set obstructed $net 1
+          }
+        }
+      }
+    }
+  }
+}
+foreach net [dict keys $obstructed] {
+  set cells [lmap pin [$net getITerms] {
+    if {[[[$pin getInst] getMaster] isBlock]} continue
+    set pin
+  }]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [lsearch -exact $cells $driver] >= 0} {
+    set cells [list $driver]
+  }
+  if {[llength $cells] == 0} {
+    error "ECO: net [$net getName] by a grown obstruction has no standard cell"
+  }
+  mark_changed [[lindex $cells 0] getInst]
+  puts "ECO: [$net getName] comes within spacing of a grown obstruction, to be routed again"
+}
+puts "ECO: [dict size $obstructed] nets by grown obstructions to be routed again"
+
+# Swap the partitions' master
+set swapped 0
+foreach inst $partitions {
+  if {![$inst swapMaster $new_master]} {
+    error "ECO: [$inst getName] does not take the master of $channel_lef"
+  }
+  incr swapped
 }
 odb::dbMaster_destroy $old_master
 if {[[$db findMaster bgs_channel] getLib] ne [$db findLib bgs_channel_final]} {
