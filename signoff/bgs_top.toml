@@ -142,6 +142,12 @@ workload = "test=workload"
 from_ns = "full_start_ns"
 to_ns = "full_end_ns"
 
+# Bench runs beyond the twelve that the design's bench may list
+[[extra_bench]]
+top = "bgs_tb"
+files = ["tb/bgs_tb_axi.sv", "tb/bgs_tb_act.sv", "tb/bgs_tb_lane.sv", "tb/bgs_tb_dram.sv", "tb/bgs_tb_result.sv", "tb/bgs_tb.sv"]
+plusargs = ["+test=reset_credits"]
+
 # Project faults: each bad input must fail its bench run
 [[fault]]
 patch = "tests/cases/shift_gate_bad.patch"

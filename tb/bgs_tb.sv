@@ -29,6 +29,7 @@ module bgs_tb;
   real         period_ns = 1.111;
   string       test = "workload";
   string       case_dir = "tests/cases";
+  string       case_name = "workload";
   int unsigned seed = 1;
   int          cycle = 0;
   int          watchdog = 20000;
@@ -572,7 +573,7 @@ module bgs_tb;
   // Read the case files
   task automatic load_case();
     string folder;
-    folder = {case_dir, "/", test};
+    folder = {case_dir, "/", case_name};
     if (!readable({folder, "/act.hex"}) || !readable({folder, "/desc.hex"}) || !readable({folder, "/expect.hex"}))
       fail($sformatf("case files missing in %s", folder));
     if (!readable({case_dir, "/weights_check.hex"}))
@@ -1256,23 +1257,8 @@ module bgs_tb;
     finish(refused_pushed == 16'd0);
   endtask
 
-  // Fill unit 5 after a core reset pulse of one edge or less
-  // The partition gives four descriptor credits per group after any reset, so unit 5 holds
-  // exactly 12 descriptors (8 in its ring, 4 in its FIFO) and must refuse the 13th and 14th.
-  task automatic fill_after_short_reset(input int phase, input bit across_edge);
-    logic [1:0] response;
-    int         taken_edge;
-    int         count;
-    int         beats;
-    string      pulse;
-    if (across_edge)
-      pulse = "across one core edge";
-    else
-      pulse = "between two core edges";
-    set_ctrl(4'h0);
-    wait_idle("disabling every channel");
-
-    // Pulse rst_n
+  // Pulse rst_n low across exactly one rising core_clk edge, or between two edges
+  task automatic short_core_reset(input bit across_edge);
     @(posedge core_clk);
     #(0.1 * period_ns);
     rst_n = 1'b0;
@@ -1289,6 +1275,24 @@ module bgs_tb;
       pushed[unit] = 0;
       room[unit] = 0;
     end
+  endtask
+
+  // Fill unit 5 after a core reset pulse of one edge or less
+  // The partition gives four descriptor credits per group after any reset, so unit 5 holds
+  // exactly 12 descriptors (8 in its ring, 4 in its FIFO) and must refuse the 13th and 14th.
+  task automatic fill_after_short_reset(input int phase, input bit across_edge);
+    logic [1:0] response;
+    int         taken_edge;
+    int         count;
+    int         beats;
+    string      pulse;
+    if (across_edge)
+      pulse = "across one core edge";
+    else
+      pulse = "between two core edges";
+    set_ctrl(4'h0);
+    wait_idle("disabling every channel");
+    short_core_reset(across_edge);
     note($sformatf("rst_n pulsed %s", pulse));
     wait_cycles(300);
 
@@ -1481,6 +1485,151 @@ module bgs_tb;
     u_result.stall_mode = u_result.STALL_RANDOM;
     wait_results("phases 1 and 2");
     finish(1);
+  endtask
+
+  // Fetch credits and result slots after short core reset pulses
+  // Each pulse cuts a phase while the result stream is held and the host keeps writing
+  // activation banks 0 and 1, so that units hold filled slots and fetches wait in the store.
+  // The next phases must then give every unit exactly its 16 slots and exact sums in order.
+  task automatic test_reset_credits();
+    watchdog = 40000;
+    start(13, 12, 28, 4, 40, 24, 9);
+    u_act.gap_percent = 25;
+    fork
+      u_act.rewrite_loop(0);
+    join_none
+    cut_by_pulse(0, 0, 6, 1);
+    refill_slots("a pulse across one core edge");
+    cut_by_pulse(1, 2, 14, 0);
+    refill_slots("a pulse between two core edges");
+    u_act.looping = 0;
+    wait_cycles(16);
+    note($sformatf("%0d activation beats written in all, ACTs cut by the pulses %0d %0d %0d %0d", u_act.beats,
+                   u_dram0.cut_acts, u_dram1.cut_acts, u_dram2.cut_acts, u_dram3.cut_acts));
+    finish(1);
+  endtask
+
+  // Let the pusher take a phase's lines again
+  function automatic void rearm_phase(int phase);
+    for (int line = 0; line < desc_count; line++)
+      if (int'(desc_line[line][39:36]) == phase)
+        line_done[line] = 0;
+  endfunction
+
+  function automatic int slowest_unit(int rows_before [16]);
+    int slowest;
+    slowest = 0;
+    for (int unit = 1; unit < units; unit++)
+      if (model_done(unit) - rows_before[unit] < model_done(slowest) - rows_before[slowest])
+        slowest = unit;
+    return slowest;
+  endfunction
+
+  // Push phases with the stream held and wait for every unit to read some closing rows
+  task automatic hold_and_push(input int first_phase, input int last_phase, input int rows, input string what,
+                               output int rows_before [16]);
+    int waited;
+    int slowest;
+    u_result.stall_mode = u_result.STALL_HOLD;
+    for (int unit = 0; unit < units; unit++)
+      rows_before[unit] = model_done(unit);
+    for (int phase = first_phase; phase <= last_phase; phase++) begin
+      rearm_phase(phase);
+      start_push(phase);
+      if (phase < last_phase)
+        wait (push_served == push_requests);
+    end
+    waited = 0;
+    slowest = slowest_unit(rows_before);
+    while (model_done(slowest) - rows_before[slowest] < rows) begin
+      wait_cycles(16);
+      waited += 16;
+      if (waited > 8000)
+        fail($sformatf("%s: unit %0d read only %0d closing rows in %0d cycles of a held stream, expected %0d, with %0d descriptors pushed to it since the last reset",
+                       what, slowest, model_done(slowest) - rows_before[slowest], waited, rows, pushed[slowest]));
+      slowest = slowest_unit(rows_before);
+    end
+    note($sformatf("%s: every unit has read %0d closing rows of a held stream after %0d cycles", what, rows, waited));
+  endtask
+
+  // Cut phases with a short pulse while slots fill and fetches wait
+  task automatic cut_by_pulse(input int first_phase, input int last_phase, input int rows, input bit across_edge);
+    int    rows_before [16];
+    string pulse;
+    pulse = across_edge ? "across one core edge" : "between two core edges";
+    u_result.ignore = 1;
+    hold_and_push(first_phase, last_phase, rows, first_phase == last_phase ? $sformatf("phase %0d", first_phase)
+                  : $sformatf("phases %0d to %0d", first_phase, last_phase), rows_before);
+    abort_pusher();
+    short_core_reset(across_edge);
+    u_result.clear();
+    u_result.ignore = 0;
+    note($sformatf("rst_n pulsed %s with the stream held and the host writing", pulse));
+    wait_cycles(16);
+    wait_act_ready($sformatf("a pulse %s", pulse));
+  endtask
+
+  // Refill every unit's slots from a held stream, then drain and check the stream
+  // The drain takes one set out of its slot before it waits for res_ready, so one unit in all
+  // may read a 17th closing row.
+  task automatic refill_slots(input string after);
+    int rows_before [16];
+    int rows;
+    int extra;
+    int beats;
+    int checked_before;
+    checked_before = u_result.checked;
+    beats = load_expected(1) + load_expected(2);
+    note($sformatf("phases 1 and 2 after %s: %0d descriptors, %0d result beats expected, result stream held",
+                   after, phase_pushes(1) + phase_pushes(2), beats));
+    hold_and_push(1, 2, 16, $sformatf("after %s", after), rows_before);
+
+    // Count closing rows against the slots
+    wait_cycles(800);
+    extra = 0;
+    for (int unit = 0; unit < units; unit++) begin
+      rows = model_done(unit) - rows_before[unit];
+      if (rows > 17)
+        fail($sformatf("unit %0d read %0d closing rows after %s with the stream held, more than its 16 slots and one set in the drain",
+                       unit, rows, after));
+      extra += rows - 16;
+    end
+    if (extra > 1)
+      fail($sformatf("units read %0d closing rows beyond their 16 slots after %s with the stream held, and the drain holds one set",
+                     extra, after));
+    if (u_result.checked != checked_before)
+      fail("beats were taken while res_ready was held low");
+    note($sformatf("after %s every unit filled exactly its 16 slots", after));
+
+    // Drain the slots through their wrap
+    u_result.stall_mode = u_result.STALL_RANDOM;
+    drain_results($sformatf("phases 1 and 2 after %s", after));
+  endtask
+
+  // Wait for the expected beats, and name the units that stop sending
+  task automatic drain_results(input string what);
+    int    last_checked;
+    int    quiet;
+    string missing;
+    last_checked = u_result.checked;
+    quiet = 0;
+    while (u_result.outstanding != 0) begin
+      @(posedge sample_clk);
+      if (u_result.checked != last_checked) begin
+        last_checked = u_result.checked;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (quiet > 4000) begin
+        missing = "";
+        for (int unit = 0; unit < units; unit++)
+          if (u_result.expected[unit].size() != 0)
+            missing = {missing, $sformatf(" unit %0d (%0d)", unit, u_result.expected[unit].size())};
+        fail($sformatf("%s: no beat for 4000 cycles, beats missing from%s", what, missing));
+      end
+    end
+    note($sformatf("%s: all expected beats checked, %0d in all", what, u_result.checked));
   endtask
 
   task automatic test_contention();
@@ -2031,6 +2180,9 @@ module bgs_tb;
       test = "workload";
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
+
+    // reset_credits runs the rows of res_stall
+    case_name = test == "reset_credits" ? "res_stall" : test;
     seed = 1;
     for (int k = 0; k < test.len(); k++)
       seed = seed * 31 + int'(test[k]);
@@ -2057,6 +2209,7 @@ module bgs_tb;
       "contention": test_contention();
       "disable": test_disable();
       "both_resets": test_both_resets();
+      "reset_credits": test_reset_credits();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end

@@ -145,6 +145,7 @@ module bgs_tb_dram #(
   int  acts = 0;
   int  reads = 0;
   int  precharges = 0;
+  int  cut_acts = 0;
   int  rd_total = 0;
   int  most_passed = 0;
   int unsigned phase_state = 32'h9e37_79b9 ^ (CHANNEL << 8);
@@ -714,14 +715,19 @@ module bgs_tb_dram #(
       fail($sformatf("unknown bits on ca%0d_cmd: %b", CHANNEL, word));
 
     // Complete an ACT
+    // A core reset may reach the scheduler between the two words and turn the second into NOP.
+    // The DRAM then ignores the first word, and the NOP is decoded as usual.
     if (act_open) begin
       act_open = 0;
-      if (opcode != OP_ACT_ROW)
+      if (opcode == OP_ACT_ROW) begin
+        activate(act_group, act_bank, (act_row_high << 9) | int'(word[8:0]), cycle - 1);
+        track_waiting();
+        return;
+      end
+      if (mode != MODE_FLIGHT || word != 12'h000)
         fail($sformatf("ACT first word for bank group %0d bank %0d not followed by the second word (got %03x)",
                        act_group, act_bank, word));
-      activate(act_group, act_bank, (act_row_high << 9) | int'(word[8:0]), cycle - 1);
-      track_waiting();
-      return;
+      cut_acts++;
     end
 
     if (nop_only && word != 12'h000)

@@ -18,6 +18,7 @@ module bgs_tb_result (
   localparam int STALL_RANDOM = 1;
   localparam int STALL_LONG = 2;
   localparam int STALL_HOLD = 3;
+  localparam int RESET_SETTLE = 12;
 
   logic [128:0] expected [16][$];
   int           sets [16];
@@ -31,6 +32,7 @@ module bgs_tb_result (
   int           open_unit = -1;
   int           stall_left = 0;
   int           toggle_left = 0;
+  int           settle_left = 0;
   int unsigned  random_state = 32'hbb67_ae85;
 
   initial begin
@@ -98,12 +100,27 @@ module bgs_tb_result (
     checked++;
   endfunction
 
+  // Drop the held beat and the open set at the fall of rst_n
+  // A pulse between two edges is never sampled low, and the drain drops res_valid a few cycles
+  // after the fall even with res_ready low, so the hold checks wait until it has.
+  always @(negedge rst_n) begin
+    held = 0;
+    open_unit = -1;
+    settle_left = RESET_SETTLE;
+  end
+
   // Take beats and check that a stalled beat is held
   always @(posedge sample_clk) begin
     if (!rst_n) begin
       held = 0;
       open_unit = -1;
     end else begin
+      if (settle_left > 0) begin
+        held = 0;
+        settle_left--;
+        if (settle_left == 0 && res_valid)
+          fail($sformatf("res_valid still high %0d cycles after rst_n fell, unit %0d", RESET_SETTLE, res_group));
+      end
       if (held && !res_valid)
         fail($sformatf("res_valid fell while res_ready was low, unit %0d", held_beat[132:129]));
       if (held && {res_group, res_last, res_data} != held_beat)
