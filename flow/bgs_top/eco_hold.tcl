@@ -38,7 +38,8 @@ release_nets $held_nets
 
 # A session that names its output hands the edits on unplaced, for the FF session to route.
 # The FF session legalizes the changes, routes every net globally, and routes in detail only
-# the touched nets, every other net keeping its wires.
+# the touched nets, every other net keeping its wires. T28F's first attempt of 16 passes left
+# two violations, so the top's takes 24.
 if {[info exists ::env(ECO_OUTPUT)]} {
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   save_changed $::env(RESULTS_DIR)/eco_changed.txt
@@ -50,7 +51,7 @@ if {[info exists ::env(ECO_OUTPUT)]} {
     destroy_changed_wires
     source $::env(BLOCK_DIR)/layers.tcl
     global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-    eco_route_changed
+    eco_route_changed 24
   } else {
     puts "ECO: no cell changed, nothing to route"
   }

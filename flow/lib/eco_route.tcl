@@ -241,6 +241,20 @@ proc report_nets {file} {
   return [dict keys $nets]
 }
 
+# Boxes of the violations in the router's report, widened by a margin in microns
+proc report_boxes {file margin} {
+  set boxes {}
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] \
+        [expr {$y2 + $margin}]] { expr {int(round($value * $::micron))} }]
+    }
+  }
+  close $in
+  return $boxes
+}
+
 # Route the touched nets (::eco_nets) in detail and keep every other net's wires.
 #
 # The detailed router reads a routed database back with violations all over it (618 on the
@@ -338,7 +352,8 @@ proc eco_route_changed {{passes 16} {attempts 4}} {
     }
     puts "ECO: attempt $attempt ended with $violations violations ([expr {[clock seconds] - $start}] s)"
     if {$failed} {
-      error "ECO: detailed routing stopped: $message"
+      write_db $::env(RESULTS_DIR)/eco_route_failed.odb
+      error "ECO: detailed routing stopped: $message, the database so far in eco_route_failed.odb"
     }
     if {$changed > 0} {
       error "ECO: the wires of $changed held nets changed"
@@ -347,40 +362,29 @@ proc eco_route_changed {{passes 16} {attempts 4}} {
       break
     }
 
-    # Release the held nets named in the violations, and route the others named there again
-    # from their global routes. On T21F and T21G a short on M2 under an activation bank's
-    # corner stayed through 16 passes between two routable nets, one of which the router had
-    # left without wires. Releasing the held nets around it instead left some of them with
-    # guides that the router refused (DRT-0218), and a second global routing of the whole die
-    # stopped the router (DRT-0053).
+    # Release the held nets named in the violations or routed within 1 um of one, with their
+    # wires, so that the router can move them aside. On T21F and T21G a short on M2 under an
+    # activation bank's corner stayed through 16 passes between two routable nets. Routing the
+    # nets named there again from their global routes, in the same session, stopped the router
+    # on T28F (DRT-0053), as a second global routing of the whole die had (T21G), and releasing
+    # held nets without their own guides stopped it with DRT-0218.
     set more 0
-    set again {}
     foreach net [report_nets $report] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-      }
-      if {[dict exists $held $net]} {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [dict exists $held $net]} {
         dict set released $net [wire_geometry $net $tech]
         dict set routes $net [lindex [dict get $held $net] 2]
         incr more
-      } elseif {[dict exists $routes $net]} {
-        lappend again $net
       }
     }
-    foreach net $again {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set skip [dict merge $touched $released]
+    dict for {net geometry} [nets_over_boxes [report_boxes $report 1.0] $skip $tech 9] {
+      if {[$net getSigType] ni {POWER GROUND} && [dict exists $held $net]} {
+        dict set released $net $geometry
+        dict set routes $net [lindex [dict get $held $net] 2]
+        incr more
       }
-      $net clearGuides
-      put_guides $net [dict get $routes $net]
-      if {![dict exists $touched $net]} {
-        dict set touched $net [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-        dict unset released $net
-      }
-      incr more
     }
-    puts "ECO: [expr {$more - [llength $again]}] held nets named in the violations released,\
-      [llength $again] routable nets there to be routed again from their global routes"
+    puts "ECO: $more held nets named in the violations or near them released with their wires"
     if {$more == 0} {
       break
     }
