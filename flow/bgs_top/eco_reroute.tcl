@@ -1,0 +1,43 @@
+# Top level ECO, routing the nets of the remaining violations again
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(PROJECT_DIR)/flow/lib/eco_lib.tcl
+source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
+
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set ::eco_flavors_only 0
+
+# Take the nets of the violations that the hold session left
+# On T28F two violations stayed beside the VSS via stack under an M5 strap, one of them a
+# short between two pins of a scan flop, and a second attempt in that session stopped the
+# router (DRT-0218). In a session of their own the nets are routed again from a new global
+# route, and the nets over their cells may move.
+set violations $::env(RESULTS_DIR)/$::env(ECO_VIOLATIONS)
+set nets [lmap net [report_nets $violations] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set net
+}]
+if {[llength $nets] == 0} {
+  error "ECO: no signal net in $violations"
+}
+foreach net $nets {
+  mark_net $net
+  foreach pin [$net getITerms] {
+    if {![[[$pin getInst] getMaster] isBlock]} {
+      lappend ::eco_changed [$pin getInst]
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO: [$net getName] of the violations to be routed again"
+}
+
+source $::env(BLOCK_DIR)/layers.tcl
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_reroute_congestion.rpt
+eco_route_changed 24 1
+write_eco
