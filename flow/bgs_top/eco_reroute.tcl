@@ -37,6 +37,25 @@ foreach net $nets {
   puts "ECO: [$net getName] of the violations to be routed again"
 }
 
+# Move the cells named in ECO_MOVE (pairs of instance and microns along x), then legalize
+# them. On T28F the net of an HB4 cell beside a VSS via stack kept its spacing violation to
+# the stack's M3 pad through every reroute.
+if {[info exists ::env(ECO_MOVE)]} {
+  foreach {name shift} $::env(ECO_MOVE) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance $name to move"
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + int(round($shift * $micron))}] $y
+    mark_changed $inst
+    puts "ECO: $name moved by $shift um"
+  }
+  legalize_changed
+  destroy_changed_wires
+}
+
 source $::env(BLOCK_DIR)/layers.tcl
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_reroute_congestion.rpt
 eco_route_changed 24 1
