@@ -185,3 +185,140 @@ build/bgs_channel_eco/6_final.odb`` (at commit ``8f6eb2b``), the first run at SS
 Idle leakage is 8.8 mW of the idle window's 15.45 mW, 4.65 mW of it in the partitions'
 combinational cells, against 12.03% at TT on T22 (P6). The ratio misses at the required
 corner.
+
+Recorded run of C18H
+--------------------
+
+The top's levels check needs a recorded run of the partition that judged its GDS.
+``signoff run signoff/bgs_channel.toml --record`` (four jobs, at commit ``405c8ba``) ended::
+
+    SIGNOFF PASS bgs_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with hold +1.0 ps, setup met, 46,708 cells at synthesis and 244,712 um of wire. Its figures
+are in ``runs/signoff.csv`` (commit ``b586eb6``).
+
+Fetch credits and result slots after a short core reset
+-------------------------------------------------------
+
+The bench run ``reset_credits`` (commit ``1a7d1ff``) gives both kinds of short pulse, across
+one core edge and between two edges, while fetches wait in the activation store and the
+result stream is held with slots filling. Each unit must then fill its 16 slots and no more,
+and every beat after the release is checked for its sums, its order and the slot wrap. It
+passes on the current RTL with seeds 0 to 9 (5 to 7 s), and fails on the RTL before the
+mends and on ``partition_release_bad.patch``::
+
+    BENCH FAIL [13533.597 ns] reset_credits: after a pulse across one core edge: unit 11 read only 2 closing rows in 8016 cycles of a held stream, expected 16, with 15 descriptors pushed to it since the last reset
+
+The failure comes from the fifth descriptor credit, not from the fetch or slot credits. A
+copy of the bench that read the design's counters (not committed) found two fetch credits
+and sixteen slots in every group after both pulses on the old RTL too: the credits that the
+top returns at the pulse land before the partition's second reset, which sets the counters
+again. The bench cannot see a group that holds one fetch credit instead of two, which is
+slower but correct. The design's bench holds its limit of twelve runs, so ``reset_credits``
+is an extra bench run in ``signoff/bgs_top.toml``, which coverage and mutants take and the
+bench check and gatesim do not.
+
+Where P7's idle power goes
+--------------------------
+
+P7's cell table at SS (``idle_4656_5767.ss.cells.tsv`` in its build folder, summed by level,
+kind and threshold voltage with a few lines of Python, not committed) splits the idle
+window's 15.45 mW as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Idle leakage
+     - Idle switching and internal
+   * - partitions, SLVT combinational (4 x 10,115 cells)
+     - 4.13 mW
+     - 0.34 mW
+   * - partitions, SLVT clock tree (4 x 1,384 cells)
+     - 2.00 mW
+     - 2.45 mW
+   * - partitions, LVT registers (4 x 8,088 cells)
+     - 0.84 mW
+     - 1.33 mW
+   * - top, SLVT combinational and clock tree
+     - 0.81 mW
+     - 1.90 mW
+   * - everything else
+     - 1.02 mW
+     - 0.63 mW
+
+Leakage is 8.8 mW of the 15.45, and SLVT cells hold 6.9 mW of it, although they are only 53,137
+of 237,431 cells. Swapping every SLVT combinational cell of the partitions to LVT, at about a
+fifth of the leakage, would take the ratio to about 19%; the clock trees' SLVT buffers and the
+clock power that still flows in the idle window make up the rest. Meeting 15% at SS therefore
+takes a rebuild of both levels with LVT ahead of SLVT in synthesis and in the tree, which
+moves every timing figure, and no ECO was tried for it.
+
+T28F and T28G: the top's ECO
+----------------------------
+
+T28's ECO on the flow's ``make eco-top`` (``TOP_ECO=build/t28f``, ``TOP_THREADS=10``) took
+these changes first (commits ``48ed3d2`` to ``8551bc9``):
+
+* The partitions take the master of C18H's abstract, read as a library of its own, in place
+  of the tree-stage abstract that T28 was placed on. Its obstructions end 37 nm further
+  right, so the three nets whose wires came within spacing of the new edge are routed again.
+* Register clock pins over 58 ps of slew at SS are taken off their leaf: the registers nearer
+  to the slow pin than to the leaf buffer get a copy of the buffer at their centre, fed from
+  the leaf's input, and a slow pin behind another kind of cell gets a BUFx4 half-way along
+  its wire. The leaves over 60 um are split the same way, which replaces T28E's split by the
+  farther half along the leaf (that one put ``u_cmdq2/phase_before`` 58 um from its copy).
+* Functional hold is repaired at SS as well as at FF, each in a session of its own.
+* Touched clock roots are routed at the default rule. T28E's route kept 30 violations after
+  16 passes, 20 of them on the drain's gate root, double-spaced among the partitions'
+  outputs.
+
+The ECO's sessions reported::
+
+    ECO: 43 register clock pins over 58 ps of slew at SS
+    ECO: 15 clock leaves split
+    ECO: clock pin u_clkrst/divider$_SDFF_PP0_ buffered half-way along 148.8 um from u_clkrst/u_divider_mux
+    worst slack max 10.84                      (setup at SS, on estimates for the new nets)
+    ECO: 114 cells added or resized by shift-mode hold repair at slow
+    ECO: 358 cells added or resized by shift-mode hold repair at fast
+    ECO: cfg_clk_out output hold 11.1 ps at FF in shift mode
+    ECO: 0 cells added or resized by hold repair            (functional, SS)
+    ECO: 61 cells added or resized by hold repair           (functional, FF)
+
+The route of the changes took several attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Outcome
+   * - SS hold session with ``return`` at top level
+     - stopped before routing; the session now writes its output in an ``if``
+   * - FF session after the master swap
+     - crashed in ``dbAccessPoint::destroy`` on access points into the destroyed master;
+       they are now cleared before the swap
+   * - route with the grown obstructions' nets held
+     - one worker took 26 minutes a pass (50 to 49 violations), stopped by hand
+   * - route with those nets routed again, 16 passes
+     - 2 violations; the third attempt stopped the router (DRT-0053) on nets routed again
+       from their global routes
+   * - FF session again, 24 passes
+     - 2 violations (2963 s); the second attempt, with 140 held nets near them released,
+       stopped the router (DRT-0218, partition pin nets not covered by their guides)
+   * - ``eco_reroute.tcl``, the violations' nets alone in a session of their own
+     - the short between two pins of ``u_obuf7/write_data[14]`` cleared, 1 spacing violation
+       left (570 s)
+   * - the same with ``hold13553`` moved 2 um left (``ECO_MOVE``)
+     - the same violation left
+
+The violation lies between ``u_cmdq1/_055_``, the input of an ECO hold cell, and the VSS via
+stack under the M5 strap at x = 201.8 um::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:u_cmdq1/_055_
+        bbox = (201.8450, 110.1430) - (201.8520, 110.1770) on Layer M3
+
+T28G is the first reroute's database, filled and written with that violation
+(``eco_finish.tcl``), then the flow's ``do-6_report do-gds`` (four threads). The ECO's
+second pass, which repairs slew and hold again on the first pass's own extraction, was not
+run on T28F or T28G.

@@ -14,7 +14,7 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/).
 
-![bgs_top routed (run T28, before its ECO): the four partitions along the south edge, the SRAM band above them, the activation store, drain, command queues and register file in the band under the north pin field](doc/images/bgs_top_t28_routed.png)
+![bgs_top routed (run T28G, after its ECO): the four partitions along the south edge, the SRAM band above them, the activation store, drain, command queues and register file in the band under the north pin field](doc/images/bgs_top_t28g_routed.png)
 
 ## Status
 
