@@ -376,6 +376,11 @@ foreach inst [$block getInsts] {
   $branch setSigType CLOCK
   new_cell [[$inst getMaster] getName] "[$inst getName]_split" [[$inst findITerm A] getNet] $branch $x $y
   move_pins $far $branch
+
+  # Route the leaf again as well. The later sessions take only the changed cells, and on
+  # T28G the leaves' old wires, still on the moved registers' clock pins, were 8 shorts at
+  # sign-off's LVS.
+  mark_changed $inst
   puts [format "ECO: clock leaf %s over %.1f x %.1f um split, %d of its %d registers on a buffer of their own" \
     [$inst getName] [expr {$width / double($micron)}] [expr {$height / double($micron)}] [llength $far] \
     [llength $registers]]
