@@ -49,8 +49,7 @@ proc die_box {inst x1 y1 x2 y2} {
     [tcl::mathfunc::max {*}$ys]]
 }
 
-# Obstructions that grew, in the die's coordinates: each as the new box and the old one,
-# both widened by the layer's spacing
+# Where the obstructions grew, in the die's coordinates
 set grown {}
 set partitions [lmap inst [$block getInsts] {
   if {[$inst getMaster] ne $old_master} continue
@@ -74,18 +73,33 @@ foreach new_box [$new_master getObstructions] {
       [$old_box xMax] == [$new_box xMax] && [$old_box yMax] == [$new_box yMax]} {
     continue
   }
-  set spacing [$layer getSpacing]
+  # The strips that the box grew by, widened by a margin. The kit states its spacings and
+  # end-of-line rules in tables, which getSpacing does not read: on T28G sign-off found
+  # spacing and end-of-line misses on M4 to M6 up to 35 nm from the new edges, so the margin
+  # is twice the layer's pitch.
+  set margin [expr {max([$layer getSpacing], 2 * [$layer getPitch])}]
+  set strips {}
+  if {[$new_box xMax] > [$old_box xMax]} {
+    lappend strips [list [$old_box xMax] [$new_box yMin] [expr {[$new_box xMax] + $margin}] [$new_box yMax]]
+  }
+  if {[$new_box xMin] < [$old_box xMin]} {
+    lappend strips [list [expr {[$new_box xMin] - $margin}] [$new_box yMin] [$old_box xMin] [$new_box yMax]]
+  }
+  if {[$new_box yMax] > [$old_box yMax]} {
+    lappend strips [list [$new_box xMin] [$old_box yMax] [$new_box xMax] [expr {[$new_box yMax] + $margin}]]
+  }
+  if {[$new_box yMin] < [$old_box yMin]} {
+    lappend strips [list [$new_box xMin] [expr {[$new_box yMin] - $margin}] [$new_box xMax] [$old_box yMin]]
+  }
   foreach inst $partitions {
-    set pair {}
-    foreach box [list $new_box $old_box] {
-      lappend pair [die_box $inst [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
-        [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+    foreach strip $strips {
+      lassign $strip x1 y1 x2 y2
+      dict lappend grown $layer [die_box $inst $x1 [expr {$y1 - $margin}] $x2 [expr {$y2 + $margin}]]
     }
-    dict lappend grown $layer $pair
   }
 }
 
-# Route again the nets whose wires come within spacing of a grown obstruction only
+# Route again the nets whose wires come near where an obstruction grew
 proc overlaps {rect box} {
   lassign $rect a1 b1 a2 b2
   lassign $box x1 y1 x2 y2
@@ -121,8 +135,8 @@ foreach net [$block getNets] {
         if {![dict exists $grown $layer]} {
           continue
         }
-        foreach pair [dict get $grown $layer] {
-          if {[overlaps [lrange $rect 1 4] [lindex $pair 0]] && ![overlaps [lrange $rect 1 4] [lindex $pair 1]]} {
+        foreach strip [dict get $grown $layer] {
+          if {[overlaps [lrange $rect 1 4] $strip]} {
             dict set obstructed $net 1
           }
         }
@@ -143,7 +157,7 @@ foreach net [dict keys $obstructed] {
     error "ECO: net [$net getName] by a grown obstruction has no standard cell"
   }
   mark_changed [[lindex $cells 0] getInst]
-  puts "ECO: [$net getName] comes within spacing of a grown obstruction, to be routed again"
+  puts "ECO: [$net getName] runs by a grown obstruction, to be routed again"
 }
 puts "ECO: [dict size $obstructed] nets by grown obstructions to be routed again"
 
