@@ -239,8 +239,8 @@ core_clk, and the DRAM samples it on the rising edge of ``ca<C>_ck`` in the midd
 In shift mode ``ca<C>_ck`` stays low and ``ca<C>_cmd`` at NOP. The PHY receives the windows
 below (run F5). The plan leaves 80.5 ps of the command window for the duty-cycle error of
 core_clk at the command cluster (specification, section Command lane timing), but the built
-design takes only 3.1 ps of it at SS (run F6), because the window is closed with an ideal
-core_clk. Your core_clk must reach the block within 3.1 ps of a 50% duty cycle at SS, or the
+design takes only 0.5 ps of it at SS (run F7), because the window is closed with an ideal
+core_clk. Your core_clk must reach the block within 0.5 ps of a 50% duty cycle at SS, or the
 DRAM's command window is broken. This shortfall is open.
 
 +---------------------------------------+-------------------+-------------------+-----------------+

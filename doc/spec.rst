@@ -859,9 +859,9 @@ either side on the worst lane.
 
 The constraints give core_clk an ideal 50% waveform. A duty-cycle error moves ck_out's rising
 edge, which comes from the falling edge, against the bits by the same amount, so the design
-takes as much error as the worse side of its window has slack. F6 measured 384.0 ps before and
-383.1 ps after ck_out at worst at SS, so the built design takes 3.1 ps of duty-cycle error,
-not the 80.5 ps in the table above. This is a miss, listed in the sign-off's pending list, and
+takes as much error as the worse side of its window has slack. F7, on the top after its
+ECO (T28G), measured 380.5 ps before and 403.3 ps after ck_out at worst at SS, so the built
+design takes 0.5 ps of duty-cycle error, not the 80.5 ps in the table above. This is a miss, listed in the sign-off's pending list, and
 ``scripts/flat_timing.py`` reports the tolerance of each lane as ``duty_tolerance``.
 
 Activation broadcast

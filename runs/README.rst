@@ -723,3 +723,23 @@ core.
      -
      - 15.45 of 66.29 mW, 23.31%
      - Both levels rebuilt on the mended resets
+   * - T28G
+     - bgs_top
+     - ECO on T28 at ten threads (C18H's abstract, slow clock pins split or buffered, hold at SS and FF), its remaining route violations routed again in a session of their own; sign-off run, not signed off (LVS shorts from the split leaves' old wires)
+     - -28.3 ps
+     - -32.5 ps
+     - -20.0 ps (SS), -7.4 ps (FF)
+     - 0
+     - 1 (router), 56 markers at sign-off
+     -
+     - Both levels rebuilt on the mended resets
+   * - F7
+     - bgs_top with bgs_channel
+     - flat timing of T28G and C18H, both modes, with each level's extraction from the flow; command window 380.5 ps before and 403.3 ps after ck_out at worst, 0.5 ps of duty-cycle tolerance at SS; block skew 193.5 ps at SS
+     - -28.3 ps
+     - -32.5 ps
+     - -20.0 ps (SS), -31.8 ps (FF, shift)
+     -
+     -
+     -
+     - Both levels rebuilt on the mended resets

@@ -322,3 +322,55 @@ T28G is the first reroute's database, filled and written with that violation
 (``eco_finish.tcl``), then the flow's ``do-6_report do-gds`` (four threads). The ECO's
 second pass, which repairs slew and hold again on the first pass's own extraction, was not
 run on T28F or T28G.
+
+Sign-off of T28G
+----------------
+
+``signoff run signoff/bgs_top.toml --record`` (twelve jobs, at commit ``8551bc9``, with
+``build/bgs_top_eco`` a link to T28G's folder). Passed: lock, design, size, structure,
+placement, crossings, the grid, bench (32 of 32), parasitics, corners, coverage,
+equivalence, power, exceptions, the clocks, constrained, the constraints, the rtl check, the
+macros, gatesim (24 of 24) and IR drop. The clocks group met the port skew at FF and the
+60 ps clock pin slew at TT, which T28 missed, and its only failures were the two pending
+rows that no longer had a miss; the macro check found the partition's LEF equal to C18H's.
+Missed::
+
+    fail setup/func/SS: -0.028263 ns (at least 0), u_act_store/unit_reset$_DFF_P_/QN to u_act_store/u_queue_gate/ENA; 2 of 15762 endpoints miss
+    fail hold/func/SS: -0.019968 ns (at least 0), u_obuf10/u_buffer/u_mem/rdata_out[9] to u_drain/g_channel[2].word[9]$_DFF_P_/D; 26 of 15735 endpoints miss
+    fail hold/func/FF: -0.007449 ns (at least 0), u_cmdq3/count[2][3]$_SDFF_PP0_/QN to u_cmdq3/phase_before$_DFF_P_/SI; 2 of 15735 endpoints miss
+    fail output_hold/shift/FF: -0.000314 ns (at least 0), scan_clk to cfg_clk_out
+    fail slew/func/SS: 10 pins over; worst u_act_store/g_bank[1].g_column[0].u_column_gate/SE 0.4112 ns (at most 0.32)
+    fail shorts: 8 shorts: clknet_1_1_0_u_drain/gated_clk to clknet_1_1_0_u_drain/gated_clk_split, ...
+    fail rules/Metal_Spacing/M5: 5 in routing/violations.txt: bcast_data[120] and inst:u_ch0 at 116.148 102.623 um, ...
+    fail rules/Metal_Spacing/M3: 1 in routing/violations.txt: VSS and u_cmdq1/_055_ at 201.849 110.160 um
+
+and shift-mode hold at SS and FF as in the functional mode, slew at TT and FF, and 56
+router markers in all. The shorts are the ECO's: each of the 15 split leaves kept its old
+wires on the registers that moved to its copy, since the later sessions route again only
+the nets of changed cells, and the leaf's own buffer was not one (mended in commit
+``1600459``). The spacing and end-of-line markers on M4 to M6 lie between partition pin nets
+and the partitions' grown right edges, 11 to 35 nm off: the test that chose the nets to route
+again read the layer's spacing from ``getSpacing``, which does not hold the kit's spacing
+tables, and took three nets where the strips now take 27 (commit ``4f5eaa2``).
+
+F7: flat timing of T28G and C18H
+--------------------------------
+
+``python3 scripts/flat_timing.py --top-odb build/bgs_top_eco/6_final.odb --channel-odb
+build/bgs_channel_eco/6_final.odb`` with each level's ``6_final.spef`` from the flow for SS
+and FF (two sessions at a time on one thread each, at commit ``8551bc9``). 219 checks pass
+and 15 fail::
+
+    core_clk sinks    count      min     mean      max     skew
+    top                6265    470.6    519.7    648.2    177.6
+    block             33785    454.7    501.4    648.2    193.5
+    command lane    before    after     skew  at ports     duty  duty tolerance
+    ca0              380.5    403.3     31.2      31.9     49.9             0.5
+    ca3              384.3    417.4     31.2      23.2     40.4             4.3
+
+The ECO's leaf splits did not bring the drain's channel 1 returned words forward (634.7 ps
+at SS, 623.9 ps on T28), and the scan lockup latches of the branches are the latest sinks
+(648.2 ps). The command window meets on every lane, but with the bits now early: the worse
+side is before ck_out, and the design takes 0.5 ps of duty-cycle error at SS, against 80.5 ps
+in the plan. The shift mode at FF misses hold at ``cfg_clk_out`` by 31.8 ps against flat
+timing's reference, where sign-off's reference gives -0.3 ps.

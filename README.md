@@ -40,26 +40,26 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   partition has no row in [signoff/pending](signoff/pending). The routed C18 alone missed
   shift-mode hold at FF by 4.2 ps on 25 boundary inputs.
 - Top: T28 is the top of the current RTL, built from synthesis on C18's tree-stage views
-  (flow at commit `bfb8023`, twelve threads) and routed to 0 violations in 14 passes, with its
-  final stage on C18H's views. It misses the block's clock limits: the flow's report on its
-  own extraction gives the top's registers at 401.1 to 623.9 ps at SS and block skew 166.5 ps
-  (limit 100; 92.0 ps on the tree stage's estimate). The latest registers are channel 1's
-  returned words in the drain, whose clock gate came to 72.7 ps of wire and 220.7 ps of slew
-  behind the drain's gated clock buffer (65.0 fF) once routed. `signoff run` on T28 before its ECO (a
-  configuration pointed at `build/bgs_top`, not committed, at commit `20fa474`) passed LVS,
-  routing, the grid, IR drop, equivalence with synthesis, crossings, bench (32 of 32), gatesim
-  (24 of 24), coverage, the rtl check, the constraints, DRC and mutants, and missed setup at SS (-222.0 ps on
-  66 endpoints), hold at SS and FF, the shift-mode output hold at `cfg_clk_out` (-33.5 ps), 33
-  pins over the slew limit at SS, 4 register clock pins over 60 ps at TT, the port skew of the
-  core_clk port registers at FF (57.4 against 55.6 ps) and the macro check of the partition's
-  LEF (T28 was placed on C18's tree-stage LEF, whose obstructions differ from C18H's). Its
-  levels check failed because no recorded run of the partition has judged C18H's GDS (the
-  partition's run was made under `--release`, which records nothing). Each miss has its row in
-  [signoff/pending](signoff/pending). The faults group of that run had not ended when these
-  figures were written. Its ECO, T28E, was
-  started on the flow of commit `8eacb8d`, which unlocks a locked clock buffer before the ECO
-  moves it (the first attempt stopped on ODB-0359); it had not ended when these figures were
-  written, and T28E is not signed off.
+  (flow at commit `bfb8023`, twelve threads) and routed to 0 violations in 14 passes. Its ECO,
+  T28G, was made by `make eco-top` sessions on the flow of commits `cb766a3` to `8551bc9` at
+  ten threads: the partitions take C18H's abstract, slow clock pins are split off their
+  leaves or buffered, functional hold is repaired at SS and FF, and the routes that stayed
+  wrong were routed again in sessions of their own (`flow/bgs_top/eco_reroute.tcl`,
+  `eco_finish.tcl`). The ECO's second pass on its own extraction was not run. `signoff run
+  signoff/bgs_top.toml --record` on T28G (twelve jobs, at commit `8551bc9`) passed the bench
+  (32 of 32), gatesim (24 of 24), coverage, equivalence, crossings, the grid, IR drop, power,
+  the clocks (port skew and clock pin slew now met), the macro check (the LEF now matches),
+  the constraints and the rtl check, and missed: setup at SS (-28.3 ps on 2 endpoints, T28:
+  -222.0 ps), hold at SS (-20.0 ps on 26) and FF (-7.4 ps on 2) in both modes, the shift-mode
+  output hold at `cfg_clk_out` (-0.3 ps at FF), slew on 10 pins at SS, and LVS and routing:
+  each of the 15 split clock leaves kept its old wires on the registers that moved to its
+  copy (8 shorts), the partition pin nets by the routed abstract's grown obstructions were not
+  all routed again, and one spacing miss on M3 beside a VSS via stack stayed through every
+  reroute. The flow now mends the first two (commits `1600459` and `4f5eaa2`), and a new
+  ECO on T28 comes next. Each miss has its row in [signoff/pending](signoff/pending). The
+  drain's late returned-word clocks are still there: flat timing F7 on T28G gives core_clk
+  skew across the block of 193.5 ps at SS, so the top's tree stage still needs the bound on a
+  gate's routed input wire and a new route.
 - T21E, built on the RTL before the reset mends, is the last top with a recorded sign-off:
   `signoff run signoff/bgs_top.toml --record` at commit `c56f793` ended `SIGNOFF FAIL bgs_top:
   26 passed`, with hold at FF -11.9 ps on 2 endpoints in both modes, the shift-mode output hold
@@ -95,7 +95,7 @@ named in its commit.
 |---|---|---|---|
 | Cycles per 1 KB row, worst unit, R = 8 | at most 256 | 256.0 | bench `+test=workload` |
 | R = 4 at read latency 16 | full rate | 256.1 | bench `+test=r4_rl16` |
-| Bench runs | all pass | sign-off's bench 32 of 32 items and gatesim 24 of 24 on the routed top (T28, before its ECO), 20 of 20 and 24 of 24 on the routed partition (C18H) | T28, C18H |
+| Bench runs | all pass | sign-off's bench 32 of 32 items and gatesim 24 of 24 on the routed top (T28G, after its ECO), 20 of 20 and 24 of 24 on the routed partition (C18H); `reset_credits` runs in coverage and mutants | T28G, C18H |
 | Coverage | 90% of lines and branches | 100% of lines and branches, both levels | coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (partition, bench at commit `6f2f473`); 28 of 30, 18 of 20 on C14's bench | [runs/bench_mutants.rst](runs/bench_mutants.rst), C14 |
 | Partition cells | 52,000 bar (26,000 planned) | 47,300 at synthesis | C14 |
@@ -106,16 +106,16 @@ named in its commit.
 | SLVT share | at most 32% | 20.16% partition, 21.83% top, 20.38% block (T21E); 19.87% top, 20.12% block (T22) | P5 (C17H, T21E), P6 (C17H, T22) |
 | Partition setup, routed (SS) | no violation | none (worst slack 0, a latch) | C18H, C17H |
 | Partition hold, routed | no violation | +1.0 ps at FF in both modes | C18H |
-| Top setup and hold, routed | no violation | setup -222.0 ps on 66 endpoints (SS, `res_ready` into the drain), hold -16.0 ps (SS, shift), output hold at `cfg_clk_out` -33.5 ps (shift), before the ECO (T28); setup +17.0 ps, hold -11.9 ps on 2 endpoints, output hold -15.3 ps (T21E, RTL before the reset mends) | T28, T21E |
+| Top setup and hold, routed | no violation | setup -28.3 ps on 2 endpoints (SS), hold -20.0 ps on 26 (SS) and -7.4 ps on 2 (FF), output hold at `cfg_clk_out` -0.3 ps (FF, shift), after the ECO (T28G); setup -222.0 ps before it (T28) | T28G, T28 |
 | Top IR drop | 1.5% of the 2.5% budget | 1.23% (VDD), 1.08% (VSS), at `u_cmdq1`'s SRAM | T21E |
 | DRC, LVS, routing of the top | clean | DRC, LVS and routing clean | T21E |
 | Strobe insertion and spread at the capture flops, 16 lanes | 120 ps, 25 ps | at most 103.2 ps, spread at most 11.3 ps (SS); at most 56.8 ps, spread at most 4.6 ps (FF) | F5 |
 | core_clk insertion to partition flops, skew in a partition (SS) | 595 ps, 80 ps | 455.4 to 527.5 ps, 61.2 ps | F5 |
-| core_clk skew across the block | 100 ps | 166.5 ps at SS and 156.1 ps at FF on T28, the flow's report (top flops 401.1 to 623.9 ps at SS); 84.8 ps at SS (top flops 447.6 to 532.4 ps), 86.9 ps at FF on T21E | T28, F5 |
+| core_clk skew across the block | 100 ps | 193.5 ps at SS and 161.1 ps at FF on T28G (top flops 470.6 to 648.2 ps at SS, the drain's channel 1 returned words and the scan lockup latches the latest); 84.8 ps at SS, 86.9 ps at FF on T21E | F7, F5 |
 | cfg_clk insertion (SS) | 420 ps | 339.5 to 360.5 ps | F5 |
 | Lane data-to-strobe slack, 16 lanes ([doc/lane_table.rst](doc/lane_table.rst)) | no violation with data valid 150 ps either side of each strobe edge | setup +118.6 ps, hold +56.9 ps worst (SS); +118.8 and +94.4 ps (FF) | F5 |
-| Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | 384.0 and 383.1 ps at worst with the HB1 cell added at the top, skew 11.9 to 14.4 ps (T22); 414.5 and 364.1 ps on T21E | F6 (T22, C17H), F5 |
-| Duty-cycle error of core_clk that the command window takes (SS) | 80.5 ps (the plan's command lane table) | 3.1 ps, a miss: the window is closed with an ideal core_clk | F6 (T22, C17H) |
+| Command window before and after ck_out, bit-to-clock skew (SS) | 380 ps, 60 ps | at least 380.5 ps before and 403.3 ps after, skew 31.1 to 32.7 ps (T28G); 384.0 and 383.1 ps on T22 | F7 (T28G, C18H), F6 |
+| Duty-cycle error of core_clk that the command window takes (SS) | 80.5 ps (the plan's command lane table) | 0.5 ps on ca0 (0.5 to 4.3 ps on the four lanes), a miss: the window is closed with an ideal core_clk; 3.1 ps on T22 | F7 (T28G, C18H), F6 |
 | Partition IR drop | 1.0% of the 2.5% budget | 0.26% (1.84 mV) | C18H |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 28 groups | C18H |
 | Partition power, full-load window | | 15.75 mW (TT) | C17H |
@@ -140,14 +140,12 @@ the core_clk skew across the block (84.8 ps at SS in F5).
 
 Open, in the order of the next work:
 
-- The top of the current RTL: T28 misses the block's core_clk skew (166.5 ps at SS on the
-  flow's extraction, 92.0 ps on the tree stage's estimate) behind the long routed wire from
-  the drain's gated clock buffer to channel 1's returned-word gate, and setup by 205.5 ps on
-  `res_ready` into the drain's `res_data` registers, which the route stage's repair met on the
-  global routes (+71.1 ps) and detailed routing lost. The tree stage (a gate's input wire
-  bounded like its output) and the `res_ready` enable come first, then a new route, its ECO
-  and sign-off at both levels. T28E, the ECO of T28 on the flow of commit `8eacb8d`, was not
-  finished.
+- The top of the current RTL: a new ECO on T28 with the flow's mends for the split leaves'
+  old wires and the grown obstructions' nets (commits `1600459` and `4f5eaa2`), its second pass
+  on its own extraction (hold at SS into the drain, slew at the column gates' SE pins), then
+  sign-off. The drain's late returned-word clocks keep the block's core_clk skew at 193.5 ps
+  (F7), so the tree stage (a gate's routed input wire bounded like its output) and a new
+  route follow.
 - T21E's sign-off misses, on the RTL before the reset mends ([signoff/pending](signoff/pending)): hold at FF by 11.9 ps on 2
   endpoints (`u_obuf4` into an SI pin of `u_obuf5`, and `u_obuf5`'s SRAM input), which moved
   when the ECO routed the touched nets; the shift-mode output hold at `cfg_clk_out`
@@ -171,9 +169,9 @@ Open, in the order of the next work:
 - The command window after ck_out: the partition's command flops share the rising toggle
   flop's leaf, and the falling toggle flop takes an ungated tap, but ck_out still rises
   later than the middle of the word. The top's route stage now delays each bit by an HB2 and
-  an HB1 cell, derived from F5 (specification, command lane timing). F6 on T22 measures at
-  least 384.0 ps before and 383.1 ps after ck_out on every lane, so the window meets there
-  with 3.1 ps to spare at worst; it is not yet measured on a signed-off top.
+  an HB1 cell, derived from F5 (specification, command lane timing). F7 on T28G measures at
+  least 380.5 ps before and 403.3 ps after ck_out at SS, so the window meets with 0.5 ps to
+  spare; T28G is not signed off, and the bits now come early rather than late.
 - Mutant survivor 16 (`next_bank` reloaded every cycle in group 2): complete k-induction
   proofs show the loop of bank-group unit and scheduler equal to the same loop around the
   mutant at every output, and the hold rule that the earlier scheduler proof assumed, under
@@ -182,17 +180,19 @@ Open, in the order of the next work:
   for the top's command queue and DRAM model, and sign-off's proof, which allows any input at
   the partition's pins, cannot settle the mutant, so it stays a survivor.
 - The idle power ratio misses at the specification's corner: 23.31% at SS, 0.63 V, 100 C on
-  C18H and T28 (P7), where idle leakage is 8.8 of the idle window's 15.45 mW (mostly the
-  partitions' combinational cells, 4.65 mW). At TT it was 12.03% on T22 (P6).
+  C18H and T28 (P7). Leakage is 8.8 of the idle window's 15.45 mW, 6.9 mW of it in SLVT
+  cells (the partitions' combinational cells 4.13 mW, their clock trees 2.00 mW). Swapping
+  the partitions' SLVT logic to LVT alone would give about 19%, so 15% takes both levels
+  rebuilt with LVT ahead of SLVT in synthesis and in the tree
+  ([runs/reset_mend.rst](runs/reset_mend.rst)). P7 has not been repeated on T28G.
 - Hand-off views: the views and their read-back passed on both levels for C17H and T21E (slack
-  equal to sign-off's at every mode and corner); they have not been built for C18H and T28. The top's Liberty carries no arcs for the
+  equal to sign-off's at every mode and corner); they have not been built for C18H and T28G. The top's Liberty carries no arcs for the
   AXI ports or cfg_clk_out.
 - `make signoff` from a clean checkout has not been run to its end. It builds the partition
-  of C18H and the top of T28, which misses its clock limits.
-- The command window takes 3.1 ps of core_clk duty-cycle error at SS (F6), against the 80.5 ps
-  of the plan; the specification and the integration notes say so, and
-  `scripts/flat_timing.py` checks each lane's tolerance against 80.5 ps. It has not been
-  measured on T28.
+  of C18H and the top of T28 with its ECO.
+- The command window takes 0.5 ps of core_clk duty-cycle error at SS on T28G (F7, 3.1 ps on
+  T22 in F6), against the 80.5 ps of the plan; the specification and the integration notes
+  say so, and `scripts/flat_timing.py` checks each lane's tolerance against 80.5 ps.
 - Both levels are larger than planned, mainly from the groups' MACs and staging stores;
   `STAGE_ELEMS` stays at 48 because at 40 the R = 4 run falls to 270 cycles a row
   ([runs/stage_elems.rst](runs/stage_elems.rst)). The partition's growth from synthesis to
