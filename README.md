@@ -136,7 +136,9 @@ measurement, which now covers the top's own cells; the partition's slew limit (C
 hand-off views target and their read-back; on the routed top T21E, built on the RTL before
 the reset mends, the rtl check (the
 synthesis keeps the arrays' RTL names), setup at SS, the port skew of the port registers and
-the core_clk skew across the block (84.8 ps at SS in F5).
+the core_clk skew across the block (84.8 ps at SS in F5); on T28G, the top of the current
+RTL after its ECO, the clocks group (port skew and register clock pin slew at every corner)
+and the macro check of the partition's LEF.
 
 Open, in the order of the next work:
 
