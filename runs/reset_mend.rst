@@ -345,7 +345,14 @@ Missed::
     fail rules/Metal_Spacing/M3: 1 in routing/violations.txt: VSS and u_cmdq1/_055_ at 201.849 110.160 um
 
 and shift-mode hold at SS and FF as in the functional mode, slew at TT and FF, and 56
-router markers in all. The shorts are the ECO's: each of the 15 split leaves kept its old
+router markers in all. DRC (258 rules, 1,627 s), mutants (27 of 30, 19 of 20 in control),
+the project faults (8 of 8) and the levels check, which found C18H's recorded PASS, passed.
+The verdict::
+
+    SIGNOFF FAIL bgs_top (not signed off): 23 passed; failed: macros, routing, lvs, clocks, levels; open: slack, electrical
+
+macros, clocks and levels failed only on pending rows that no longer had a miss, which are
+removed. The run's figures are in ``runs/signoff.csv``. The shorts are the ECO's: each of the 15 split leaves kept its old
 wires on the registers that moved to its copy, since the later sessions route again only
 the nets of changed cells, and the leaf's own buffer was not one (mended in commit
 ``1600459``). The spacing and end-of-line markers on M4 to M6 lie between partition pin nets

@@ -55,7 +55,10 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   each of the 15 split clock leaves kept its old wires on the registers that moved to its
   copy (8 shorts), the partition pin nets by the routed abstract's grown obstructions were not
   all routed again, and one spacing miss on M3 beside a VSS via stack stayed through every
-  reroute. The flow now mends the first two (commits `1600459` and `4f5eaa2`), and a new
+  reroute. DRC (258 rules on the sampled windows), mutants (27 of 30, 19 of 20 in control),
+  the project faults (8 of 8) and the levels check passed; the verdict was `SIGNOFF FAIL
+  bgs_top: 23 passed`, with macros, clocks and levels failing only on pending rows that
+  no longer had a miss (removed since). The flow now mends the first two (commits `1600459` and `4f5eaa2`), and a new
   ECO on T28 comes next. Each miss has its row in [signoff/pending](signoff/pending). The
   drain's late returned-word clocks are still there: flat timing F7 on T28G gives core_clk
   skew across the block of 193.5 ps at SS, so the top's tree stage still needs the bound on a
@@ -97,7 +100,7 @@ named in its commit.
 | R = 4 at read latency 16 | full rate | 256.1 | bench `+test=r4_rl16` |
 | Bench runs | all pass | sign-off's bench 32 of 32 items and gatesim 24 of 24 on the routed top (T28G, after its ECO), 20 of 20 and 24 of 24 on the routed partition (C18H); `reset_credits` runs in coverage and mutants | T28G, C18H |
 | Coverage | 90% of lines and branches | 100% of lines and branches, both levels | coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (partition, bench at commit `6f2f473`); 28 of 30, 18 of 20 on C14's bench | [runs/bench_mutants.rst](runs/bench_mutants.rst), C14 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top: 27 of 30, 19 of 20 (T28G's sign-off run, bench with `reset_credits`); partition: 29 of 30, 20 of 20 (bench at commit `6f2f473`); 28 of 30, 18 of 20 on C14's bench | T28G, [runs/bench_mutants.rst](runs/bench_mutants.rst), C14 |
 | Partition cells | 52,000 bar (26,000 planned) | 47,300 at synthesis | C14 |
 | Top's own cells | 32,000 bar (16,000 planned) | 18,295 at sign-off's count (buffers and ties aside); 31,092 standard cells routed, with the tree, hold and slew repair and the ECO | T21E, P5 |
 | Partition utilization | 58% | 58.3% at synthesis (6,184.0 um2 of 10,602.6 um2, the figure the target is read against); 65.5% placed, 71.3% after the tree, 71.4% routed ([runs/area_by_stage.rst](runs/area_by_stage.rst)) | C16 |
