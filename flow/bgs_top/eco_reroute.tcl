@@ -16,13 +16,26 @@ set ::eco_flavors_only 0
 # short between two pins of a scan flop, and a second attempt in that session stopped the
 # router (DRT-0218). In a session of their own the nets are routed again from a new global
 # route, and the nets over their cells may move.
-set violations $::env(RESULTS_DIR)/$::env(ECO_VIOLATIONS)
-set nets [lmap net [report_nets $violations] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set net
-}]
+set nets {}
+if {[info exists ::env(ECO_VIOLATIONS)]} {
+  set violations $::env(RESULTS_DIR)/$::env(ECO_VIOLATIONS)
+  set nets [lmap net [report_nets $violations] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set net
+  }]
+}
+
+# With ECO_SPLIT_LEAVES, take every clock leaf that has a split copy as well. T28G's leaves
+# kept their old wires on the registers moved to the copies (8 shorts at sign-off's LVS).
+if {[info exists ::env(ECO_SPLIT_LEAVES)]} {
+  foreach net [$block getNets] {
+    if {[regexp {^(.*)_split$} [$net getName] -> leaf] && [$block findNet $leaf] ne "NULL"} {
+      lappend nets [$block findNet $leaf]
+    }
+  }
+}
 if {[llength $nets] == 0} {
-  error "ECO: no signal net in $violations"
+  error "ECO: no signal net to route again"
 }
 foreach net $nets {
   mark_net $net
