@@ -381,3 +381,17 @@ at SS, 623.9 ps on T28), and the scan lockup latches of the branches are the lat
 side is before ck_out, and the design takes 0.5 ps of duty-cycle error at SS, against 80.5 ps
 in the plan. The shift mode at FF misses hold at ``cfg_clk_out`` by 31.8 ps against flat
 timing's reference, where sign-off's reference gives -0.3 ps.
+
+A patch for T28G's shorts
+-------------------------
+
+``eco_reroute.tcl`` with ``ECO_SPLIT_LEAVES=1`` on T28G's final database (eight threads, at
+commit ``6035af7``) took the 15 split leaves as touched nets and released the 835 nets over
+their registers. The router stopped after 380 s, at 70% of its first pass with 83
+violations, on a pin that the patch had not touched::
+
+    [ERROR DRT-1231] Pin u_obuf12/write_data\[37\]$_DFF_P_/SE does not have access point
+
+It was not repeated in this session, so T28G's shorts stand. The full ECO on T28, with the
+split leaves' buffers counted as changed (commit ``1600459``), routes those leaves again in
+its own FF session instead.
