@@ -38,7 +38,9 @@ miss stands with its figure in [signoff/pending](signoff/pending).
   run, see the record), crossings, IR drop (0.26%), bench (20 of 20), gatesim (24 of 24),
   coverage and mutants among them, setup met and hold +1.0 ps at FF in both modes. The
   partition has no row in [signoff/pending](signoff/pending). The routed C18 alone missed
-  shift-mode hold at FF by 4.2 ps on 25 boundary inputs.
+  shift-mode hold at FF by 4.2 ps on 25 boundary inputs. A recorded run, `signoff run
+  signoff/bgs_channel.toml --record` at commit `405c8ba`, ended `SIGNOFF PASS bgs_channel: 27
+  passed`, and its figures are in [runs/signoff.csv](runs/signoff.csv).
 - Top: T28 is the top of the current RTL, built from synthesis on C18's tree-stage views
   (flow at commit `bfb8023`, twelve threads) and routed to 0 violations in 14 passes. Its ECO,
   T28G, was made by `make eco-top` sessions on the flow of commits `cb766a3` to `8551bc9` at
