@@ -334,8 +334,9 @@ through these steps:
    synchronizer and two registers.
 #. ``cfg_rst_n`` low resets the cfg_clk registers the same way. Its synchronizer drops the
    AXI valid and ready outputs at once.
-#. With both low for six core cycles and both cfg reset registers (``cfg_reset_stage`` and
-   ``cfg_reset``) asserted, the divider stops and ``cfg_clk_out`` stays low.
+#. With both low together across four rising edges of core_clk and both cfg reset registers
+   (``cfg_reset_stage`` and ``cfg_reset``) asserted, the divider stops and ``cfg_clk_out``
+   stays low.
 #. At release each synchronizer lets go on its second edge. After a reset that stopped
    cfg_clk, both internal resets stay asserted until cfg_clk has given four rising edges.
    When the ports become ready again is given in the Bulkhead-BGS interface, section Resets.

@@ -207,7 +207,10 @@ reset synchronizer and then two more plain registers, so both assertion and rele
 reach the logic on a clock edge and are timed. ``act_ready`` and the AXI valid and ready
 outputs are also held low by the synchronizer's output, so they fall as soon as the port
 falls and stay low until the registered reset lets go. The activation store and the AXI
-slave therefore take no transfer that the reset would then discard.
+slave therefore take no transfer that the reset would then discard. After a ``rst_n`` pulse
+that falls and rises between two rising edges of core_clk, ``act_ready`` is also high, and a
+push sampled there is accepted, at the third rising edge. What is taken there is written or
+queued normally.
 
 The first cycle after release is the first active edge at which the domain's internal reset
 has let go. ``act_ready`` and the AXI ready outputs rise in the cycle before it. After a
@@ -215,7 +218,7 @@ reset of its own this is the sixth core_clk edge after ``rst_n`` rises, and the 
 cfg_clk edge after ``cfg_rst_n`` rises.
 
 A reset of one domain alone leaves the other running. cfg_clk stops once both resets have
-been asserted together for six core cycles. After such a reset, each internal reset stays
+been low together across four rising edges of core_clk. After such a reset, each internal reset stays
 asserted until cfg_clk has given at least four rising edges after its restart, so neither
 domain takes a transfer before the other is running. After a shorter overlap, each domain
 leaves reset as after a reset of its own. The register file is in the cfg domain, so a core
@@ -238,7 +241,8 @@ After ``rst_n`` is released the scheduler of each channel sends only NOP, and ke
 write pointers cleared, for ``max(tRAS, tRC, tFAW, RL + 12)`` cycles taken from the register
 file as it stands during the wait. It then sends PREA and waits tRP before its first ACT.
 This covers rows that were open and reads that were in flight when the reset came. The
-channel's ``idle`` bit stays clear until tRP and tRC have passed after the PREA, and from
+channel's ``idle`` bit stays clear until tRP has passed after the PREA and tRC after each
+bank's last ACT, and from
 the PREA until then the scheduler takes no new timings.
 
 In the first cycle after ``rst_n`` is released, a beat offered on the activation stream is

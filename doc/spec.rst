@@ -1137,7 +1137,11 @@ mid-cycle. A first ACT word whose second word is lost to the reset is ignored by
 The AXI ready and valid outputs and ``act_ready`` are also gated by the synchronizer's
 output, which asserts with the port, and so is the core reset that the register file
 samples for a descriptor push. No access or beat is then taken between the port's fall and
-the registered reset, which would discard it. The reset synchronizers and the lane write
+the registered reset, which would discard it. After a ``rst_n`` pulse that falls and rises
+between two rising edges of core_clk, the synchronizer has let go and the registers that
+follow the registered reset have not yet changed at the third rising edge, so ``act_ready``
+is high there and a push sampled there is accepted. What is taken there is written or
+queued normally. The reset synchronizers and the lane write
 pointers are the only flops outside the scan chains, because the kit has no scan flop with
 an asynchronous reset. All other flops use a synchronous reset.
 
@@ -1176,8 +1180,8 @@ Both resets
 ~~~~~~~~~~~
 
 The divider is held only while both resets are asserted. Either reset alone leaves cfg_clk
-running. Once both have been asserted together for six core cycles, and both flops of the
-configuration reset hold it, cfg_clk and ``cfg_clk_out`` stop. The flops must hold it first,
+running. Once both have been low together across four rising edges of core_clk, and both
+flops of the configuration reset hold it, cfg_clk and ``cfg_clk_out`` stop. The flops must hold it first,
 since a divider that stopped before them would let the slave out of reset on the first
 cfg_clk edge of the restart. After such a reset, each internal reset stays asserted until
 cfg_clk has given four rising edges, which a counter in the core domain counts from the restart.
