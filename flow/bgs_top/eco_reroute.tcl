@@ -69,7 +69,29 @@ if {[info exists ::env(ECO_MOVE)]} {
   destroy_changed_wires
 }
 
+# Keep the routes out of the boxes named in ECO_BLOCK (layer and four microns each) while
+# they are routed again, and remove the boxes before the database is written. On T28G the
+# net of an HB4 cell kept an M3 wire on the track 7 nm beside a VSS via stack's M3 pad
+# (spacing 18 nm) through every reroute and after the cell moved 2 um: a box on that track
+# beside the pad makes the router take another.
+set blocks {}
+if {[info exists ::env(ECO_BLOCK)]} {
+  foreach {name x0 y0 x1 y1} $::env(ECO_BLOCK) {
+    set layer [[$db getTech] findLayer $name]
+    if {$layer eq "NULL"} {
+      error "ECO: no layer $name to block"
+    }
+    lappend blocks [odb::dbObstruction_create $block $layer \
+      [expr {int(round($x0 * $micron))}] [expr {int(round($y0 * $micron))}] \
+      [expr {int(round($x1 * $micron))}] [expr {int(round($y1 * $micron))}]]
+    puts "ECO: $name blocked from ($x0, $y0) to ($x1, $y1) while the nets are routed again"
+  }
+}
+
 source $::env(BLOCK_DIR)/layers.tcl
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_reroute_congestion.rpt
 eco_route_changed 24 1
+foreach obstruction $blocks {
+  odb::dbObstruction_destroy $obstruction
+}
 write_eco
