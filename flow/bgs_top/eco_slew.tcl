@@ -1,4 +1,4 @@
-# Top level ECO, slew and load on the routed parasitics
+# Top level ECO, slew, load and setup on the routed parasitics
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -29,6 +29,16 @@ set before [cell_snapshot]
 repair_design -slew_margin 10 -cap_margin 10
 puts "ECO: [mark_changed_since $before] cells added or resized by slew and load repair at SS"
 report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+
+# Repair setup at SS on the same extraction
+# The first session repairs setup on the parasitics of the layout before the ECO. On T28G the
+# leaf splits and the routes of the first pass left u_act_store/unit_reset 28.3 ps short into
+# the enable of u_act_store/u_queue_gate at sign-off, and this session read -30.7 ps there
+# (T28I) with no repair of its own.
+set before [cell_snapshot]
+repair_timing -setup -setup_margin 10 -repair_tns 100
+puts "ECO: [mark_changed_since $before] cells added or resized by setup repair at SS"
 report_worst_slack -max
 
 # Hand the edits on unplaced
