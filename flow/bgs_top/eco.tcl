@@ -22,7 +22,10 @@ puts "ECO: [llength [$block getInsts]] instances in $::env(ECO_SOURCE)"
 # pointers into it (a crash in dbAccessPoint::destroy on T28F's first attempt).
 source $::env(PROJECT_DIR)/flow/lib/eco_route.tcl
 clear_pin_access
-set channel_lef $::env(RESULTS_DIR)/bgs_channel_final.lef
+# The copy goes to the objects folder: KLayout reads every LEF beside the DEF that it streams,
+# and on T28I the copy in the results folder stopped the GDS merge (duplicate MACRO).
+set channel_lef $::env(OBJECTS_DIR)/bgs_channel_final.lef
+file mkdir $::env(OBJECTS_DIR)
 file copy -force $::env(CHANNEL_VIEWS)/bgs_channel.lef $channel_lef
 set old_master [$db findMaster bgs_channel]
 read_lef -library $channel_lef

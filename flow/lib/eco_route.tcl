@@ -155,7 +155,11 @@ proc nets_over_changed {touched tech} {
 }
 
 # Routed nets, other than those in skip, with a wire or via up to the routing level given
-# over one of the boxes {x1 y1 x2 y2}, each with its wire geometry
+# over one of the boxes {x1 y1 x2 y2}, each with its wire geometry. Nets that carry a
+# non-default rule, the clock tree's roots, stay held: on T28I's second pass the root
+# clknet_0_u_obuf6/write_clk, released beside a changed cell with its double spacing, was in
+# all 12 violations left after 24 passes, and releasing 464 nets around them stopped the
+# router (DRT-0218).
 proc nets_over_boxes {boxes skip tech top_level} {
   set tile [expr {2 * $::micron}]
   set tiles {}
@@ -173,7 +177,8 @@ proc nets_over_boxes {boxes skip tech top_level} {
   set path [odb::dbWirePath]
   set item [odb::dbWirePathShape]
   foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip $net]} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip $net] ||
+        [$net getNonDefaultRule] ne "NULL"} {
       continue
     }
     $paths begin [$net getWire]
