@@ -29,6 +29,54 @@ set before [cell_snapshot]
 repair_design -slew_margin 10 -cap_margin 10
 puts "ECO: [mark_changed_since $before] cells added or resized by slew and load repair at SS"
 report_check_types -max_slew -max_capacitance -violators
+
+# Buffer the pins that the repair leaves over the slew limit, one buffer a net half-way
+# between the driver and the pins' centre. On T28I the scan enable net of two column clock
+# gates in u_act_store ran 115 um from its BUFx16f, and their SE pins stayed at 0.406 ns
+# through this repair (0.32 ns limit).
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set over {}
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+    continue
+  }
+  set pin [sta::sta_to_db_pin [get_pins $name]]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    error "ECO: slew pin $name not found in the database"
+  }
+  dict lappend over [$pin getNet] $pin
+}
+set slew_buffers 0
+dict for {net pins} $over {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "ECO: slew pin [[lindex $pins 0] getName] has no driver"
+  }
+  if {[lsearch -exact $pins $driver] >= 0} {
+    puts "ECO: slew at the driver [$driver getName] left to the repair"
+    continue
+  }
+  lassign [pin_centre $driver] driver_x driver_y
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [pin_centre $pin] pin_x pin_y
+    set x [expr {$x + $pin_x / double([llength $pins])}]
+    set y [expr {$y + $pin_y / double([llength $pins])}]
+  }
+  set name "[$net getName]_slew_buffer"
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set branch [odb::dbNet_create $block "${name}_net"]
+  $branch setSigType [$net getSigType]
+  new_cell BUFx4f_ASAP7_75t_R $name $net $branch [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+  move_pins $pins $branch
+  puts [format "ECO: %d slew pins of %s buffered half-way from %s" [llength $pins] [$net getName] \
+    [[$driver getInst] getName]]
+  incr slew_buffers
+}
+puts "ECO: $slew_buffers buffers on the pins left over the slew limit"
 report_worst_slack -max
 
 # Repair setup at SS on the same extraction
