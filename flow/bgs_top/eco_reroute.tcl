@@ -34,7 +34,7 @@ if {[info exists ::env(ECO_SPLIT_LEAVES)]} {
     }
   }
 }
-if {[llength $nets] == 0} {
+if {[llength $nets] == 0 && ![info exists ::env(ECO_SPLIT)]} {
   error "ECO: no signal net to route again"
 }
 foreach net $nets {
@@ -64,6 +64,49 @@ if {[info exists ::env(ECO_MOVE)]} {
     $inst setLocation [expr {$x + int(round($shift * $micron))}] $y
     mark_changed $inst
     puts "ECO: $name moved by $shift um"
+  }
+  legalize_changed
+  destroy_changed_wires
+}
+
+# Split the output net of each instance named in ECO_SPLIT with a copy of its cell half-way
+# between it and its loads' centre, then legalize. On T28M the scan path from the lockup
+# latch scan_lockup_branch_853 in u_act_store to u_obuf0's write_data[28] crossed the die on
+# two long nets (about 125 and 80 ps of wire at SS) and missed setup by 35.1 ps in the
+# functional mode at SS after the second pass's setup repair, whose estimates had met it.
+if {[info exists ::env(ECO_SPLIT)]} {
+  remove_fillers
+  foreach name $::env(ECO_SPLIT) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO: no instance $name to split"
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      error "ECO: $name has no output net to split"
+    }
+    set net [$output getNet]
+    set loads [lmap pin [$net getITerms] {expr {$pin eq $output ? [continue] : $pin}}]
+    if {[llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+      error "ECO: [$net getName] has no loads to split off, or a port"
+    }
+    lassign [pin_centre $output] driver_x driver_y
+    set x 0
+    set y 0
+    foreach pin $loads {
+      lassign [pin_centre $pin] pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $loads])}]
+      set y [expr {$y + $pin_y / double([llength $loads])}]
+    }
+    mark_net $net
+    set branch [odb::dbNet_create $block "[$net getName]_split"]
+    $branch setSigType [$net getSigType]
+    new_cell [[$inst getMaster] getName] "${name}_split" $net $branch [expr {($driver_x + $x) / 2}] \
+      [expr {($driver_y + $y) / 2}]
+    move_pins $loads $branch
+    mark_net $branch
+    puts [format "ECO: %s split half-way, %.1f um from %s to its %d loads" [$net getName] \
+      [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}] $name [llength $loads]]
   }
   legalize_changed
   destroy_changed_wires
