@@ -69,11 +69,12 @@ if {[info exists ::env(ECO_MOVE)]} {
   destroy_changed_wires
 }
 
-# Split the output net of each instance named in ECO_SPLIT with a copy of its cell half-way
-# between it and its loads' centre, then legalize. On T28M the scan path from the lockup
+# Split the output net of each instance named in ECO_SPLIT with a buffer half-way between it
+# and its loads' centre, then legalize. On T28M the scan path from the lockup
 # latch scan_lockup_branch_853 in u_act_store to u_obuf0's write_data[28] crossed the die on
 # two long nets (about 125 and 80 ps of wire at SS) and missed setup by 35.1 ps in the
 # functional mode at SS after the second pass's setup repair, whose estimates had met it.
+# Splitting the two nets left -4.4 ps (T28N), and the latch's own output net is split next.
 if {[info exists ::env(ECO_SPLIT)]} {
   remove_fillers
   foreach name $::env(ECO_SPLIT) {
@@ -81,9 +82,19 @@ if {[info exists ::env(ECO_SPLIT)]} {
     if {$inst eq "NULL"} {
       error "ECO: no instance $name to split"
     }
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    set output NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set output $pin
+      }
+    }
+    if {$output eq "NULL"} {
       error "ECO: $name has no output net to split"
+    }
+    # A buffer's net takes a copy of the buffer, any other cell's a BUFx6f
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      set master BUFx6f_ASAP7_75t_SL
     }
     set net [$output getNet]
     set loads [lmap pin [$net getITerms] {expr {$pin eq $output ? [continue] : $pin}}]
@@ -101,7 +112,7 @@ if {[info exists ::env(ECO_SPLIT)]} {
     mark_net $net
     set branch [odb::dbNet_create $block "[$net getName]_split"]
     $branch setSigType [$net getSigType]
-    new_cell [[$inst getMaster] getName] "${name}_split" $net $branch [expr {($driver_x + $x) / 2}] \
+    new_cell $master "${name}_split" $net $branch [expr {($driver_x + $x) / 2}] \
       [expr {($driver_y + $y) / 2}]
     move_pins $loads $branch
     mark_net $branch
