@@ -110,9 +110,15 @@ if {[info exists ::env(ECO_SPLIT)]} {
       set y [expr {$y + $pin_y / double([llength $loads])}]
     }
     mark_net $net
-    set branch [odb::dbNet_create $block "[$net getName]_split"]
+    # A net or cell split before keeps its name: the next takes a number
+    set suffix _split
+    for {set count 2} {[$block findNet "[$net getName]$suffix"] ne "NULL" ||
+        [$block findInst "$name$suffix"] ne "NULL"} {incr count} {
+      set suffix _split$count
+    }
+    set branch [odb::dbNet_create $block "[$net getName]$suffix"]
     $branch setSigType [$net getSigType]
-    new_cell $master "${name}_split" $net $branch [expr {($driver_x + $x) / 2}] \
+    new_cell $master "$name$suffix" $net $branch [expr {($driver_x + $x) / 2}] \
       [expr {($driver_y + $y) / 2}]
     move_pins $loads $branch
     mark_net $branch
