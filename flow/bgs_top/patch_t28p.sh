@@ -1,6 +1,6 @@
 #!/bin/bash
-# Patch sessions that took the top from T28I to T28O (runs/reset_mend.rst, sections T28M to
-# T28O). They run outside make and CI, on the commit that the README names.
+# Patch sessions that took the top from T28I to T28P (runs/reset_mend.rst, sections T28M to
+# T28P). They run outside make and CI, on the commit that the README names.
 #
 # T28I is the result of `make eco-top` (TOP_THREADS=10) at commit bfa0a20, whose second pass did
 # not route and left the first pass's database. This script then runs, each stage in a folder
@@ -10,10 +10,11 @@
 #         the changes routed, the flow's report and GDS
 #   t28n  the lockup-latch scan path of T28M split twice (eco_reroute.tcl, ECO_SPLIT)
 #   t28o  the same path split twice more
+#   t28p  three BUFx2 repeaters that T28M's slew repair left 83 um from their loads split
 # The instance names in ECO_SPLIT are T28I's and T28M's own, so the script serves only a T28I
 # built at ten threads on that commit.
 #
-# Usage: flow/bgs_top/patch_t28o.sh T28I_FOLDER BASE
+# Usage: flow/bgs_top/patch_t28p.sh T28I_FOLDER BASE
 set -euo pipefail
 source=$(realpath "$1")
 base=$(realpath -m "$2")
@@ -41,7 +42,7 @@ finish() {
 }
 
 for file in 6_final.odb 6_final.spef 6_1_fill.sdc scan_chains.txt eco_setup_nets.txt; do
-  test -f "$source/$file" || { echo "patch_t28o: missing $source/$file"; exit 1; }
+  test -f "$source/$file" || { echo "patch_t28p: missing $source/$file"; exit 1; }
 done
 
 # T28M: the second pass on T28I
@@ -71,4 +72,5 @@ split() {
 }
 split "$m" "$base/t28n" "wire10788 wire10785"
 split "$base/t28n" "$base/t28o" "scan_lockup_branch_853 wire10785"
-echo "patch_t28o: T28O in $base/t28o"
+split "$base/t28o" "$base/t28p" "wire16670 wire16671 wire16672"
+echo "patch_t28p: T28P in $base/t28p"
