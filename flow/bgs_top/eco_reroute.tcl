@@ -34,7 +34,7 @@ if {[info exists ::env(ECO_SPLIT_LEAVES)]} {
     }
   }
 }
-if {[llength $nets] == 0 && ![info exists ::env(ECO_SPLIT)]} {
+if {[llength $nets] == 0 && ![info exists ::env(ECO_SPLIT)] && ![info exists ::env(ECO_DELAY)]} {
   error "ECO: no signal net to route again"
 }
 foreach net $nets {
@@ -124,6 +124,28 @@ if {[info exists ::env(ECO_SPLIT)]} {
     mark_net $branch
     puts [format "ECO: %s split half-way, %.1f um from %s to its %d loads" [$net getName] \
       [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}] $name [llength $loads]]
+  }
+  legalize_changed
+  destroy_changed_wires
+}
+
+# Put the delay cells named in ECO_DELAY (instance, pin, master and name, four words each) in
+# front of the pin, then legalize. T28I and T28N missed the shift-mode output hold at
+# cfg_clk_out by 2.6 and 2.3 ps at sign-off at FF, where the shift session's own timing had
+# left 11.1 ps after three HB1 cells in front of the port buffer.
+if {[info exists ::env(ECO_DELAY)]} {
+  remove_fillers
+  foreach {name pin_name master cell_name} $::env(ECO_DELAY) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      error "ECO: no pin $name/$pin_name to delay"
+    }
+    set pin [$inst findITerm $pin_name]
+    if {[$block findInst ${cell_name}_0] ne "NULL"} {
+      error "ECO: instance ${cell_name}_0 exists already"
+    }
+    insert_chain [$pin getNet] [list $pin] [list $master] $cell_name
+    puts "ECO: $master in front of $name/$pin_name"
   }
   legalize_changed
   destroy_changed_wires
