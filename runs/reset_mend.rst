@@ -395,3 +395,104 @@ violations, on a pin that the patch had not touched::
 It was not repeated in this session, so T28G's shorts stand. The full ECO on T28, with the
 split leaves' buffers counted as changed (commit ``1600459``), routes those leaves again in
 its own FF session instead.
+
+T28J: the M3 spacing miss kept out by a box
+-------------------------------------------
+
+``eco_reroute.tcl`` on T28G's final database with ``ECO_VIOLATIONS`` naming the M3 spacing
+miss and ``ECO_BLOCK="M3 201.846 110.09 201.880 110.23"`` (four threads, at commit
+``5af65f1``): the box covers the track 7 nm beside the VSS via stack's M3 pad only while the
+net ``u_cmdq1/_055_`` and the 33 nets over its cells are routed again, and is removed before
+the database is written. The router ended with 0 violations after 902 s. T28J was not taken
+further, since T28I routes that net clean.
+
+T28I: the full ECO on T28 again
+-------------------------------
+
+``make TOP_THREADS=10 TOP_ECO=build/t28i`` with the routed T28 and C18H as inputs, on the
+flow of commit ``bfa0a20`` (the mends of ``1600459`` and ``4f5eaa2`` included). The first
+pass: 27 partition pin nets by the grown obstructions, 15 clock leaves split, one clock pin
+buffered, 37 cells from slew and setup repair, 114 and 358 from shift-mode hold at SS and FF,
+none from functional hold at SS and 61 at FF; the FF session placed 633 changed cells, routed
+1,232 touched nets with 1,688 nets over the changes released, and ended with 0 violations
+after 2,365 s. The second pass on the first pass's extraction (57 cells from slew repair, 89
+from hold at SS, 12 at FF) left 12 violations after 24 passes, every one against the tree
+root ``clknet_0_u_obuf6/write_clk``, which had been released beside a changed cell with its
+double spacing; the second attempt released 464 nets around them and stopped the router
+(DRT-0218). The first pass's database stood, as the flow intends. The GDS merge then stopped
+(``Duplicate MACRO name: bgs_channel``): KLayout reads every LEF beside the DEF, and the
+partition's abstract copy lay in the results folder. Moved to the objects folder, the merge
+ran (``do-gds``). The flow now keeps nets with a non-default rule held in every ECO route and
+writes that copy to the objects folder (commit ``4e2501f``).
+
+``signoff run signoff/bgs_top.toml --record`` on T28I (six jobs, at commit ``498cb7a``)::
+
+    SIGNOFF FAIL bgs_top (not signed off): 26 passed; failed: routing, lvs; open: slack, electrical
+
+Routing and LVS failed only on the pending rows of T28G's shorts and router markers, which
+had nothing left under them: T28I is clean in both. DRC, bench (32 of 32), gatesim (24 of
+24), mutants, faults (8 of 8), coverage, equivalence, the clocks, the macros and the levels
+check passed. Missed::
+
+    fail setup/func/SS: -0.030724 ns (at least 0), u_act_store/unit_reset$_DFF_P_/QN to u_act_store/u_queue_gate/ENA; 3 of 15762 endpoints miss
+    fail hold/func/SS: -0.018641 ns (at least 0), u_obuf7/u_buffer/u_mem/rdata_out[14] to u_drain/g_channel[1].word[14]$_DFF_P_/D; 32 of 15735 endpoints miss
+    fail hold/func/FF: -0.014206 ns (at least 0), u_drain/g_channel[0].word[27]$_DFF_P_/QN to u_drain/g_channel[1].word[45]$_DFF_P_/SI; 3 of 15735 endpoints miss
+    fail output_hold/shift/FF: -0.002561 ns (at least 0), scan_clk to cfg_clk_out
+    fail slew/func/SS: 11 pins over; worst u_act_store/g_bank[1].g_column[0].u_column_gate/SE 0.4061 ns (at most 0.32)
+
+with the shift mode's hold as in the functional mode and slew at TT and FF on the same two
+SE pins. Its figures are in ``runs/signoff.csv`` (commit ``03fa97c``). The second pass's own
+log read -30.7 ps of setup on the same path, which it did not repair, and the two SE pins
+over the limit after its slew repair: their scan enable net runs 115 um from its BUFx16f.
+
+T28M: the second pass again, on T28I
+------------------------------------
+
+The second pass with three mends (commits ``498cb7a`` to ``ee261eb``: setup repair at SS on
+the extraction, pins that slew repair leaves over the limit buffered half-way from their
+driver, nets with a non-default rule held), run on T28I's final database outside make
+(``flow/bgs_top/patch_t28p.sh``, eight threads): 57 cells from slew repair and one buffer on
+the two SE pins, 19 from setup repair (-30.7 ps to +12.4 ps on the session's parasitics), 89
+from hold at SS and 12 at FF; 341 touched nets routed to 0 violations in 987 s. The flow's
+final report: hold at FF met, setup at SS -35.1 ps on one endpoint, the scan path from the
+lockup latch ``scan_lockup_branch_853`` in ``u_act_store`` to ``u_obuf0/write_data[28]``'s SI
+pin, which the functional mode times from the latch's falling edge. It was -18.6 ps on T28I;
+setup repair had sized its cells up on the session's estimates, and the routes of the sized
+cells came out longer. Two of its nets crossed 105 and 115 um with about 125 and 80 ps of
+wire.
+
+T28N to T28P: splits
+--------------------
+
+``eco_reroute.tcl`` with ``ECO_SPLIT`` (commits ``f9aa9f1`` to ``b936d0a``) puts a buffer
+half-way between a named cell and its loads' centre, legalizes it, and routes the touched
+nets; each step then takes the flow's ``do-6_report do-gds`` and report sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Split
+     - Result
+   * - T28N
+     - ``wire10788``, ``wire10785`` (the path's two long nets)
+     - 0 violations in 263 s; setup -4.4 ps on the same path (flow report). A sign-off run of
+       slack and electrical alone (``--only slack,electrical``, own ``--out``): hold met at SS
+       and FF in both modes, setup -4.4 ps, output hold at ``cfg_clk_out`` -2.3 ps (FF,
+       shift), 6 pins over the slew limit at SS (0.381 ns), fed by three BUFx2 repeaters of
+       T28M's slew repair placed 83 um from their loads
+   * - T28O
+     - ``scan_lockup_branch_853`` (the latch's output net), ``wire10785`` again (its buffer had
+       been legalized 106 um from the load)
+     - 0 violations in 220 s
+   * - T28P
+     - ``wire16670``, ``wire16671``, ``wire16672``
+     - 0 violations in 172 s; setup met (+9.8 ps) and hold met, the output hold at
+       ``cfg_clk_out`` -2.4 ps (FF, shift), no pin over the slew limit (sign-off of slack and
+       electrical alone)
+   * - T28Q
+     - ``ECO_DELAY``: two HB1 cells more in front of ``cfg_clk_out``'s port buffer
+       ``output1963``
+     - 0 violations in 43 s; the shift-mode output hold met, but the functional AXI outputs,
+       timed against ``cfg_clk_out``, missed output hold by 43.3 ps at SS (34 outputs), 24.8
+       ps at TT and 14.5 ps at FF. Not taken; the shift session's target stays at 10 ps

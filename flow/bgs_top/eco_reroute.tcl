@@ -132,7 +132,9 @@ if {[info exists ::env(ECO_SPLIT)]} {
 # Put the delay cells named in ECO_DELAY (instance, pin, master and name, four words each) in
 # front of the pin, then legalize. T28I and T28N missed the shift-mode output hold at
 # cfg_clk_out by 2.6 and 2.3 ps at sign-off at FF, where the shift session's own timing had
-# left 11.1 ps after three HB1 cells in front of the port buffer.
+# left 11.1 ps after three HB1 cells in front of the port buffer. On T28Q two more met it, but
+# the functional AXI outputs, timed against cfg_clk_out, then missed output hold by 43.3 ps at
+# SS, so T28Q was not taken.
 if {[info exists ::env(ECO_DELAY)]} {
   remove_fillers
   foreach {name pin_name master cell_name} $::env(ECO_DELAY) {

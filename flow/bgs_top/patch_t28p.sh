@@ -1,6 +1,6 @@
 #!/bin/bash
-# Patch sessions that took the top from T28I to T28Q (runs/reset_mend.rst, sections T28M to
-# T28Q). They run outside make and CI, on the commit that the README names.
+# Patch sessions that took the top from T28I to T28P (runs/reset_mend.rst, sections T28M to
+# T28P). They run outside make and CI, on the commit that the README names.
 #
 # T28I is the result of `make eco-top` (TOP_THREADS=10) at commit bfa0a20, whose second pass did
 # not route and left the first pass's database. This script then runs, each stage in a folder
@@ -11,11 +11,10 @@
 #   t28n  the lockup-latch scan path of T28M split twice (eco_reroute.tcl, ECO_SPLIT)
 #   t28o  the same path split twice more
 #   t28p  three BUFx2 repeaters that T28M's slew repair left 83 um from their loads split
-#   t28q  two HB1 cells more in front of cfg_clk_out's port buffer (eco_reroute.tcl, ECO_DELAY)
 # The instance names in ECO_SPLIT are T28I's and T28M's own, so the script serves only a T28I
 # built at ten threads on that commit.
 #
-# Usage: flow/bgs_top/patch_t28q.sh T28I_FOLDER BASE
+# Usage: flow/bgs_top/patch_t28p.sh T28I_FOLDER BASE
 set -euo pipefail
 source=$(realpath "$1")
 base=$(realpath -m "$2")
@@ -43,7 +42,7 @@ finish() {
 }
 
 for file in 6_final.odb 6_final.spef 6_1_fill.sdc scan_chains.txt eco_setup_nets.txt; do
-  test -f "$source/$file" || { echo "patch_t28q: missing $source/$file"; exit 1; }
+  test -f "$source/$file" || { echo "patch_t28p: missing $source/$file"; exit 1; }
 done
 
 # T28M: the second pass on T28I
@@ -61,8 +60,8 @@ mkdir -p "$m/first"
 mv "$m/6_final.odb" "$m/6_final.spef" "$m/first/"
 finish "$m"
 
-# T28N to T28Q: the lockup-latch scan path into u_obuf0/write_data[28] split, far repeaters
-# split, cfg_clk_out delayed
+# T28N to T28P: the lockup-latch scan path into u_obuf0/write_data[28] split, far repeaters
+# split
 patch() {
   local from=$1 folder=$2 setting=$3
   mkdir -p "$folder/objects"
@@ -75,5 +74,4 @@ patch() {
 patch "$m" "$base/t28n" "ECO_SPLIT=wire10788 wire10785"
 patch "$base/t28n" "$base/t28o" "ECO_SPLIT=scan_lockup_branch_853 wire10785"
 patch "$base/t28o" "$base/t28p" "ECO_SPLIT=wire16670 wire16671 wire16672"
-patch "$base/t28p" "$base/t28q" "ECO_DELAY=output1963 A HB1xp67_ASAP7_75t_R cfg_clk_out_delay_3 output1963 A HB1xp67_ASAP7_75t_R cfg_clk_out_delay_4"
-echo "patch_t28q: T28Q in $base/t28q"
+echo "patch_t28p: T28P in $base/t28p"
