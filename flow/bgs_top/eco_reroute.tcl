@@ -134,7 +134,8 @@ if {[info exists ::env(ECO_SPLIT)]} {
 # cfg_clk_out by 2.6 and 2.3 ps at sign-off at FF, where the shift session's own timing had
 # left 11.1 ps after three HB1 cells in front of the port buffer. On T28Q two more met it, but
 # the functional AXI outputs, timed against cfg_clk_out, then missed output hold by 43.3 ps at
-# SS, so T28Q was not taken.
+# SS, so T28Q was not taken. One BUFx2 more on the scan_clk leg of the cfg clock mux instead
+# (T28R) delays cfg_clk_out in shift mode alone, and met it.
 if {[info exists ::env(ECO_DELAY)]} {
   remove_fillers
   foreach {name pin_name master cell_name} $::env(ECO_DELAY) {

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Patch sessions that took the top from T28I to T28P (runs/reset_mend.rst, sections T28M to
-# T28P). They run outside make and CI, on the commit that the README names.
+# Patch sessions that took the top from T28I to T28R (runs/reset_mend.rst, sections T28M to
+# T28R). They run outside make and CI, on the commit that the README names.
 #
 # T28I is the result of `make eco-top` (TOP_THREADS=10) at commit bfa0a20, whose second pass did
 # not route and left the first pass's database. This script then runs, each stage in a folder
@@ -11,10 +11,12 @@
 #   t28n  the lockup-latch scan path of T28M split twice (eco_reroute.tcl, ECO_SPLIT)
 #   t28o  the same path split twice more
 #   t28p  three BUFx2 repeaters that T28M's slew repair left 83 um from their loads split
+#   t28r  one BUFx2 more on the scan_clk leg of the cfg clock mux (eco_reroute.tcl, ECO_DELAY),
+#         which delays cfg_clk and cfg_clk_out in shift mode only
 # The instance names in ECO_SPLIT are T28I's and T28M's own, so the script serves only a T28I
 # built at ten threads on that commit.
 #
-# Usage: flow/bgs_top/patch_t28p.sh T28I_FOLDER BASE
+# Usage: flow/bgs_top/patch_t28r.sh T28I_FOLDER BASE
 set -euo pipefail
 source=$(realpath "$1")
 base=$(realpath -m "$2")
@@ -42,7 +44,7 @@ finish() {
 }
 
 for file in 6_final.odb 6_final.spef 6_1_fill.sdc scan_chains.txt eco_setup_nets.txt; do
-  test -f "$source/$file" || { echo "patch_t28p: missing $source/$file"; exit 1; }
+  test -f "$source/$file" || { echo "patch_t28r: missing $source/$file"; exit 1; }
 done
 
 # T28M: the second pass on T28I
@@ -60,8 +62,8 @@ mkdir -p "$m/first"
 mv "$m/6_final.odb" "$m/6_final.spef" "$m/first/"
 finish "$m"
 
-# T28N to T28P: the lockup-latch scan path into u_obuf0/write_data[28] split, far repeaters
-# split
+# T28N to T28R: the lockup-latch scan path into u_obuf0/write_data[28] split, far repeaters
+# split, the shift-mode cfg_clk leg delayed
 patch() {
   local from=$1 folder=$2 setting=$3
   mkdir -p "$folder/objects"
@@ -74,4 +76,5 @@ patch() {
 patch "$m" "$base/t28n" "ECO_SPLIT=wire10788 wire10785"
 patch "$base/t28n" "$base/t28o" "ECO_SPLIT=scan_lockup_branch_853 wire10785"
 patch "$base/t28o" "$base/t28p" "ECO_SPLIT=wire16670 wire16671 wire16672"
-echo "patch_t28p: T28P in $base/t28p"
+patch "$base/t28p" "$base/t28r" "ECO_DELAY=u_clkrst/u_cfg_mux A1 BUFx2_ASAP7_75t_SL cfg_scan_delay_16"
+echo "patch_t28r: T28R in $base/t28r"
