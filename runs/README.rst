@@ -743,3 +743,63 @@ core.
      -
      -
      - Both levels rebuilt on the mended resets
+   * - T28I
+     - bgs_top
+     - ``make eco-top`` on T28 again at ten threads (commit ``bfa0a20``): first pass routed to 0 violations, second pass stopped (DRT-0218) and the first pass stood; sign-off run recorded, routing and LVS clean
+     - -30.7 ps
+     - -62.0 ps
+     - -18.6 ps (SS), -14.2 ps (FF)
+     - 0
+     - 0
+     -
+     - Both levels rebuilt on the mended resets
+   * - T28M
+     - bgs_top
+     - the ECO's second pass again on T28I, with setup repair and the slew buffers (``flow/bgs_top/patch_t28r.sh``); flow report
+     - -35.1 ps
+     - -35.1 ps
+     - met (FF)
+     - 0
+     - 0
+     -
+     - Both levels rebuilt on the mended resets
+   * - T28P
+     - bgs_top
+     - T28M with a lockup latch's scan path split three times and three far repeaters split; sign-off of slack and electrical alone
+     - met (+9.8 ps)
+     - 0
+     - -2.4 ps (FF, shift, ``cfg_clk_out``)
+     - 0
+     - 0
+     -
+     - Both levels rebuilt on the mended resets
+   * - T28Q
+     - bgs_top
+     - T28P with two HB1 cells more in front of ``cfg_clk_out``; not taken
+     - met
+     - 0
+     - -43.3 ps (SS, AXI outputs)
+     - 0
+     - 0
+     -
+     - Both levels rebuilt on the mended resets
+   * - F8
+     - bgs_top with bgs_channel
+     - flat timing of T28P and C18H, both modes, with each level's extraction from the flow; setup and functional hold met at SS and FF; command window 380.5 ps before and 403.4 ps after ck_out at worst, 0.5 ps of duty-cycle tolerance at SS; block skew 193.1 ps at SS, 173.5 ps at FF
+     - met
+     - 0
+     - -34.6 ps (FF, shift, ``cfg_clk_out`` against flat timing's reference)
+     -
+     -
+     -
+     - Both levels rebuilt on the mended resets
+   * - T28R
+     - bgs_top
+     - T28P with one BUFx2 more on the cfg clock mux's scan_clk leg (``flow/bgs_top/patch_t28r.sh``); sign-off run recorded: SIGNOFF PASS, 30 passed
+     - +9.8 ps
+     - 0
+     - +5.8 ps (FF, shift, ``cfg_clk_out``)
+     - 0
+     - 0
+     -
+     - Both levels rebuilt on the mended resets

@@ -461,8 +461,8 @@ setup repair had sized its cells up on the session's estimates, and the routes o
 cells came out longer. Two of its nets crossed 105 and 115 um with about 125 and 80 ps of
 wire.
 
-T28N to T28P: splits
---------------------
+T28N to T28R: splits and delay cells
+------------------------------------
 
 ``eco_reroute.tcl`` with ``ECO_SPLIT`` (commits ``f9aa9f1`` to ``b936d0a``) puts a buffer
 half-way between a named cell and its loads' centre, legalizes it, and routes the touched
@@ -496,3 +496,60 @@ nets; each step then takes the flow's ``do-6_report do-gds`` and report sessions
      - 0 violations in 43 s; the shift-mode output hold met, but the functional AXI outputs,
        timed against ``cfg_clk_out``, missed output hold by 43.3 ps at SS (34 outputs), 24.8
        ps at TT and 14.5 ps at FF. Not taken; the shift session's target stays at 10 ps
+   * - T28R
+     - ``ECO_DELAY``: one BUFx2 more (``cfg_scan_delay_16``) on the scan_clk leg of the cfg
+       clock mux ``u_clkrst/u_cfg_mux`` (pin A1), which the functional mode does not use
+     - 0 violations in 54 s; a sign-off run of slack and electrical alone passed every item,
+       worst hold +5.8 ps, setup +9.8 ps
+
+The output hold at ``cfg_clk_out`` in shift mode is judged against a core_clk register that
+the shift constraints take as the tester's reference, and the cfg_clk_out path leaves the
+scan_clk trunk through the cfg clock mux's own delay leg (``cfg_scan_delay_0`` to ``15``). A
+cell on that leg moves cfg_clk and cfg_clk_out in shift mode only, where the cfg registers
+were about 21 ps earlier than the core registers at SS (the first pass's shift session on T28),
+so it also brings the two trees of the shift mode closer.
+
+F8: flat timing of T28P and C18H
+--------------------------------
+
+``python3 scripts/flat_timing.py --top-odb build/t28p/6_final.odb --channel-odb
+build/bgs_channel_eco/6_final.odb`` with each level's ``6_final.spef`` from the flow for SS
+and FF (two sessions at a time on one thread each, at commit ``42b83db``). 223 checks pass
+and 11 fail. Setup and hold are met in the functional mode at SS and FF (hold +9.2 ps at SS,
++1.0 ps at FF), and in shift mode at SS; shift mode at FF misses hold at ``cfg_clk_out`` by
+34.6 ps against flat timing's own reference, and by 7.6 ps on ``u_cmdq0/descriptor[18]`` into
+``u_ch0/desc_data_q[18]``::
+
+    core_clk sinks    count      min     mean      max     skew
+    top                6265    467.0    517.0    647.5    180.5
+    block             33785    454.4    500.7    647.5    193.1
+    command lane    before    after     skew  at ports     duty  duty tolerance
+    ca0              380.5    403.4     31.2      31.9     49.9             0.5
+    ca3              384.3    417.5     31.2      23.1     40.3             4.3
+
+The block's core_clk skew (193.1 ps at SS, 173.5 ps at FF) and the command window's
+duty-cycle tolerance (0.5 to 4.3 ps at SS) are as on T28G: the ECO did not move the drain's
+returned-word clocks or the command lanes. T28R differs from T28P by one cell on the shift
+mode's cfg_clk leg, which the functional mode does not time.
+
+Sign-off of T28R
+----------------
+
+A full sign-off run of T28P (eleven jobs, at commit ``42b83db``) was stopped after 18 of its
+groups had passed, once T28R met the one item it missed (the shift-mode output hold at
+``cfg_clk_out``, -2.4 ps at FF); its pending row was removed. ``signoff run
+signoff/bgs_top.toml --record`` on T28R (twelve jobs, at commit ``6de9475``, with
+``build/bgs_top_eco`` a link to T28R's folder) ended::
+
+    SIGNOFF PASS bgs_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Worst slack over both modes and three corners: setup +9.8 ps at SS (``act_data[23]`` into
+the activation store), functional hold +9.2 ps at SS and +9.4 ps at FF, the shift-mode hold
++6.3 ps at FF, the output hold at ``cfg_clk_out`` +5.8 ps at FF in shift mode and +45.2 ps at
+SS, and the functional AXI output hold +12.2 ps at FF. No pin over the slew limit (worst
+0.3165 ns at SS), register clock pins at most 54.6 ps of slew at TT. DRC on 167 of the die's
+833 windows, LVS and the router's and sign-off's routing checks clean. IR drop 1.23% on VDD
+and 1.08% on VSS at ``u_cmdq1``'s SRAM. Bench 32 of 32, gatesim 24 of 24, coverage 100% of
+lines and branches, mutants 86.7% (26 of 30) and 95.0% (19 of 20) in control, the project
+faults 8 of 8, and the levels check found C18H's recorded PASS. The run took 1,486 s to its
+DRC and 514 s more for the faults. Its figures are in ``runs/signoff.csv``.
