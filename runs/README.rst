@@ -803,3 +803,13 @@ core.
      - 0
      -
      - Both levels rebuilt on the mended resets
+   * - P8
+     - bgs_top with bgs_channel
+     - idle to full-load power at SS, 0.63 V, 100 C (``scripts/block_figures.py power``) on the routed C18H and the signed-off T28R
+     -
+     -
+     -
+     -
+     -
+     - 15.51 of 66.38 mW, 23.36%
+     - Both levels rebuilt on the mended resets

@@ -553,3 +553,17 @@ and 1.08% on VSS at ``u_cmdq1``'s SRAM. Bench 32 of 32, gatesim 24 of 24, covera
 lines and branches, mutants 86.7% (26 of 30) and 95.0% (19 of 20) in control, the project
 faults 8 of 8, and the levels check found C18H's recorded PASS. The run took 1,486 s to its
 DRC and 514 s more for the faults. Its figures are in ``runs/signoff.csv``.
+
+P8: the power ratio on T28R
+---------------------------
+
+``python3 scripts/block_figures.py power --top-odb build/t28r/6_final.odb --channel-odb
+build/bgs_channel_eco/6_final.odb --threads 2`` (at commit ``a4a0332``, SS, 0.63 V and
+100 C; the gate-level workload took 1,596 s after a 1,261 s build)::
+
+    full (1826 to 3974 ns): 66.38 mW (top 7.728 mW, u_ch0 14.66 mW, u_ch1 14.67 mW, u_ch2 14.65 mW, u_ch3 14.67 mW)
+    idle (4656 to 5767 ns): 15.51 mW (top 3.523 mW, u_ch0 2.997 mW, u_ch1 2.991 mW, u_ch2 2.999 mW, u_ch3 2.999 mW)
+    FAIL  idle over full load: 15.51 / 66.38 mW = 23.36% (at most 15%), parasitics extracted
+
+The ECO's cells add 0.06 mW to the idle window and 0.09 mW to full load against P7; the ratio
+still misses at the required corner for the reasons given under "Where P7's idle power goes".

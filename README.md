@@ -118,7 +118,7 @@ named in its commit.
 | Partition IR drop | 1.0% of the 2.5% budget | 0.26% (1.84 mV) | C18H |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS under `--release`, 28 groups | C18H |
 | Partition power, full-load window | | 15.75 mW (TT) | C17H |
-| Idle to full-load standard-cell power (SS, 0.63 V, 100 C) | at most 15% | 23.31% at SS, a miss (15.45 of 66.29 mW; the top 3.47 of 7.63 mW, each partition about 3.0 of 14.7 mW) on C18H and T28 (P7); at TT: 12.03% with the top's unit clock gates (8.51 of 70.75 mW) on T22, which misses its clock limits, and 18.34% on T21E without them | P7 (C18H, T28), P6 (C17H, T22), P5 (C17H, T21E) |
+| Idle to full-load standard-cell power (SS, 0.63 V, 100 C) | at most 15% | 23.36% at SS, a miss (15.51 of 66.38 mW; the top 3.52 of 7.73 mW, each partition about 3.0 of 14.7 mW) on C18H and T28R (P8); 23.31% on T28 before its ECO (P7); at TT: 12.03% with the top's unit clock gates on T22, 18.34% on T21E without them | P8 (C18H, T28R), P7, P6 (C17H, T22), P5 (C17H, T21E) |
 | DRC, LVS, routing of the partition | clean | clean, and no pin over the slew limit | C18H |
 
 Closed: the specification, interface and review table; the Murphi models (`make model`); the
@@ -169,7 +169,8 @@ Open, in the order of the next work:
   cells (the partitions' combinational cells 4.13 mW, their clock trees 2.00 mW). Swapping
   the partitions' SLVT logic to LVT alone would give about 19%, so 15% takes both levels
   rebuilt with LVT ahead of SLVT in synthesis and in the tree
-  ([runs/reset_mend.rst](runs/reset_mend.rst)). P7 has not been repeated on T28R.
+  ([runs/reset_mend.rst](runs/reset_mend.rst)). P8 on C18H and the signed-off T28R gives
+  23.36% (15.51 of 66.38 mW).
 - Hand-off views: the views and their read-back passed on both levels for C17H and T21E (slack
   equal to sign-off's at every mode and corner); they have not been built for C18H and T28R. The top's Liberty carries no arcs for the
   AXI ports or cfg_clk_out.
