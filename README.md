@@ -71,7 +71,7 @@ the command window's duty-cycle tolerance; each stands with its figure in
   The power ratio also comes from P6 on T22 and C17H at commit `9ae97f1`. P5 and P6 timed
   power with the typical Liberty (TT, 0.7 V, 25 C); `scripts/block_figures.py` now takes the
   specification's corner, SS at 0.63 V and 100 C (commit `5688dca`). Run P7 on the routed C18H and T28 (before its ECO), at SS, gives 23.31%:
-  15.45 of 66.29 mW, of which 8.8 mW is leakage when idle.
+  15.45 of 66.29 mW, of which 8.8 mW is leakage when idle; P8 on C18H and T28R gives 23.36%.
 
 Bench, mutant and coverage figures come from sign-off runs on the commits named in
 [runs/](runs/). The SRAMs have typical views only, so every figure that rests on them is an
