@@ -893,3 +893,33 @@ core.
      - 
      - 
      - Both levels rebuilt on the mended resets
+   * - C19
+     - bgs_channel
+     - ``make signoff`` in a clean clone of commit ``86e3c58`` (twelve threads): synthesis to GDS, detailed routing passes equal to C18's, 0 violations
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - ``make signoff`` from a clean checkout: C19, C19H and T31
+   * - C19H
+     - bgs_channel
+     - C19's ECO in the same make (three threads): 48 delay cells, 104 nets routed again to 0 violations; ``signoff run --release``: SIGNOFF PASS, 27 passed, every recorded figure equal to C18H's
+     - 0
+     - 0
+     - +1.0 ps (FF)
+     - 
+     - 0
+     - 7,571.7 um2
+     - ``make signoff`` from a clean checkout: C19, C19H and T31
+   * - T31
+     - bgs_top
+     - ``make signoff``'s top in the same clone, on C19H's views: tree stage (setup -127.3 ps and block skew 123.9 ps at SS on placement estimates), global routing with no overflow, retune and repairs; detailed routing 435 violations after twelve passes, stopped before its ECO
+     - -127.3 ps (tree stage)
+     - -1,784.6 ps (tree stage)
+     - 
+     - 0 (global routing)
+     - 435 (pass 12)
+     - 
+     - ``make signoff`` from a clean checkout: C19, C19H and T31

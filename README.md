@@ -19,7 +19,12 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Status
 
 Both levels of the current RTL are signed off: the partition C18H and the top T30H each end
-`SIGNOFF PASS` in a recorded run (T30H at commit `31382e4`; the earlier top T28R at `6de9475`). The block still misses three of its own targets, which
+`SIGNOFF PASS` in a recorded run (T30H at commit `31382e4`; the earlier top T28R at `6de9475`).
+`make signoff` rebuilds the partition of record from the committed files (C19H, equal to C18H
+in every recorded figure, `SIGNOFF PASS` under `--release`), but not the top: T30H came from
+T28's global routes, an earlier retune and `flow/bgs_top/patch_t30.sh`, which make does not
+run, so the top figures in [runs/signoff.csv](runs/signoff.csv) are T30H's, and no top that
+make builds has been signed off (see Open). The block still misses three of its own targets, which
 sign-off does not judge: the idle power ratio at SS, the core_clk skew across the block and
 the command window's duty-cycle tolerance; each stands with its figure in
 [signoff/pending](signoff/pending). Release 1.0 has not been made (see Release below).
@@ -152,6 +157,24 @@ verdict).
 
 Open, in the order of the next work:
 
+- `make signoff` from a clean checkout does not run to its end. At commit `86e3c58` it was
+  reported to stop in the top's ECO, in the first pass's FF hold session
+  (`flow/bgs_top/eco_hold.tcl`, `GRT-0116`: global routing finished with congestion). A
+  clean clone of that commit here rebuilt the partition exactly (C19 and C19H, `SIGNOFF PASS
+  bgs_channel: 27 passed` under `--release`, every recorded figure equal to C18H's) and took
+  the top (T31, on the ECO'd partition's views, as make builds it) through the tree stage,
+  global routing with no overflow, the retune and the repairs; a fresh global routing of
+  T31's repaired database had no overflow either, so the overflow comes after the route
+  stage. T31's detailed routing converges more slowly than T28's (435 violations after twelve
+  passes) and was stopped before its ECO, so the stop in `eco_hold.tcl` was not reproduced
+  and the ECO is unchanged ([runs/clean_signoff.rst](runs/clean_signoff.rst)). T31's tree
+  stage reports 123.9 ps of block skew and setup -127.3 ps at SS on placement estimates.
+  Also open: `make eco-top` at commit `0b3f9e0` on T28 (t29) stopped in its first pass's
+  routing (2 violations after 24 passes, then DRT-0218 when held nets near them were
+  released), as T28I's second pass had, while on T30 (T30E) both passes routed clean; the
+  release of held nets in `flow/lib/eco_route.tcl` still stops the router whenever a first
+  attempt leaves violations, and the last misses of an ECO still take a patch script
+  (`flow/bgs_top/patch_t30.sh`, T28R's `flow/bgs_top/patch_t28r.sh`), outside make.
 - The core_clk skew across the block: 142.2 ps at SS and 115.2 ps at FF on T30H (F10), 135.1
   and 94.1 ps on T30 before its ECO (F9), against 100 ps; 193.1 and 173.5 ps on T28P (F8). The
   ECO's own tree edits (leaves moved and split) moved the latest sinks later again. The tree stage balances on
@@ -196,13 +219,6 @@ Open, in the order of the next work:
   worst slack of each mode at SS and FF equal to sign-off's), at commits `09eb06e` and
   `0b3f9e0` ([runs/reset_mend.rst](runs/reset_mend.rst), section Views of C18H and T28R). The
   top's Liberty carries no arcs for the AXI ports or cfg_clk_out.
-- `make signoff` from a clean checkout has not been run to its end. Its route stage now runs
-  the clock retune, so it would build a top like T30, not T28. `make eco-top` at commit
-  `0b3f9e0` on T28 (t29) stopped in its first pass's routing (2 violations after 24 passes,
-  then DRT-0218 when held nets near them were released), as T28I's second pass had, while on
-  T30 (T30E) both passes routed clean; the release of held nets in `flow/lib/eco_route.tcl`
-  still stops the router whenever a first attempt leaves violations, and the last misses of
-  an ECO still take a patch script (`flow/bgs_top/patch_t30.sh`). T28R came from `flow/bgs_top/patch_t28r.sh` on the T28I of commit `bfa0a20`.
 - The shift session of the ECO now delays the cfg clock mux's scan_clk leg until
   cfg_clk_out's shift-mode output hold has 20 ps at FF (commit `0b3f9e0`, T28R's mend), in
   place of delay cells in front of the port buffer; T30E met it at sign-off's slack items
