@@ -184,8 +184,9 @@ of the specification.
        lost.
      - moderate
      - The divider is held only while both resets are asserted. After both are released,
-       both internal resets stay asserted until cfg_clk has given four rising edges, and the
-       AXI valid and ready outputs stay low meanwhile.
+       both internal resets stay asserted until cfg_clk has given four rising edges, but for
+       an overlap of exactly four edges as Bulkhead-BGS interface, Resets gives, and the AXI
+       valid and ready outputs stay low meanwhile.
      - ``+test=both_resets``
    * - DR18
      - A configuration reset in mid-traffic puts the register file back to its reset values,

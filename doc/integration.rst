@@ -336,7 +336,7 @@ through these steps:
    AXI valid and ready outputs at once.
 #. With both low together across four rising edges of core_clk and both cfg reset registers
    (``cfg_reset_stage`` and ``cfg_reset``) asserted, the divider stops and ``cfg_clk_out``
-   stays low until the fifth core_clk edge after the first reset rises. After exactly four
+   stays low until the fourth core_clk edge after the first reset rises. After exactly four
    edges this can leave no gap on ``cfg_clk_out``.
 #. At release each synchronizer lets go on its second edge. After a reset that stopped
    cfg_clk, both internal resets stay asserted until cfg_clk has given four rising edges.

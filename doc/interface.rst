@@ -218,7 +218,7 @@ reset of its own this is the sixth core_clk edge after ``rst_n`` rises, and the 
 cfg_clk edge after ``cfg_rst_n`` rises.
 
 A reset of one domain alone leaves the other running. Once both resets have been low
-together across four rising edges of core_clk, cfg_clk stops and rises again at the fifth
+together across four rising edges of core_clk, cfg_clk stops and rises again at the fourth
 core_clk edge after the first of them rises. After exactly four edges the stop can be too
 short to show on ``cfg_clk_out``. After such a reset, each internal reset stays asserted
 until cfg_clk has given at least four rising edges after its restart, so neither domain

@@ -1186,7 +1186,7 @@ since a divider that stopped before them would let the slave out of reset on the
 cfg_clk edge of the restart. After such a reset, each internal reset stays asserted until
 cfg_clk has given four rising edges, which a counter in the core domain counts from the restart.
 Neither domain takes a transfer before the other runs, with the one exception below. cfg_clk
-and ``cfg_clk_out`` rise again at the fifth core_clk edge after the first reset rises, so after
+and ``cfg_clk_out`` rise again at the fourth core_clk edge after the first reset rises, so after
 exactly four edges the stop can be too short to show. The exception is an overlap of exactly
 four edges in which ``rst_n`` rises before the same core_clk edge as ``cfg_rst_n`` or an
 earlier one. The first synchronizer then lets go at the edge at which the restart count is
