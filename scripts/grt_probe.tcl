@@ -1,7 +1,10 @@
-# A fresh global routing of a top database over the whole die, as the top ECO's hold session
-# runs it (flow/bgs_top/eco_hold.tcl, with the top's layer settings), but with congestion
-# allowed, so that a database whose global routing would overflow still gives its
-# congestion table and report instead of stopping.
+# A fresh global routing of a top database with the top's layer settings
+# (flow/bgs_top/layers.tcl), as the top ECO's hold session runs it (flow/bgs_top/eco_hold.tcl),
+# but with congestion allowed, so that a database whose global routing would overflow still
+# gives its congestion table and report instead of stopping. The global router routes only
+# the nets without wires and takes the wires of the others as blockages: on a database before
+# detailed routing it routes every net, on a routed one none (C19's 5_route.odb), and in the
+# ECO only the nets whose wires the ECO destroyed.
 #
 #   PROBE_ODB=DB PROBE_OUT=PREFIX openroad -no_init -exit -threads N scripts/grt_probe.tcl
 #

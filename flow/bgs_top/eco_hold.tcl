@@ -37,9 +37,11 @@ report_tns -min
 release_nets $held_nets
 
 # A session that names its output hands the edits on unplaced, for the FF session to route.
-# The FF session legalizes the changes, routes every net globally, and routes in detail only
-# the touched nets, every other net keeping its wires. T28F's first attempt of 16 passes left
-# two violations, so the top's takes 24.
+# The FF session legalizes the changes and routes the touched nets, globally and then in
+# detail, every other net keeping its wires. The global router routes only the nets without
+# wires and takes the others' wires as blockages, so its overflow is that of the touched nets
+# through the room those wires leave. T28F's first attempt of 16 passes left two violations,
+# so the top's takes 24.
 if {[info exists ::env(ECO_OUTPUT)]} {
   write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   save_changed $::env(RESULTS_DIR)/eco_changed.txt
