@@ -90,8 +90,19 @@ proc under_strap {left width direction} {
 
 # Stand each channel's output buffers and its descriptor queue side by side above the
 # partition, at the end of its north edge away from the die's middle, pins facing the
-# partition's pin field
+# partition's pin field. The queue of an inner row stands flush with the buffers' north edge.
+# An inner row's buffer SRAMs have their pins in 2 um gaps, so the nets between them and the
+# die's middle pass the queue SRAM, which blocks M1 to M4. In T31, with the queue at the row's
+# south edge, 560 nets had global routes over channel 1's queue SRAM, and after ten passes of
+# detailed routing 282 of the 502 violations lay over it and beside it (x 165 to 185 um), 175
+# of them on M6, most on the write data of u_obuf6 and u_obuf7; the route stage had not
+# converged after twelve passes. Raised, the queue leaves the rows under it to those nets on
+# every layer: in T33, 932 nets had global routes over the queue and the rows under it,
+# against T31's 1,128, and its detailed routing had 3,909 violations after three passes,
+# against T31's 5,666. A soft blockage east of the queue instead (run T32) moved the
+# buffers' registers but not their routes: 557 nets still crossed the queue SRAM.
 set y [snap_up [expr {$::partition_south + $partition_height + $::macro_halo}] $row]
+set row_height [lindex [master_size fakeregfile_64x64] 1]
 foreach channel $::channels {
   set macros {}
   foreach group {0 1 2 3} {
@@ -103,17 +114,21 @@ foreach channel $::channels {
   set x [expr {$west ? $partition_x($channel) : $partition_x($channel) + $partition_width}]
   foreach name $macros {
     lassign [master_size [[[$block findInst $name] getMaster] getName]] width height
+    set bottom $y
     if {[string match u_cmdq* $name]} {
       set x [expr {$west ? [under_strap $x $width 1] : [under_strap [expr {$x - $width}] $width -1] + $width}]
+      if {$gap <= 2 * $::macro_halo} {
+        set bottom [expr {$y + floor(($row_height - $height) / $row) * $row}]
+      }
     }
     if {$west} {
       set left [snap $x $site]
-      place_block $name $left $y MY
+      place_block $name $left $bottom MY
       set x [expr {$x + $width + $gap}]
       set gap_box [list [expr {$left + $width}] [expr {$left + $width + $gap}]]
     } else {
       set left [snap [expr {$x - $width}] $site]
-      place_block $name $left $y R0
+      place_block $name $left $bottom R0
       set x [expr {$x - $width - $gap}]
       set gap_box [list [expr {$left - $gap}] $left]
     }
