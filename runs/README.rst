@@ -923,3 +923,23 @@ core.
      - 435 (pass 12)
      - 
      - ``make signoff`` from a clean checkout: C19, C19H and T31
+   * - T32
+     - bgs_top
+     - T31's synthesis with a soft blockage east of ``u_cmdq1``'s SRAM (clone of ``14a747c``, twelve threads): global routing with no overflow, 557 nets still over the queue SRAM (T31: 560); stopped in the retune, not kept
+     - 
+     - 
+     - 
+     - 0 (global routing)
+     - 
+     - 
+     - ``make signoff`` from a clean checkout: C19, C19H and T31
+   * - T33
+     - bgs_top
+     - T31's synthesis with the inner rows' queue SRAMs raised (``flow/bgs_top/floorplan.tcl``, twelve threads): tree stage block skew 116.7 ps at SS; global routing with no overflow, 932 nets over the queue and the rows under it (T31: 1,128); repairs -10.4 ps setup at SS on the global routes, 446 hold buffers; detailed routing 21,715, 5,080 and 3,909 violations after three passes (T31: 23,638, 7,455 and 5,666), stopped in the fourth
+     - -130.6 ps (tree stage)
+     - -1,485.3 ps (tree stage)
+     - 
+     - 0 (global routing)
+     - 3,909 (pass 3)
+     - 
+     - ``make signoff`` from a clean checkout: C19, C19H and T31

@@ -57,15 +57,118 @@ logs:
   buffers (functional FF, shift SS, shift FF, functional FF).
 
 A fresh global routing of the repaired database (``5_1_grt.odb``, the input of detailed
-routing), as the ECO's hold session runs it on the whole die but with congestion allowed
-(``scripts/grt_probe.tcl``, in a session of its own on two threads; run twice, with the same table), ended with no overflow either (M6 at 34.06%, 34,145
-nets). Whatever overflows in the ECO's global routing comes after the route stage's
-repairs: from the ECO's edits or from what detailed routing leaves.
+routing) with the ECO's layer settings and congestion allowed (``scripts/grt_probe.tcl``, in a
+session of its own on two threads; run twice, with the same table) ended with no overflow
+(M6 at 34.06%, 34,145 nets). On that database, before detailed routing, the global router
+routes every net. In the ECO it does not (next section), so this table says nothing about the
+ECO's global routing.
 
 T31's detailed routing converges more slowly than T28's (14 passes to 0 violations): 23,638,
 7,455, 5,666, 1,702, 1,055, 889, 845, 765, 696, 610, 502 and 435 violations after its first
-twelve passes, six to ten minutes a pass from the fifth on (09:30 UTC). The run was stopped
-there, before its ECO, since it could not reach the ECO's global routing before the end of
-the working session; the reported stop in ``eco_hold.tcl`` is therefore not reproduced here, and no
-change to the ECO was made without its congestion report. Not run: T31's ECO, its sign-off
-and the own checks of ``tests/signoff.sh``.
+twelve passes. The passes took 14.8, 24.1, 19.7, 13.0, 6.2, 5.5, 6.1, 5.8, 5.7, 9.9, 16.0 and
+15.5 minutes, and the thirteenth had run 26 minutes when the run was stopped (09:30 UTC),
+before its ECO, since it could not reach the ECO's global routing before the end of the
+working session. The reported stop in ``eco_hold.tcl`` is therefore not reproduced here. Not
+run: T31's ECO, its sign-off and the own checks of ``tests/signoff.sh``.
+
+The ECO's global routing
+------------------------
+
+The global router routes only the nets that have no wires, and takes the wires of every
+other net as blockages. A fresh global routing of C19's routed database (``5_route.odb``)
+with ``scripts/grt_probe.tcl`` (one thread) routed no net (``Routed nets: 0``) and found
+145,587 M2 and 214,303 M3 resources, against 342,198 and 496,822 on the database it was
+routed from (``5_1_grt.odb``, 51,405 nets routed). In the ECO's FF hold session the global
+router therefore routes only the touched nets, whose wires the session destroyed, through
+the room that the other nets' wires leave. Its overflow there is that of the touched nets
+alone. That is where GRT-0116 comes from; which nets overflowed in the reported run is not
+known here, since T31's ECO did not run.
+
+T31's detailed routing: where it stalls
+---------------------------------------
+
+T31's route stage was run again from its ``5_1_grt.odb`` in the same clone (14:53 UTC, the
+same commands and twelve threads); its first pass ended on the same count, 23,638, and it was
+stopped in its second pass, since it could not end within the session. The router's reports
+after its fifth and tenth passes of the first run (``5_route_drc.rpt-5.rpt`` and
+``-10.rpt``) were read:
+
+- after the fifth pass, 591 of 889 violations lay in two 10 um tiles, x 170 to 180 and
+  190 to 200 um, y 110 to 120 um; after the tenth, 282 of 502 lay between x 165 and 185 um and
+  y 105 and 125 um, 175 of them on M6, 26 on M5, 26 on M7, 19 on M4 and 36 on V5 and V6;
+- the nets named in those 282 are mostly the write data of ``u_obuf7`` (170 times) and
+  ``u_obuf6`` (144 times), then ``fetch_addr`` (35) and ``read_data`` (21).
+
+That window is channel 1's command-queue SRAM (``u_cmdq1``, x 170.0 to 176.1 um, y 104.8 to
+121.6 um) and the rows east of it, under the first activation bank's corner (x 191.6 um,
+y 118.8 um). The queue SRAM and the four buffer SRAMs west of it block M1 to M4, and the
+buffer SRAMs' 208 pins each lie on their east edge in 2 um gaps. T31's placement put the
+write-data registers of ``u_obuf6`` and ``u_obuf7`` east of the queue (drivers at x 183.9 to
+198.9 and 178.3 to 204.7 um, y 108.8 to 117.7 um), so their nets cross the queue SRAM on M6
+and drop through V5 and V4 into the gaps. On the global routes before repair
+(``5_1_grt_unrepaired.odb``), 560 nets had guides over x 168 to 178 um, y 104 to 122 um,
+with more guide area on M6 (1,048 um2) than on any other layer. The rows east of the queue
+among the densest of the top: cells covered 34.1, 36.7 and 42.0 um2 of three 10 by 5 um
+tiles there (x 180 to 190 um, y 110 to 120 um; x 190 to 200 um, y 110 to 115 um) after the
+repairs on the global routes, against 28.4, 29.2 and 34.2 um2 at the tree stage. Over the
+die those repairs added 1,552 slew buffers and 1,263 hold buffers.
+
+Every touched net of T31's ECO there, the route stage's remaining violations among them,
+would be globally routed through this window around the other nets' wires, which is a
+likely place for the reported overflow; it was not run.
+
+T32: a soft blockage east of the queue (not kept)
+-------------------------------------------------
+
+A soft blockage from the queue SRAM's halo to the bank's halo (x 178.1 to 189.6 um, y 102.8
+to 123.6 um), in a clone of commit ``14a747c`` with T31's synthesis and stamps, the
+partition's views of C19H and twelve threads: placement moved ``u_obuf6``'s and
+``u_obuf7``'s write-data registers to x 195.5 and 201.7 um (median), under the bank. Global
+routing had no overflow (M6 at 33.49%), but 557 nets still had guides over the queue SRAM
+(T31: 560), with 1,010 um2 of M6 guide (T31: 1,048). The route stage was stopped in its
+retune, and the blockage was not kept. A first attempt with placement regions instead, to
+hold the inner rows' buffer logic north of their SRAMs, stopped in global placement
+(``GPL-0305``, the region's fixed area counted as 2,705.9 um2 against its 683.8 um2).
+
+T33: the inner rows' queue SRAMs raised
+---------------------------------------
+
+``flow/bgs_top/floorplan.tcl`` now stands the command-queue SRAM of each inner row (channels
+1 and 2, whose buffer SRAMs keep 2 um gaps) flush with the buffer SRAMs' north edge: u_cmdq1
+at x 170.0 to 176.1 um, y 115.9 to 132.7 um, u_cmdq2 at x 310.8 to 316.9 um, y 115.9 to
+132.7 um. The rows under each, from the SRAM row's south edge to the queue's halo, are left to
+cells and to routes on every layer. The outer rows keep their queues at the row's south edge.
+Run in the same way as T32 (clone of ``14a747c`` with the ``floorplan.tcl`` of the commit that
+adds this section, T31's synthesis and stamps, C19H's views, twelve threads, ``make
+route-top``, from 17:02 UTC):
+
+- placement: ``u_obuf6``'s and ``u_obuf7``'s write-data registers at x 188.0 and 198.8 um
+  (median), y 115.6 and 114.2 um; ``tests/check_floorplan.py --block bgs_top --stage
+  3_place`` passed (0 checks failed);
+- tree stage at SS on placement estimates: top registers 380.6 to 531.8 ps (88.9 ps among
+  them), block skew 116.7 ps (T31: 123.9 ps), setup -130.6 ps on 32 endpoints (T31: -127.3 ps
+  on 27); at FF block skew 64.2 ps and hold met;
+- global routing: no overflow, M6 the fullest at 33.94% (T31: 33.51%), 749,569 um of wire
+  (T31: 755,520 um), 5 min 2 s (T31: 6 min 55 s); the slew repair on the global routes found
+  724 slew violations and put in 1,246 buffers (T31: 856 and 1,552), but took 2,762 s
+  (T31: 666 s), so the stage took 53 min against T31's 20; why it was slower was not looked
+  into;
+- guides of the global routes before repair, T33 against T31: over x 168 to 178 um, y 104 to
+  134 um (the queue and the rows under it), 932 nets against 1,128, 1,635 um2 of M6 against
+  1,815; over x 168 to 178 um, y 104 to 122 um, 703 and 1,013 um2 on M2 and M4 against 188
+  and 449, and 969 um2 on M6 against 1,048: the routes that crossed the queue SRAM on M6 now
+  pass under it on M2 and M4;
+- the retune: 21 delay buffers in front of early gates and 109 clock cells resized, block
+  skew on the global routes 93.3 ps at SS and 99.5 ps at FF (T31: 14 and 83, 98.6 and
+  94.9 ps);
+- the repairs on the global routes: 26 cells for setup, which left -10.4 ps at SS on one
+  endpoint (T31: +12.9 ps), then 405, 3, 38 and 0 hold buffers (T31: 842, 131, 270 and 20);
+- detailed routing, from 18:42 UTC: 21,715, 5,080 and 3,909 violations after its first three
+  passes, in 17.3, 25.4 and 18.0 minutes (T31: 23,638, 7,455 and 5,666 in 14.8, 24.1 and 19.7
+  minutes). The run was stopped by the end of the session, in its fourth pass, before the
+  router wrote a report of where its violations lay.
+
+Not run on T33: its detailed routing to the end, its ECO, its sign-off, the own checks, and
+``make signoff`` from a clean checkout of the commit that raises the queues. IR drop with the
+queues raised has not been measured (the grid over them is the same: their x positions under
+the M7 strap pairs are unchanged).

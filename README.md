@@ -24,7 +24,9 @@ Both levels of the current RTL are signed off: the partition C18H and the top T3
 in every recorded figure, `SIGNOFF PASS` under `--release`), but not the top: T30H came from
 T28's global routes, an earlier retune and `flow/bgs_top/patch_t30.sh`, which make does not
 run, so the top figures in [runs/signoff.csv](runs/signoff.csv) are T30H's, and no top that
-make builds has been signed off (see Open). The block still misses three of its own targets, which
+make builds has been signed off (see Open). The top's floorplan now raises the inner rows'
+command-queue SRAMs (T33), after the top that make built before (T31) stalled in detailed
+routing over channel 1's queue SRAM. The block still misses three of its own targets, which
 sign-off does not judge: the idle power ratio at SS, the core_clk skew across the block and
 the command window's duty-cycle tolerance; each stands with its figure in
 [signoff/pending](signoff/pending). Release 1.0 has not been made (see Release below).
@@ -161,14 +163,18 @@ Open, in the order of the next work:
   reported to stop in the top's ECO, in the first pass's FF hold session
   (`flow/bgs_top/eco_hold.tcl`, `GRT-0116`: global routing finished with congestion). A
   clean clone of that commit here rebuilt the partition exactly (C19 and C19H, `SIGNOFF PASS
-  bgs_channel: 27 passed` under `--release`, every recorded figure equal to C18H's) and took
-  the top (T31, on the ECO'd partition's views, as make builds it) through the tree stage,
-  global routing with no overflow, the retune and the repairs; a fresh global routing of
-  T31's repaired database had no overflow either, so the overflow comes after the route
-  stage. T31's detailed routing converges more slowly than T28's (435 violations after twelve
-  passes) and was stopped before its ECO, so the stop in `eco_hold.tcl` was not reproduced
-  and the ECO is unchanged ([runs/clean_signoff.rst](runs/clean_signoff.rst)). T31's tree
-  stage reports 123.9 ps of block skew and setup -127.3 ps at SS on placement estimates.
+  bgs_channel: 27 passed` under `--release`, every recorded figure equal to C18H's). Its top
+  (T31) did not reach the ECO within a session: detailed routing stood at 435 violations
+  after twelve passes, the last four 10 to over 26 minutes each, and more than half of the
+  violations lay over and beside channel 1's command-queue SRAM (`u_cmdq1`), most on M6,
+  where the write data of `u_obuf6` and `u_obuf7` crossed it to their SRAMs' pins. The ECO's global routing routes only the nets
+  whose wires it destroyed, around every other net's wires, so the reported overflow is that
+  of the touched nets; which nets overflowed is not known, since T31's ECO did not run. The
+  floorplan now raises the queue SRAMs of the two inner rows (T33), which takes those routes
+  under the queue on M2 and M4 (3,909 violations after three passes, against T31's 5,666);
+  T33's detailed routing is recorded as far as it ran, and its
+  ECO, sign-off and a `make signoff` on it have not been run
+  ([runs/clean_signoff.rst](runs/clean_signoff.rst)).
   Also open: `make eco-top` at commit `0b3f9e0` on T28 (t29) stopped in its first pass's
   routing (2 violations after 24 passes, then DRT-0218 when held nets near them were
   released), as T28I's second pass had, while on T30 (T30E) both passes routed clean; the
