@@ -172,3 +172,8 @@ Not run on T33: its detailed routing to the end, its ECO, its sign-off, the own 
 ``make signoff`` from a clean checkout of the commit that raises the queues. IR drop with the
 queues raised has not been measured (the grid over them is the same: their x positions under
 the M7 strap pairs are unchanged).
+
+Placed pictures, drawn by ``flow/lib/picture.tcl`` from each run's ``3_place.odb`` (units
+coloured as in the README's pictures): T31 in ``doc/images/bgs_top_t31_placed.png``, with
+channel 1's queue SRAM at the row's south edge and the buffers' logic east of it, and T33 in
+``doc/images/bgs_top_t33_placed.png``, with the queue SRAMs of channels 1 and 2 raised.
