@@ -935,11 +935,11 @@ core.
      - ``make signoff`` from a clean checkout: C19, C19H and T31
    * - T33
      - bgs_top
-     - T31's synthesis with the inner rows' queue SRAMs raised (``flow/bgs_top/floorplan.tcl``, twelve threads): tree stage block skew 116.7 ps at SS; global routing with no overflow, 932 nets over the queue and the rows under it (T31: 1,128); repairs -10.4 ps setup at SS on the global routes, 446 hold buffers; detailed routing 21,715, 5,080 and 3,909 violations after three passes (T31: 23,638, 7,455 and 5,666), stopped in the fourth
+     - T31's synthesis with the inner rows' queue SRAMs raised (``flow/bgs_top/floorplan.tcl``, twelve threads): tree stage block skew 116.7 ps at SS; global routing with no overflow, 932 nets over the queue and the rows under it (T31: 1,128); repairs -10.4 ps setup at SS on the global routes, 446 hold buffers; detailed routing 21,715, 5,080, 3,909, 416, 155 and 107 violations after six passes (T31: 23,638, 7,455, 5,666, 1,702, 1,055 and 889), none over the queue SRAM; stopped in the seventh
      - -130.6 ps (tree stage)
      - -1,485.3 ps (tree stage)
      - 
      - 0 (global routing)
-     - 3,909 (pass 3)
+     - 107 (pass 6)
      - 
      - ``make signoff`` from a clean checkout: C19, C19H and T31

@@ -163,10 +163,13 @@ route-top``, from 17:02 UTC):
   94.9 ps);
 - the repairs on the global routes: 26 cells for setup, which left -10.4 ps at SS on one
   endpoint (T31: +12.9 ps), then 405, 3, 38 and 0 hold buffers (T31: 842, 131, 270 and 20);
-- detailed routing, from 18:42 UTC: 21,715, 5,080 and 3,909 violations after its first three
-  passes, in 17.3, 25.4 and 18.0 minutes (T31: 23,638, 7,455 and 5,666 in 14.8, 24.1 and 19.7
-  minutes). The run was stopped by the end of the session, in its fourth pass, before the
-  router wrote a report of where its violations lay.
+- detailed routing, from 18:42 UTC: 21,715, 5,080, 3,909, 416, 155 and 107 violations after
+  its first six passes, in 17.3, 25.4, 18.0, 12.1, 5.2 and 4.8 minutes (T31: 23,638, 7,455,
+  5,666, 1,702, 1,055 and 889 in 14.8, 24.1, 19.7, 13.0, 6.2 and 5.5 minutes). The router's
+  report after the sixth pass (``5_route_drc.rpt-5.rpt``) puts none of the 107 over or
+  beside the queue SRAM (x 165 to 185 um), 6 on M6 and 48 on M4; 49 lie at x 110 to 120 um and
+  43 at x 240 to 250 um, both at y 100 to 110 um, the north ends of the channels between the
+  partitions. The run was stopped by the end of the session in its seventh pass.
 
 Not run on T33: its detailed routing to the end, its ECO, its sign-off, the own checks, and
 ``make signoff`` from a clean checkout of the commit that raises the queues. IR drop with the

@@ -98,9 +98,9 @@ proc under_strap {left width direction} {
 # of them on M6, most on the write data of u_obuf6 and u_obuf7; the route stage had not
 # converged after twelve passes. Raised, the queue leaves the rows under it to those nets on
 # every layer: in T33, 932 nets had global routes over the queue and the rows under it,
-# against T31's 1,128, and its detailed routing had 3,909 violations after three passes,
-# against T31's 5,666. A soft blockage east of the queue instead (run T32) moved the
-# buffers' registers but not their routes: 557 nets still crossed the queue SRAM.
+# against T31's 1,128, and its detailed routing had 107 violations after six passes, none
+# over the queue, against T31's 889. A soft blockage east of the queue instead (run T32)
+# moved the buffers' registers but not their routes: 557 nets still crossed the queue SRAM.
 set y [snap_up [expr {$::partition_south + $partition_height + $::macro_halo}] $row]
 set row_height [lindex [master_size fakeregfile_64x64] 1]
 foreach channel $::channels {

@@ -171,7 +171,7 @@ Open, in the order of the next work:
   whose wires it destroyed, around every other net's wires, so the reported overflow is that
   of the touched nets; which nets overflowed is not known, since T31's ECO did not run. The
   floorplan now raises the queue SRAMs of the two inner rows (T33), which takes those routes
-  under the queue on M2 and M4 (3,909 violations after three passes, against T31's 5,666);
+  under the queue on M2 and M4 (107 violations after six passes, against T31's 889, none of them over the queue);
   T33's detailed routing is recorded as far as it ran, and its
   ECO, sign-off and a `make signoff` on it have not been run
   ([runs/clean_signoff.rst](runs/clean_signoff.rst)).
